@@ -1,0 +1,461 @@
+=====================================
+Arnstadt-RSC engine specification
+=====================================
+
+Arnstadt-RSC is the receive segment coalescing engine of an 800 Gb/s NIC. It
+sits between the packet parser and the host descriptor writer, and merges
+in-order TCP segments of one flow into one coalesced host descriptor. It runs
+at 1.1 GHz in ASAP7 and is built as two levels: ``rsc_slice``, hardened once
+and placed eight times, and ``rsc_top``, which holds the ingress, the egress
+merge tree, the register bridge and the configuration fan-out.
+
+The ports, registers and handshakes are in ``interface.rst``. This document
+gives the function, the pipeline, the floorplan and clocking, and the sizes
+and margins that follow from them.
+
+Normal operation
+================
+
+The parser hands the top two descriptors per cycle on lanes ``pd0`` and
+``pd1``. Lane 0 is older than lane 1 in the same cycle. The top steers each
+descriptor to the slice that its RSS hash selects and broadcasts the
+descriptor to all slices with a per-slice valid bit. A slice keeps 256 flow
+contexts. Each descriptor either opens a context, merges into its flow's
+context, or passes alone, and closed contexts leave as coalesced
+descriptors. The top merges the slices' output lanes onto ``cd0`` and
+``cd1``, where lane 0 again carries the older descriptor.
+
+Order is kept per flow. A flow lives in one slice and one context row, a
+slice handles its descriptors in arrival order, and the merge tree never
+reorders the descriptors of one slice. Descriptors of different flows may
+leave in any order relative to each other.
+
+One flow at line rate (two segments per cycle, both mergeable and in order)
+is merged at two descriptors per cycle. This is the throughput target,
+``desc_per_kcycle`` of 2000.
+
+Hash bits
+---------
+
+The RSS hash picks slice, bank and row:
+
+========= ================ =====================================
+field      hash bits        use
+========= ================ =====================================
+slice      ``rss_hash[2:0]``  which of the eight slices
+bank       ``rss_hash[3]``    which bank of eight macros
+row        ``rss_hash[10:4]`` which of the 128 rows of the bank
+========= ================ =====================================
+
+Bank and row together form the 8-bit context index. Two flows whose hashes
+agree in bits 10:0 share a context row. The key compare tells them apart,
+and the newer flow takes the row.
+
+Descriptor layouts
+==================
+
+Parser descriptor
+-----------------
+
+``pd0_data`` and ``pd1_data`` carry 512 bits. Bits 511:356 are reserved and
+ignored by the engine.
+
+============== ========== ==================================================
+field           bits       meaning
+============== ========== ==================================================
+src_ip          31:0       IPv4 source address
+dst_ip          63:32      IPv4 destination address
+src_port        79:64      TCP source port
+dst_port        95:80      TCP destination port
+protocol        103:96     IP protocol
+seq             135:104    TCP sequence number
+ack             167:136    TCP acknowledgement number
+window          183:168    TCP window
+flags           191:184    TCP flags: FIN 0, SYN 1, RST 2, PSH 3, ACK 4, URG 5, ECE 6, CWR 7
+ecn             193:192    ECN field of the IP header (CE is 2'b11)
+ts_present      194        the TCP timestamp option is present
+ts_val          226:195    TSval
+ts_ecr          258:227    TSecr
+payload_len     274:259    TCP payload length in bytes
+payload_csum    290:275    16-bit ones'-complement sum of the payload bytes
+handle          322:291    buffer handle of the segment
+rss_hash        354:323    RSS hash
+l4_ok           355        IPv4 and TCP, no IP options, not a fragment,
+                           checksums good, no TCP option but the timestamp
+============== ========== ==================================================
+
+The five-tuple (bits 103:0) is the flow key.
+
+Slice descriptor
+----------------
+
+The top broadcasts only what a slice uses, 332 bits. Bits 322:0 are those
+of the parser descriptor. Bit 323 is ``l4_ok``, bits 330:324 are the row
+(``rss_hash[10:4]``) and bit 331 is the bank (``rss_hash[3]``). The input
+queue stores the slice descriptor as it is.
+
+Coalesced descriptor
+--------------------
+
+``cd0_data`` and ``cd1_data`` carry 256 bits. A slice puts out bits 195:0;
+the top adds the slice number and zero bits.
+
+============== ========== ==================================================
+field           bits       meaning
+============== ========== ==================================================
+head_handle     31:0       buffer handle of the first segment
+tail_handle     63:32      buffer handle of the last segment
+seq_first       95:64      sequence number of the first segment
+ack             127:96     acknowledgement number of the last segment
+window          143:128    window of the last segment
+length          159:144    sum of the payload lengths
+checksum        175:160    ones'-complement sum of the merged payload
+seg_count       181:176    number of segments
+flags           189:182    OR of the segments' TCP flags
+ecn_head        191:190    ECN field of the first segment
+ce_seen         192        some segment carried CE
+reason          195:193    why the descriptor was put out (table below)
+slice           198:196    slice number, added by the top
+(zero)          255:199
+============== ========== ==================================================
+
+The host rebuilds the merged header from the first segment's buffer and
+takes ack, window, flags and the ECN report from the descriptor. The last
+segment's buffer holds its own header, so its timestamps are at hand too.
+
+====== ========= =====================================================
+code    name      the descriptor is
+====== ========= =====================================================
+0       pass      one segment that passed alone
+1       limit     a context closed by ``merge_and_close``
+2       replace   a context closed by ``close_then_open``
+3       close     a context closed by ``close_then_pass``
+4       expiry    a context closed by its timer
+====== ========= =====================================================
+
+Context
+-------
+
+A context is 394 bits, stored in one row of a bank. Bit *i* lies in macro
+*i* mod 8 of the bank, column *i* / 8, so each macro holds 49 or 50 used
+columns and its pin load is even. The valid bit and the age stamp of each
+context are flip-flops beside the pipeline.
+
+============== ========== ==================================================
+field           bits       meaning
+============== ========== ==================================================
+key             103:0      five-tuple of the flow
+seq_next        135:104    sequence number that the next segment must carry
+ack             167:136    acknowledgement number of the last segment
+window          183:168    window of the last segment
+flags           191:184    OR of the segments' flags
+ecn_head        193:192    ECN field of the first segment
+ts_present      194        the flow carries timestamps
+ts_val          226:195    TSval of the last segment
+ts_ecr          258:227    TSecr of the last segment
+length          274:259    sum of the payload lengths
+checksum        290:275    ones'-complement sum of the payload so far
+head_handle     322:291    handle of the first segment
+tail_handle     354:323    handle of the last segment
+seq_first       386:355    sequence number of the first segment
+seg_count       392:387    number of segments
+ce_seen         393        some segment carried CE
+============== ========== ==================================================
+
+Merge rules
+===========
+
+Terms
+-----
+
+For a segment *P* and the state *C* of its context row:
+
+- *hit*: C is valid and C.key equals P.key.
+- *other*: C is valid and holds another flow.
+- *mergeable*: merging is enabled (``CONTROL.enable``), P.l4_ok is 1,
+  P.payload_len is not 0, the ACK flag is set, and SYN, FIN, RST, URG and
+  CWR are all clear. ECE and PSH do not stop a merge.
+- *in order*: P.seq equals C.seq_next.
+- *ordered*: P.ack is not older than C.ack, P.ts_present equals
+  C.ts_present, and with timestamps P.ts_val and P.ts_ecr are not older
+  than C.ts_val and C.ts_ecr. "Not older" is the 32-bit serial compare:
+  ``(P.x - C.x)`` read as a signed 32-bit number is at least 0.
+- *fits*: C.length + P.payload_len is at most ``LIMITS.length_limit`` and
+  C.seg_count + 1 is at most ``LIMITS.segment_limit``.
+- *full after*: after the merge, seg_count equals ``segment_limit``, or the
+  new length plus P.payload_len is above ``length_limit``. A further
+  segment of the same size would then not fit.
+- *psh*: the PSH flag of P.
+
+Verdicts
+--------
+
+The first row that applies gives the verdict.
+
+==== ============================================= =====================
+row   condition                                     verdict
+==== ============================================= =====================
+1     not mergeable, hit                            ``close_then_pass``
+2     not mergeable                                 ``pass``
+3     hit, in order, ordered, fits, psh             ``close_then_pass``
+4     hit, in order, ordered, fits, full after      ``merge_and_close``
+5     hit, in order, ordered, fits                  ``merge``
+6     hit, psh                                      ``close_then_pass``
+7     hit                                           ``close_then_open``
+8     other, psh                                    ``pass``
+9     other                                         ``close_then_open``
+10    psh                                           ``pass``
+11    (context not valid)                           ``open``
+==== ============================================= =====================
+
+A segment that is not mergeable never closes another flow's context, and
+neither does a PSH segment (rows 2 and 8).
+
+Rows 3 and 6 are the base revision's PSH rule: a segment with PSH closes its
+flow's context first and passes alone. The first change order replaces row
+3 by ``merge_and_close``. The ECN field travels with every segment to the
+verdict and is reported in the descriptor; in the base revision a CE mark
+does not change the verdict.
+
+Outputs and the new context
+---------------------------
+
+================== ====================================== ===================
+verdict             put out, in this order                 context afterwards
+================== ====================================== ===================
+open                nothing                                opened from P
+merge               nothing                                C merged with P
+merge_and_close     C merged with P (limit)                not valid
+close_then_open     C (replace)                            opened from P
+close_then_pass     C (close), then P alone (pass)         not valid
+pass                P alone (pass)                         unchanged
+================== ====================================== ===================
+
+Opened from P: key, ack, window, flags, ts_present, ts_val and ts_ecr are
+P's, ecn_head is P.ecn, seq_first is P.seq, seq_next is P.seq +
+P.payload_len, length is P.payload_len, seg_count is 1, checksum is
+P.payload_csum, both handles are P.handle, and ce_seen is set when P.ecn is
+CE.
+
+Merged with P: seq_next, length, seg_count and checksum grow by P's share;
+ack, window, ts_val, ts_ecr and tail_handle become P's; flags and ce_seen
+collect P's. Key, seq_first, head_handle, ecn_head and ts_present stay.
+
+P alone is the descriptor that a context opened from P would give.
+
+A context opened from a segment longer than ``length_limit`` is allowed.
+The next segment then does not fit, and row 7 closes it.
+
+Checksum folding
+----------------
+
+The context checksum is the 16-bit ones'-complement sum of the payload
+partial sums, aligned to the first byte of the merged payload. Two values
+are added with one end-around carry::
+
+    t = a + b            (17 bits)
+    sum = t[15:0] + t[16]
+
+When the context length before the merge is odd, P's partial sum starts on
+an odd byte of the merged payload, so its two bytes are swapped before the
+add. For example, a context of length 1 with checksum ``16'h4500`` and a
+segment with ``payload_csum`` of ``16'h1234`` give ``16'h4500 + 16'h3412 =
+16'h7912``. The host inverts and completes the checksum with the header.
+
+Expiry
+======
+
+A context that sees no segment for a while is closed by its timer and put
+out with reason ``expiry``.
+
+The timer wheel counts core cycles up to ``EXPIRY.epoch_cycles`` and then
+advances a 2-bit epoch. Every context has a 2-bit age stamp, which takes the
+current epoch whenever an operation writes the context back. A pointer
+visits one context index per cycle, all 256 in turn. A valid context whose
+epoch distance (epoch - stamp, modulo 4) is 2 or more is expired, and the
+wheel hands its index to the flush arbiter and stops until the arbiter has
+issued it. A context is therefore closed between one and two epochs after
+its last segment, plus at most one pass of the pointer and the flush wait.
+``epoch_cycles`` must be at least 1024, so that the pointer passes every
+context at least once per epoch and the 2-bit distance cannot wrap. Zero
+turns expiry off.
+
+A flush is issued into lane 1 of an advance whose lane 1 is free and whose
+bank read port is free. A flush that has waited ``FLUSH_WAIT.cycles``
+cycles is issued at the next advance anyway: that advance carries at most
+one segment, in lane 0, and none if that segment needs a read of the
+flush's bank. So no expiry waits without bound, and a line-rate flow loses
+one segment slot per expiry.
+
+At S3 a flush is dropped when its context is no longer valid, or when an
+operation with the same context index is in flight: lane 0 of the same
+advance, the scoreboard, or S1 and S2. A segment in flight re-arms the
+context, so this case is not an expiry. Otherwise the flush puts out the
+context with reason ``expiry`` and clears its valid bit. It needs no write
+to the macros.
+
+Slice pipeline
+==============
+
+Stages
+------
+
+Edges are counted from the capture of a descriptor in the top input
+register (edge 0). The pipeline from S0 to S5 advances or stalls as a whole:
+its stage clock gates share one registered advance signal, and every
+distance below counts advances.
+
+====== ========= ============================================================
+edge    stage     work
+====== ========= ============================================================
+1       steer     slice number from the hash; broadcast register in the top
+2       queue     slice input queue written
+3       S0        up to two operations issued from the queue head; bank
+                  conflicts and flush slot decided; read rows registered
+                  next to the macros
+4       S1        macros sample the read rows; the valid bits are read
+5       S2        read data (218 ps after the edge) captured next to the
+                  compare logic; lane 1 against lane 0 precomputed
+6       S3        index match, forwarded-state select, key compare,
+                  sequence compare, verdict, new sequence, length, count,
+                  ack, window and timestamps; scoreboard entry allocated
+7       S4        checksum fold with its own forward; descriptors built
+8       S5        write-back sampled by the macros; valid bits and age
+                  stamps written; descriptors in the egress
+====== ========= ============================================================
+
+A verdict leaves the slice at edge 8, within the limit of 9. The top adds
+three egress stages, so a segment that passes alone is on ``cd*`` at edge
+11. ``verdict_latency_cycles`` counts to edge 8.
+
+Issue
+-----
+
+S0 takes up to two operations a cycle from the queue head, in order, into
+lanes 0 and 1. Each bank has one read port. An operation needs a read
+unless an operation with the same index is in S1, S2, S3 or S4 at issue, or
+in lane 0 of the same issue: at its own S3 that operation's result is then
+in the scoreboard or lane 0, and the read data is not used. Two operations
+that need a read of the same bank at different rows cannot issue together,
+and lane 1 waits for the next advance. Two operations with the same index
+issue together and share one read.
+
+Index match and forwarding
+--------------------------
+
+At S3 each lane takes the newest state of its context, in this order of
+priority: lane 0 of the same advance (for lane 1 only), the scoreboard,
+newest first, and the read data. Everything that a later verdict depends on
+(valid, key, seq_next, ack, ts_val, ts_ecr, length and seg_count) is
+computed in S3, so the forwarded state is never a stage behind. Two
+segments of one flow in one advance read the context once and are checked
+together: lane 1 is judged against lane 0's updated state. The compare of
+lane 1's sequence with lane 0's end (P0.seq + P0.payload_len) uses only the
+two descriptors and is precomputed in S2.
+
+The checksum is folded in S4 and has its own S4-to-S4 forward. S3 passes
+the match to S4, where the newest checksum of the context is taken from
+lane 0 of the same advance, from the scoreboard entries, or from the read
+data.
+
+Scoreboard depth
+----------------
+
+An entry is allocated when S3 is captured and lives until two advances
+after the write-back edge, so a segment that read its row at the edge of
+that write, or earlier, finds the entry at its own S3. No read depends on
+the macro's behaviour when a row is read and written on the same edge. With
+S3 at edge 6 and the write at edge 8 an entry lives for 8 - 6 + 2 = 4
+advances, and two are allocated per advance::
+
+    SCOREBOARD_DEPTH = 2 x (write edge - S3 edge + 2) = 2 x 4 = 8
+
+A smaller scoreboard cannot cover the read-to-write-back distance at two a
+cycle, and a larger one has entries that are never matched. The depth is
+therefore fixed at 8 by this formula, and a change to the pipeline changes
+it by the same formula.
+
+Input queue depth
+-----------------
+
+The top counts a credit for each free queue entry of each slice. A credit
+goes round the loop in four cycles: the top spends it when it writes the
+broadcast register (edge 1), the queue is written at edge 2, S0 frees the
+entry at edge 3 at the earliest, ``pd_credit`` is registered at that edge,
+and the top's counter has it back at edge 4, ready for the send at edge 5.
+At two descriptors a cycle, the queue covers the loop with 2 x 4 = 8
+entries. A band register between top and slice would add two cycles to the
+loop and four entries, so it is used only where placement needs it.
+
+Egress depth
+------------
+
+An advance can put out four descriptors: lane 0's closed context and
+passed segment, and lane 1's (a flush uses lane 1's first place). The
+egress holds two advances and drains two descriptors a cycle onto ``cd0``
+and ``cd1``, in order. Because the advance signal is registered, the
+pipeline advances only when the egress will still have room for one whole
+advance after the current one. One flow at line rate puts out at most two
+descriptors an advance, so the egress drains each advance in one cycle and
+the pipeline never stalls. Every segment with PSH at two a cycle gives two
+descriptors an advance (two ``pass``), which also drains in one cycle.
+
+Top
+===
+
+Ingress
+-------
+
+The input register takes both lanes when ``pd_ready`` is high. Behind it a
+four-entry queue feeds the steering stage, which sends up to two
+descriptors a cycle, oldest first, as long as the target slice has a
+credit. When the oldest descriptor cannot go, nothing behind it goes.
+``pd0_ready`` and ``pd1_ready`` are one flip-flop: high when the queue will
+have room for two more descriptors.
+
+Egress merge tree
+-----------------
+
+Seven two-lane merge nodes, three in each band and the root in the east
+band, merge the slices' output lanes. A node forwards up to two descriptors
+a cycle, either lanes 0 and 1 of one input or the head of each input, with
+round-robin between the inputs. It never passes a younger descriptor of an
+input ahead of an older one, and its lane 0 always carries the older one.
+So a slice's order holds through the tree, and a slice that passes every
+segment alone still runs at two a cycle. Each node has a registered output,
+and the root's output register drives ``cd*``. The node that takes slices
+*2k* and *2k+1* sets bit 196 of the slice field, the next level bit 197 and
+the root bit 198.
+
+Register bridge and fan-out
+---------------------------
+
+``csr_bridge`` crosses from ``reg_clk`` to ``clk`` with a four-phase level
+handshake. The request and acknowledge levels are each reset by their own
+side's reset. The register side raises its request only while the
+synchronized acknowledge and the synchronized core-reset state are both
+low, and after its own reset it waits for the acknowledge to fall before it
+starts. The core side finishes any access that it has started before it
+answers. ``config_fanout`` registers the configuration bus on its way to the
+slices and returns the addressed slice's answer.
+
+Clocks, reset and scan
+======================
+
+``clk`` is the core clock (1.1 GHz, 0.909 ns) and ``reg_clk`` the register
+clock (250 MHz, 4.0 ns), asynchronous to it. In the shift mode every clock
+runs at 200 MHz (5.0 ns).
+
+Each reset passes a two-stage synchronizer on both edges, and the logic
+sees only the synchronized, synchronous reset. ``pd*_ready``, ``cd*_valid``
+and ``csr_ack`` are cleared from the first synchronizer stage, one edge
+before the logic behind them, so no handshake completes while that logic is
+in reset. A slice receives the core reset from the top's synchronizer
+through one more register.
+
+Scan uses mux-D flip-flops. ASAP7 scan flip-flops have no asynchronous
+reset and only an inverted output, so every register uses a synchronous
+reset and the chains invert. Reset synchronizer flip-flops stay out of the
+chains. Clock gates are ``ICGx1`` behind the ``clock_gate`` wrapper with
+``scan_en`` on the test enable. Each chain stays in one clock domain. A
+slice has eight chains and the top logic four.

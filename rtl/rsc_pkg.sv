@@ -1,0 +1,161 @@
+// Field layouts, parameters and codes shared by both levels
+package rsc_pkg;
+
+  // sizes
+  localparam int SLICES = 8;
+  localparam int LANES = 2;
+  localparam int PD_WIDTH = 512;
+  localparam int CD_WIDTH = 256;
+  localparam int ROWS = 128;
+  localparam int ROW_BITS = 7;
+  localparam int INDEX_BITS = 8;
+  localparam int MACROS_PER_BANK = 8;
+  localparam int MACRO_BITS = 64;
+  localparam int CONTEXT_BITS = MACROS_PER_BANK * MACRO_BITS;
+  localparam int SCAN_CHAINS_SLICE = 8;
+  localparam int SCAN_CHAINS_TOP = 4;
+  localparam int SCAN_CHAINS = SLICES * SCAN_CHAINS_SLICE + SCAN_CHAINS_TOP;
+
+  // pipeline
+  // Entries live from S3 capture to two advances after the write-back edge,
+  // so the scoreboard holds 2 x (5 - 3 + 2) = 8 entries.
+  localparam int S3_EDGE = 3;
+  localparam int WRITE_EDGE = 5;
+  localparam int SCOREBOARD_ADVANCES = WRITE_EDGE - S3_EDGE + 2;
+  localparam int SCOREBOARD_DEPTH = LANES * SCOREBOARD_ADVANCES;
+  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH + 1);
+
+  // parser descriptor (pd*_data at the top)
+  typedef struct packed {
+    logic [155:0] reserved;       // 511:356
+    logic         l4_ok;          // 355
+    logic [31:0]  rss_hash;       // 354:323
+    logic [31:0]  handle;         // 322:291
+    logic [15:0]  payload_csum;   // 290:275
+    logic [15:0]  payload_len;    // 274:259
+    logic [31:0]  ts_ecr;         // 258:227
+    logic [31:0]  ts_val;         // 226:195
+    logic         ts_present;     // 194
+    logic [1:0]   ecn;            // 193:192
+    logic [7:0]   flags;          // 191:184
+    logic [15:0]  window;         // 183:168
+    logic [31:0]  ack;            // 167:136
+    logic [31:0]  seq;            // 135:104
+    logic [7:0]   protocol;       // 103:96
+    logic [15:0]  dst_port;       // 95:80
+    logic [15:0]  src_port;       // 79:64
+    logic [31:0]  dst_ip;         // 63:32
+    logic [31:0]  src_ip;         // 31:0
+  } parser_desc_t;
+
+  // TCP flag bits
+  localparam int FLAG_FIN = 0;
+  localparam int FLAG_SYN = 1;
+  localparam int FLAG_RST = 2;
+  localparam int FLAG_PSH = 3;
+  localparam int FLAG_ACK = 4;
+  localparam int FLAG_URG = 5;
+  localparam int FLAG_ECE = 6;
+  localparam int FLAG_CWR = 7;
+
+  localparam logic [1:0] ECN_CE = 2'b11;
+
+  // slice descriptor (broadcast from the top to every slice)
+  typedef struct packed {
+    logic              bank;           // 331      rss_hash[3]
+    logic [6:0]        row;            // 330:324  rss_hash[10:4]
+    logic              l4_ok;          // 323
+    logic [31:0]       handle;         // 322:291
+    logic [15:0]       payload_csum;   // 290:275
+    logic [15:0]       payload_len;    // 274:259
+    logic [31:0]       ts_ecr;         // 258:227
+    logic [31:0]       ts_val;         // 226:195
+    logic              ts_present;     // 194
+    logic [1:0]        ecn;            // 193:192
+    logic [7:0]        flags;          // 191:184
+    logic [15:0]       window;         // 183:168
+    logic [31:0]       ack;            // 167:136
+    logic [31:0]       seq;            // 135:104
+    logic [103:0]      key;            // 103:0    five-tuple
+  } slice_desc_t;
+
+  localparam int SD_WIDTH = $bits(slice_desc_t);
+
+  // flow context, one row across a bank
+  typedef struct packed {
+    logic              ce_seen;        // 393
+    logic [5:0]        seg_count;      // 392:387
+    logic [31:0]       seq_first;      // 386:355
+    logic [31:0]       tail_handle;    // 354:323
+    logic [31:0]       head_handle;    // 322:291
+    logic [15:0]       checksum;       // 290:275
+    logic [15:0]       length;         // 274:259
+    logic [31:0]       ts_ecr;         // 258:227
+    logic [31:0]       ts_val;         // 226:195
+    logic              ts_present;     // 194
+    logic [1:0]        ecn_head;       // 193:192
+    logic [7:0]        flags;          // 191:184
+    logic [15:0]       window;         // 183:168
+    logic [31:0]       ack;            // 167:136
+    logic [31:0]       seq_next;       // 135:104
+    logic [103:0]      key;            // 103:0
+  } context_t;
+
+  localparam int CTX_WIDTH = $bits(context_t);
+
+  // close reasons in the coalesced descriptor
+  typedef enum logic [2:0] {
+    REASON_PASS    = 3'd0,
+    REASON_LIMIT   = 3'd1,
+    REASON_REPLACE = 3'd2,
+    REASON_CLOSE   = 3'd3,
+    REASON_EXPIRY  = 3'd4
+  } reason_t;
+
+  // coalesced descriptor at the slice port; the top adds the slice number
+  // (bits 198:196) and zero bits 255:199
+  typedef struct packed {
+    reason_t           reason;         // 195:193
+    logic              ce_seen;        // 192
+    logic [1:0]        ecn_head;       // 191:190
+    logic [7:0]        flags;          // 189:182
+    logic [5:0]        seg_count;      // 181:176
+    logic [15:0]       checksum;       // 175:160
+    logic [15:0]       length;         // 159:144
+    logic [15:0]       window;         // 143:128
+    logic [31:0]       ack;            // 127:96
+    logic [31:0]       seq_first;      // 95:64
+    logic [31:0]       tail_handle;    // 63:32
+    logic [31:0]       head_handle;    // 31:0
+  } coalesced_desc_t;
+
+  localparam int SCD_WIDTH = $bits(coalesced_desc_t);
+  localparam int SLICE_FIELD_LSB = SCD_WIDTH;
+
+  // merge verdicts
+  typedef enum logic [2:0] {
+    VERDICT_OPEN            = 3'd0,
+    VERDICT_MERGE           = 3'd1,
+    VERDICT_MERGE_AND_CLOSE = 3'd2,
+    VERDICT_CLOSE_THEN_OPEN = 3'd3,
+    VERDICT_CLOSE_THEN_PASS = 3'd4,
+    VERDICT_PASS            = 3'd5
+  } verdict_t;
+
+  // slice register offsets (cfg_addr, word address)
+  localparam logic [9:0] CFG_CONTROL = 10'h000;
+  localparam logic [9:0] CFG_LIMITS = 10'h001;
+  localparam logic [9:0] CFG_EXPIRY = 10'h002;
+  localparam logic [9:0] CFG_FLUSH_WAIT = 10'h003;
+  localparam logic [9:0] CFG_MERGED = 10'h004;
+  localparam logic [9:0] CFG_EMITTED = 10'h005;
+  localparam logic [9:0] CFG_EXPIRED = 10'h006;
+
+  // register reset values
+  localparam logic [15:0] LENGTH_LIMIT_RESET = 16'd65000;
+  localparam logic [5:0] SEGMENT_LIMIT_RESET = 6'd44;
+  localparam logic [23:0] EPOCH_CYCLES_RESET = 24'd65536;
+  localparam logic [7:0] FLUSH_WAIT_RESET = 8'd32;
+
+endpackage
