@@ -14,7 +14,10 @@ module context_bank (
   localparam int MACROS = rsc_pkg::MACROS_PER_BANK;
 
   for (genvar m = 0; m < MACROS; m++) begin : g_macro
+    // the spare columns of the last macros are never read
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [63:0] macro_read;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic [63:0] macro_write;
     logic [63:0] macro_mask;
 

@@ -1,6 +1,9 @@
 // Field layouts, parameters and codes shared by both levels
 package rsc_pkg;
 
+  // The package serves both levels, so each level leaves some names unused.
+  /* verilator lint_off UNUSEDPARAM */
+
   // sizes
   localparam int SLICES = 8;
   localparam int LANES = 2;
@@ -157,5 +160,68 @@ package rsc_pkg;
   localparam logic [5:0] SEGMENT_LIMIT_RESET = 6'd44;
   localparam logic [23:0] EPOCH_CYCLES_RESET = 24'd65536;
   localparam logic [7:0] FLUSH_WAIT_RESET = 8'd32;
+
+  // slice pipeline
+  localparam int EGRESS_ROWS = 2;
+  localparam int ROW_SLOTS = 4;
+  localparam int CONTEXTS = 2 * ROWS;
+
+  typedef logic [INDEX_BITS-1:0] index_t;
+
+  // operation in one lane of the slice pipeline; a flush uses only the index
+  typedef struct packed {
+    logic              flush;
+    slice_desc_t       desc;
+  } slice_op_t;
+
+  // state that an operation leaves in its context, as the scoreboard holds it
+  typedef struct packed {
+    logic              valid;
+    index_t            index;
+    context_t          ctx;
+  } sb_entry_t;
+
+  // S3 result of one lane; ctx is the context that is merged or closed
+  typedef struct packed {
+    logic              flush;
+    logic              flush_close;
+    verdict_t          verdict;
+    logic              rebuild;        // the context is opened from desc
+    logic              valid_after;
+    logic              same_index;     // lane 1 shares lane 0's context
+    logic              follows_merge;  // lane 1 merges behind lane 0's merge
+    logic              odd;            // context length before the merge is odd
+    logic [1:0]        csum_ahead;     // checksum from S4 lane 1 or lane 0
+    logic [15:0]       csum_pair;      // both payload sums, folded in order
+    logic [31:0]       seq_end;
+    slice_desc_t       desc;
+    context_t          ctx;
+  } lane_result_t;
+
+  /* verilator lint_on UNUSEDPARAM */
+
+  // context opened from one segment; the index and l4_ok are not part of it
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic context_t opened_context(slice_desc_t segment, logic [31:0] seq_end);
+    context_t opened;
+    opened.key = segment.key;
+    opened.seq_next = seq_end;
+    opened.ack = segment.ack;
+    opened.window = segment.window;
+    opened.flags = segment.flags;
+    opened.ecn_head = segment.ecn;
+    opened.ts_present = segment.ts_present;
+    opened.ts_val = segment.ts_val;
+    opened.ts_ecr = segment.ts_ecr;
+    opened.length = segment.payload_len;
+    opened.checksum = segment.payload_csum;
+    opened.head_handle = segment.handle;
+    opened.tail_handle = segment.handle;
+    opened.seq_first = segment.seq;
+    opened.seg_count = 6'd1;
+    opened.ce_seen = segment.ecn == ECN_CE;
+    return opened;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
 endpackage

@@ -1,0 +1,76 @@
+{
+  "top": "rsc_slice",
+  "files": [
+    "rtl/rsc_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sync_cell.sv",
+    "rtl/sram_1r1w_128x64.sv",
+    "rtl/context_bank.sv",
+    "rtl/checksum_fold.sv",
+    "rtl/merge_verdict.sv",
+    "rtl/inflight_scoreboard.sv",
+    "rtl/context_update.sv",
+    "rtl/slice_ingress.sv",
+    "rtl/timer_wheel.sv",
+    "rtl/flush_arbiter.sv",
+    "rtl/slice_egress.sv",
+    "rtl/slice_config.sv",
+    "rtl/rsc_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "rsc_slice_tb",
+    "files": [
+      "tb/rsc_model_pkg.sv",
+      "tb/rsc_traffic_pkg.sv",
+      "tb/rsc_slice_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload",
+      "+test=pairs",
+      "+test=limits",
+      "+test=psh",
+      "+test=reset",
+      "+test=expiry",
+      "+test=expiry_race",
+      "+test=mix +seed=1",
+      "+test=mix +seed=2"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/rsc_model_pkg.sv",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/rsc_slice.mk",
+    "sdc": [
+      "constraints/rsc_slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_desc_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

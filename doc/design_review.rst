@@ -1,0 +1,109 @@
+====================================
+Design review of the engine plan
+====================================
+
+The plan was reviewed once before design work, by reviewers who had no part
+in it and who were given only the requirements and the plan. Each finding
+below comes with the case that fails under the plan as first written. The
+specification already contains every fix. The last column names the bench
+run or the flow run that covers the finding; bench runs are named by their
+plusargs (``test=NAME``) at the level given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 34 30 23
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - Flows A (bank 0, lane 0) and B (bank 1, lane 1) every cycle. With
+       entries held from the read to one edge after the write, ten entries
+       are live for eight slots, so the rate falls to 1.6 a cycle. A packet
+       of the same flow four cycles behind reads at the write edge and
+       reaches S3 after its entry was freed.
+     - The index match moves into S3 with the select. Entries are
+       allocated at S3 capture and freed two advances after the write, so
+       ``SCOREBOARD_DEPTH`` = 2 x 4 = 8 by formula.
+     - slice and top ``test=two_banks`` and ``test=distance``
+   * - R2
+     - high
+     - One flow at two a cycle. Length, count and checksum were updated in
+       S4 but forwarded at S3, so the next pair merged onto stale values.
+     - Everything a later verdict needs is computed in S3; the checksum has
+       its own S4-to-S4 forward.
+     - slice and top ``test=line_rate``
+   * - R3
+     - high
+     - A slice puts out a closed context on lane 0 and the PSH segment on
+       lane 1 in one cycle; one 2:1 tree per lane lets the PSH segment
+       leave first, and a slice that passes every segment runs at one a
+       cycle.
+     - Seven two-lane merge nodes that never pass a younger descriptor of
+       an input; ``cd1_ready`` is never high without ``cd0_ready``.
+     - top ``test=close_pass``
+   * - R4
+     - medium
+     - Two PSH segments of two open flows in one cycle give four
+       descriptors in one advance, and the slice had two output lanes and
+       no stall.
+     - The pipeline advances or stalls as a whole; the egress takes four
+       descriptors an advance and stalls the pipeline when full.
+     - slice and top ``test=close_pass``
+   * - R5
+     - medium
+     - One flow at two a cycle into one slice; a six-cycle credit loop with
+       an eight-entry queue gives 1.33 a cycle, and twelve full-width
+       entries cost 6,144 flip-flops.
+     - Queue depth is twice the credit loop, only used fields are stored,
+       and the band register is used only where placement needs it.
+     - top ``test=workload`` (``desc_per_kcycle``); trial synthesis cell
+       count in runs/
+   * - R6
+     - high
+     - A register reset alone after an odd number of accesses leaves a
+       toggle handshake unequal; a core reset alone gives ``csr_ack``
+       during the reset and repeats the last write.
+     - Four-phase level handshake, each level reset by its own side; the
+       register side waits for the acknowledge and the core-reset state to
+       be low.
+     - top ``test=resets``
+   * - R7
+     - high
+     - A line-rate flow takes its bank's read slot every cycle, so an
+       expiry of another flow in that bank waits as long as the flow runs.
+     - A packet whose context is in flight gives up its read; a flush that
+       has waited ``FLUSH_WAIT`` cycles takes lane 1 of the next advance;
+       a flush writes no macro.
+     - slice and top ``test=expiry``
+   * - R8
+     - high
+     - ``rst_n`` falls mid-cycle with both lanes valid; two transfers
+       complete as the input register resets, and the asynchronous edge
+       reaches thousands of synchronous-reset inputs at any time.
+     - Both reset edges are synchronized; handshake outputs clear one edge
+       before the logic behind them.
+     - top ``test=resets``; four-state reset simulation
+   * - R9
+     - medium
+     - The north band carries about 1,640 horizontal nets on M4 and M6
+       only, and the slice port edge offers 1,145 M5 pin slots for 1,640
+       pins.
+     - Bands of 90 um; slice pins on M3 and M5. The broadcast is cut to
+       the 332 bits that a slice uses.
+     - top global route overflow; slice pin placement
+   * - R10
+     - medium
+     - 45% of 110 x 176 um leaves 4,218 um2 for cells after the macros,
+       while the planned registers alone are about 4,386 um2.
+     - The slice outline is set from the trial synthesis.
+     - trial synthesis area and starting utilization in runs/
+   * - R11
+     - medium
+     - The plan put a power mesh on M8 and M9 although the top is limited
+       to M7, and the kit gives M8 and M9 no resistance.
+     - The top grid ends at M7 with M7 straps as supply pins.
+     - sign-off routing and IR checks of ``rsc_top``

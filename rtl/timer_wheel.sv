@@ -1,0 +1,56 @@
+// Expiry timer of the slice contexts. A cycle counter advances a 2-bit
+// epoch every epoch_cycles cycles, and a pointer visits one context per
+// cycle. A valid context whose stamp lags the epoch by two or more is handed
+// to the flush arbiter, and the pointer waits until that flush has issued.
+module timer_wheel
+  import rsc_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  input  logic [23:0]           epoch_cycles,
+  input  logic [CONTEXTS-1:0]   context_valid,
+  input  logic [CONTEXTS-1:0][1:0] context_age,
+  input  logic                  hold,
+
+  output logic [1:0]            epoch,
+  output logic                  expired,
+  output index_t                pointer
+);
+
+  logic [23:0] cycle_count;
+  logic        epoch_end;
+  logic        enabled;
+  logic [1:0]  distance;
+
+  assign enabled = epoch_cycles != '0;
+  assign epoch_end = cycle_count >= epoch_cycles - 24'd1;
+
+  // epoch
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cycle_count <= '0;
+      epoch <= '0;
+    end else if (!enabled) begin
+      cycle_count <= '0;
+    end else if (epoch_end) begin
+      cycle_count <= '0;
+      epoch <= epoch + 2'd1;
+    end else begin
+      cycle_count <= cycle_count + 24'd1;
+    end
+  end
+
+  // pointer visit
+  assign distance = epoch - context_age[pointer];
+  assign expired = enabled & context_valid[pointer] & distance >= 2'd2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pointer <= '0;
+    end else if (!hold) begin
+      pointer <= pointer + 8'd1;
+    end
+  end
+
+endmodule

@@ -1,0 +1,882 @@
+// Self-checking bench of one rsc_slice, driven as the top drives it
+module rsc_slice_tb;
+  import rsc_pkg::*;
+  import rsc_model_pkg::*;
+  import rsc_traffic_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam longint PIPELINE_EMPTY_CYCLES = 30;
+  localparam logic [31:0] LIMITS_RESET = {10'd0, SEGMENT_LIMIT_RESET, LENGTH_LIMIT_RESET};
+
+  typedef enum int {
+    READY_HIGH,
+    READY_RANDOM,
+    READY_BURSTY,
+    READY_LOW
+  } ready_mode_t;
+
+  typedef struct {
+    bit write;
+    logic [9:0] word;
+    logic [31:0] data;
+    logic [31:0] expected;
+  } cfg_request_t;
+
+  // clock
+  real period_ns = 0.909;
+  real clk_high_ns = 0.454;
+  real clk_low_ns = 0.455;
+  real drive_ns = 0.227;
+  logic clk = 1'b0;
+
+  initial begin : core_clock
+    int period_ps;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.909;
+    period_ps = int'(period_ns * 1000.0);
+    clk_high_ns = (period_ps / 2) / 1000.0;
+    clk_low_ns = (period_ps - period_ps / 2) / 1000.0;
+    drive_ns = (period_ps / 4) / 1000.0;
+    forever begin
+      #(clk_low_ns) clk = 1'b1;
+      #(clk_high_ns) clk = 1'b0;
+    end
+  end
+
+  // ports
+  logic rst_n = 1'b0;
+  logic pd0_valid = 1'b0;
+  logic [SD_WIDTH-1:0] pd0_data = '0;
+  logic pd1_valid = 1'b0;
+  logic [SD_WIDTH-1:0] pd1_data = '0;
+  logic [1:0] pd_credit;
+  logic cd0_valid;
+  logic [SCD_WIDTH-1:0] cd0_data;
+  logic cd0_ready = 1'b0;
+  logic cd1_valid;
+  logic [SCD_WIDTH-1:0] cd1_data;
+  logic cd1_ready = 1'b0;
+  logic cfg_req = 1'b0;
+  logic cfg_we = 1'b0;
+  logic [9:0] cfg_addr = '0;
+  logic [31:0] cfg_wdata = '0;
+  logic cfg_ack;
+  logic [31:0] cfg_rdata;
+  logic scan_en = 1'b0;
+  logic [SCAN_CHAINS_SLICE-1:0] scan_in = '0;
+  logic [SCAN_CHAINS_SLICE-1:0] scan_out;
+
+  rsc_slice dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .pd0_valid (pd0_valid),
+    .pd0_data  (pd0_data),
+    .pd1_valid (pd1_valid),
+    .pd1_data  (pd1_data),
+    .pd_credit (pd_credit),
+    .cd0_valid (cd0_valid),
+    .cd0_data  (cd0_data),
+    .cd0_ready (cd0_ready),
+    .cd1_valid (cd1_valid),
+    .cd1_data  (cd1_data),
+    .cd1_ready (cd1_ready),
+    .cfg_req   (cfg_req),
+    .cfg_we    (cfg_we),
+    .cfg_addr  (cfg_addr),
+    .cfg_wdata (cfg_wdata),
+    .cfg_ack   (cfg_ack),
+    .cfg_rdata (cfg_rdata),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  // model, scoreboard and traffic
+  slice_model model;
+  descriptor_scoreboard board;
+  flow_source flows [$];
+  slot_t pending [$];
+  slot_t presented;
+  bit presenting = 0;
+  bit hold_traffic = 0;
+  parser_desc_t sent_lane0;
+  parser_desc_t sent_lane1;
+  bit send_lane0 = 0;
+  bit send_lane1 = 0;
+  ready_mode_t ready_mode = READY_HIGH;
+  int burst_left = 0;
+  int credits = QUEUE_DEPTH;
+
+  cfg_request_t cfg_queue [$];
+  cfg_request_t cfg_driven;
+  cfg_request_t cfg_answer;
+  bit cfg_answer_due = 0;
+
+  longint cycle = 0;
+  longint watchdog_cycles = 40000;
+  longint last_accept_cycle = 0;
+  int measure_cycles_left = 0;
+  int measured_transfers = 0;
+  int starved_cycles = 0;
+  int same_flow_pairs [int];
+
+  logic [2:0] reset_seen = '0;
+  bit judged = 0;
+
+  function automatic void finish_run();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", error_count);
+    end
+    $finish;
+  endfunction
+
+  function automatic void collect();
+    coalesced_desc_t d;
+    while (model.produced.size() > 0) begin
+      d = model.produced.pop_front();
+      board.expect_descriptor({{(CD_WIDTH-SCD_WIDTH){1'b0}}, d});
+    end
+  endfunction
+
+  function automatic void accept(input parser_desc_t p);
+    if (board.loose) begin
+      board.accept_loose(to_slice_desc(p), flow_id_of(p), 0);
+    end else begin
+      model.process(to_slice_desc(p), cycle);
+      collect();
+      board.accept_segment();
+    end
+    last_accept_cycle = cycle;
+    if (trace) $display("cycle %0d: flow %0d takes %08h seq %08h len %0d flags %02h, %s", cycle, flow_id_of(p),
+                        p.handle, p.seq, p.payload_len, p.flags, model.last_verdict.name());
+  endfunction
+
+  // The queue is empty after reset, so the sender holds eight credits again.
+  function automatic void reset_acted();
+    board.discard_in_flight("slice reset");
+    model.reset();
+    credits = QUEUE_DEPTH;
+  endfunction
+
+  // Port rules that hold in every cycle once reset has acted
+  lane1_valid_needs_lane0: assert property (@(posedge clk) disable iff (!judged) cd1_valid |-> cd0_valid)
+    else report_error("cd1_valid without cd0_valid");
+  credit_range: assert property (@(posedge clk) disable iff (!judged) pd_credit != 2'd3)
+    else report_error("pd_credit of 3");
+
+  // core edge: transfers, checks, then the next cycle's inputs
+  always @(posedge clk) begin : core_edge
+    bit in_reset;
+    bit normal;
+    int lanes;
+    int pair_key;
+    verdict_t verdict0;
+
+    cycle++;
+    reset_seen = {reset_seen[1:0], !rst_n};
+
+    // rst_n is synchronous, so the outputs are judged from the edge after it
+    in_reset = reset_seen[1];
+    if (in_reset) judged = 1;
+    normal = judged && !in_reset;
+
+    if (cycle > watchdog_cycles) begin
+      report_error($sformatf("watchdog: still running after %0d cycles", cycle));
+      finish_run();
+    end
+
+    // outputs during reset
+    if (judged && in_reset) begin
+      if (pd_credit !== 2'd0 || cd0_valid !== 1'b0 || cd1_valid !== 1'b0 || cfg_ack !== 1'b0 || cfg_rdata !== 32'd0) begin
+        report_error($sformatf("cycle %0d: outputs not idle in reset (credit %0d cd_valid %b%b cfg_ack %b)",
+                               cycle, pd_credit, cd1_valid, cd0_valid, cfg_ack));
+      end
+    end
+
+    if (normal) begin
+      // credits never come back faster than they were spent
+      credits += int'(pd_credit);
+      if (credits > QUEUE_DEPTH) begin
+        report_error($sformatf("cycle %0d: %0d credits, more than the queue holds", cycle, credits));
+        credits = QUEUE_DEPTH;
+      end
+
+      // configuration answer in the cycle after the request
+      if (cfg_ack !== cfg_answer_due) begin
+        report_error($sformatf("cycle %0d: cfg_ack %b, expected %b", cycle, cfg_ack, cfg_answer_due));
+      end
+      if (cfg_ack !== 1'b1 && cfg_rdata !== 32'd0) begin
+        report_error($sformatf("cycle %0d: cfg_rdata %08h without cfg_ack", cycle, cfg_rdata));
+      end
+      if (cfg_ack === 1'b1 && cfg_answer_due && !cfg_answer.write) begin
+        check_value($sformatf("cycle %0d: slice register %0d", cycle, cfg_answer.word), cfg_rdata, cfg_answer.expected);
+      end
+    end
+
+    // writer transfers, lane 0 first
+    if (judged) begin
+      if (cd0_valid && cd0_ready) board.observe({{(CD_WIDTH-SCD_WIDTH){1'b0}}, cd0_data}, cycle);
+      if (cd1_valid && cd1_ready) board.observe({{(CD_WIDTH-SCD_WIDTH){1'b0}}, cd1_data}, cycle);
+    end
+    if (reset_seen[2:1] == 2'b01) reset_acted();
+
+    // the request that the slice takes at this edge is answered in the next cycle
+    cfg_answer = cfg_driven;
+    cfg_answer_due = cfg_req && rst_n;
+
+    // the slice writes its queue with the lanes of the last cycle
+    verdict0 = VERDICT_OPEN;
+    if (send_lane0 && rst_n) begin
+      accept(sent_lane0);
+      verdict0 = model.last_verdict;
+    end
+    if (send_lane1 && rst_n) begin
+      accept(sent_lane1);
+      if (send_lane0 && flow_id_of(sent_lane0) == flow_id_of(sent_lane1)) begin
+        pair_key = 8 * int'(verdict0) + int'(model.last_verdict);
+        same_flow_pairs[pair_key] = 1;
+      end
+    end
+
+    // up to two descriptors for the next cycle, as far as the credits go
+    send_lane0 = 0;
+    send_lane1 = 0;
+    lanes = 0;
+    if (!presenting && pending.size() > 0 && !hold_traffic && rst_n) begin
+      presented = pending.pop_front();
+      presenting = 1;
+    end
+    if (presenting) begin
+      if (presented.valid0 && credits >= 1) begin
+        send_lane0 = 1;
+        sent_lane0 = presented.d0;
+        presented.valid0 = 0;
+        lanes++;
+      end
+      if (presented.valid1 && !presented.valid0 && credits >= lanes + 1) begin
+        send_lane1 = 1;
+        sent_lane1 = presented.d1;
+        presented.valid1 = 0;
+        lanes++;
+      end
+      if (!presented.valid0 && !presented.valid1) begin
+        presenting = 0;
+      end else if (lanes == 0) begin
+        starved_cycles++;
+      end
+    end
+    credits -= lanes;
+    if (measure_cycles_left > 0) begin
+      measured_transfers += lanes;
+      measure_cycles_left--;
+    end
+
+    // next cycle's inputs, away from the edge
+    #(drive_ns);
+    pd0_valid = send_lane0;
+    pd1_valid = send_lane1;
+    pd0_data = send_lane0 ? to_slice_desc(sent_lane0) : SD_WIDTH'({11{$urandom}});
+    pd1_data = send_lane1 ? to_slice_desc(sent_lane1) : SD_WIDTH'({11{$urandom}});
+
+    if (cfg_queue.size() > 0) begin
+      cfg_driven = cfg_queue.pop_front();
+      cfg_req = 1'b1;
+      cfg_we = cfg_driven.write;
+      cfg_addr = cfg_driven.word;
+      cfg_wdata = cfg_driven.data;
+    end else begin
+      cfg_req = 1'b0;
+      cfg_we = 1'($urandom);
+      cfg_addr = 10'($urandom);
+      cfg_wdata = $urandom;
+    end
+
+    case (ready_mode)
+      READY_HIGH: begin
+        cd0_ready = 1'b1;
+        cd1_ready = 1'b1;
+      end
+      READY_LOW: begin
+        cd0_ready = 1'b0;
+        cd1_ready = 1'b0;
+      end
+      READY_BURSTY: begin
+        if (burst_left > 0) begin
+          burst_left--;
+          cd0_ready = 1'b0;
+        end else begin
+          if ($urandom_range(0, 199) == 0) burst_left = $urandom_range(10, 60);
+          cd0_ready = $urandom_range(0, 7) != 0;
+        end
+        cd1_ready = cd0_ready && $urandom_range(0, 3) != 0;
+      end
+      default: begin
+        cd0_ready = $urandom_range(0, 3) != 0;
+        cd1_ready = cd0_ready && $urandom_range(0, 2) != 0;
+      end
+    endcase
+  end
+
+  // configuration bus; the model follows each write as it is queued
+  function automatic void cfg_write(input logic [9:0] word, input logic [31:0] data);
+    cfg_request_t request;
+    request = '{write: 1, word: word, data: data, expected: 32'd0};
+    cfg_queue.push_back(request);
+    model.write_register(word, data);
+  endfunction
+
+  function automatic void cfg_read(input logic [9:0] word);
+    cfg_request_t request;
+    request = '{write: 0, word: word, data: $urandom, expected: model.read_register(word)};
+    cfg_queue.push_back(request);
+  endfunction
+
+  task automatic cfg_wait();
+    while (cfg_queue.size() > 0) @(posedge clk);
+    repeat (3) @(posedge clk);
+  endtask
+
+  task automatic check_registers();
+    for (int word = 0; word < 8; word++) cfg_read(10'(word));
+    cfg_read(10'h3FF);
+    cfg_wait();
+  endtask
+
+  // traffic helpers
+  function automatic flow_source add_flow(input int bank, input int row);
+    flow_source flow;
+    logic [31:0] hash;
+    hash = hash_for($urandom_range(0, SLICES - 1), bank, row);
+    flow = new(flows.size(), hash);
+    flows.push_back(flow);
+    return flow;
+  endfunction
+
+  function automatic void queue_slot(input slot_t s);
+    if (s.valid0) board.add_segment(s.d0.handle, flow_id_of(s.d0));
+    if (s.valid1) board.add_segment(s.d1.handle, flow_id_of(s.d1));
+    pending.push_back(s);
+  endfunction
+
+  function automatic int odd_length();
+    return 2 * $urandom_range(0, 729) + 1;
+  endfunction
+
+  task automatic play();
+    while (pending.size() > 0 || presenting) @(posedge clk);
+  endtask
+
+  // Waits until every expected descriptor has left and the pipeline is empty.
+  task automatic settle(input string when, input int timeout);
+    int waited;
+    waited = 0;
+    while ((pending.size() > 0 || presenting || board.outstanding() > 0
+            || cycle - last_accept_cycle < PIPELINE_EMPTY_CYCLES) && waited < timeout) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= timeout) begin
+      report_error($sformatf("%s: not settled after %0d cycles (%0d slots waiting)", when, timeout, pending.size()));
+      board.report_outstanding(when);
+    end
+    repeat (16) @(posedge clk);
+  endtask
+
+  // A FIN closes the context of every flow and passes itself.
+  task automatic drain(input string when);
+    if (ready_mode == READY_LOW) ready_mode = READY_RANDOM;
+    foreach (flows[i]) queue_slot(lane0_only(flows[i].segment(0, FLAGS_FIN)));
+    settle(when, 6000);
+    board.check_drained(when);
+    check_registers();
+  endtask
+
+  task automatic slice_reset(input int cycles);
+    @(posedge clk);
+    #(drive_ns * 0.5);
+    rst_n = 1'b0;
+    repeat (cycles) @(posedge clk);
+    #(drive_ns * 0.5);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic require_pair(input verdict_t lane0, input verdict_t lane1, input string what);
+    if (!same_flow_pairs.exists(8 * int'(lane0) + int'(lane1))) begin
+      report_error($sformatf("the stimulus never reached: %s", what));
+    end
+  endtask
+
+  // one flow on both lanes, every cycle the credits allow
+  task automatic test_workload();
+    flow_source stream;
+    int window;
+    watchdog_cycles = 8000;
+    slice_reset(8);
+    stream = add_flow(1, 37);
+    for (int i = 0; i < 2600; i++) begin
+      queue_slot(pair_of(stream, KIND_IN_ORDER, $urandom_range(64, 1460), stream, KIND_IN_ORDER, $urandom_range(64, 1460)));
+    end
+    repeat (300) @(posedge clk);
+    window = 2000;
+    measured_transfers = 0;
+    measure_cycles_left = window;
+    while (measure_cycles_left > 0) @(posedge clk);
+    $display("FIGURE desc_per_kcycle %0d", measured_transfers * 1000 / window);
+    drain("workload");
+  endtask
+
+  // two flows in two banks, and one context at every distance
+  task automatic test_pairs();
+    flow_source a;
+    flow_source b;
+    flow_source c;
+    flow_source x;
+    flow_source fillers [$];
+    flow_source filler;
+    watchdog_cycles = 12000;
+    slice_reset(8);
+    a = add_flow(0, 20);
+    b = add_flow(1, 20);
+    c = add_flow(0, 21);
+
+    // two flows in two banks at two a cycle
+    for (int i = 0; i < 300; i++) begin
+      queue_slot(pair_of(a, KIND_IN_ORDER, odd_length(), b, KIND_IN_ORDER, odd_length()));
+    end
+
+    // two rows of one bank in one cycle
+    for (int i = 0; i < 150; i++) begin
+      if (i % 2 == 0) queue_slot(pair_of(a, KIND_IN_ORDER, odd_length(), c, KIND_IN_ORDER, odd_length()));
+      else queue_slot(pair_of(c, KIND_IN_ORDER, odd_length(), a, KIND_IN_ORDER, odd_length()));
+    end
+    play();
+
+    // one flow at distances 0 to 6 between its segments
+    x = add_flow(1, 90);
+    fillers.push_back(add_flow(1, 91));
+    fillers.push_back(add_flow(0, 90));
+    fillers.push_back(add_flow(0, 5));
+    for (int distance = 0; distance <= 6; distance++) begin
+      for (int i = 0; i < 24; i++) begin
+        if (distance == 0) begin
+          queue_slot(pair_of(x, KIND_IN_ORDER, odd_length(), x, KIND_IN_ORDER, odd_length()));
+        end else begin
+          filler = fillers[$urandom_range(0, fillers.size() - 1)];
+          if ($urandom_range(0, 1) == 0) queue_slot(lane0_only(x.mergeable(odd_length())));
+          else queue_slot(pair_of(filler, KIND_IN_ORDER, odd_length(), x, KIND_IN_ORDER, odd_length()));
+          for (int gap = 1; gap < distance; gap++) begin
+            filler = fillers[$urandom_range(0, fillers.size() - 1)];
+            case ($urandom_range(0, 3))
+              0: queue_slot(idle_slot());
+              1: queue_slot(lane0_only(filler.mergeable(odd_length())));
+              2: queue_slot(lane1_only(filler.mergeable(odd_length())));
+              default: queue_slot(pair_of(filler, KIND_IN_ORDER, odd_length(), fillers[0], KIND_IN_ORDER, odd_length()));
+            endcase
+          end
+        end
+      end
+    end
+    play();
+
+    // random distances under random cd ready
+    ready_mode = READY_RANDOM;
+    for (int i = 0; i < 600; i++) begin
+      filler = fillers[$urandom_range(0, fillers.size() - 1)];
+      case ($urandom_range(0, 5))
+        0: queue_slot(pair_of(x, KIND_IN_ORDER, odd_length(), x, KIND_IN_ORDER, odd_length()));
+        1: queue_slot(lane0_only(x.mergeable(odd_length())));
+        2: queue_slot(lane1_only(x.mergeable(odd_length())));
+        3: queue_slot(pair_of(filler, KIND_IN_ORDER, odd_length(), x, KIND_IN_ORDER, odd_length()));
+        4: queue_slot(pair_of(x, KIND_IN_ORDER, odd_length(), filler, KIND_IN_ORDER, odd_length()));
+        default: queue_slot(idle_slot());
+      endcase
+    end
+    drain("pairs");
+  endtask
+
+  // line-rate flows against the length and segment limits
+  task automatic test_limits();
+    flow_source f;
+    watchdog_cycles = 12000;
+    slice_reset(8);
+
+    // length limit crossed inside a pair
+    cfg_write(CFG_LIMITS, {10'd0, 6'd63, 16'd6000});
+    cfg_wait();
+    f = add_flow(0, 77);
+    queue_slot(lane0_only(f.mergeable(2001)));
+    queue_slot(pair_of(f, KIND_IN_ORDER, 2001, f, KIND_IN_ORDER, 2001));
+    queue_slot(pair_of(f, KIND_IN_ORDER, 1001, f, KIND_IN_ORDER, 4999));
+    queue_slot(lane0_only(f.mergeable(2000)));
+    queue_slot(pair_of(f, KIND_IN_ORDER, 1000, f, KIND_IN_ORDER, 2999));
+    for (int i = 0; i < 400; i++) begin
+      queue_slot(pair_of(f, KIND_IN_ORDER, $urandom_range(401, 1999), f, KIND_IN_ORDER, $urandom_range(401, 1999)));
+    end
+    settle("length limit", 3000);
+    require_pair(VERDICT_MERGE_AND_CLOSE, VERDICT_OPEN, "limit reached on lane 0");
+    require_pair(VERDICT_MERGE, VERDICT_MERGE_AND_CLOSE, "limit reached on lane 1");
+    require_pair(VERDICT_MERGE, VERDICT_CLOSE_THEN_OPEN, "lane 1 does not fit");
+
+    // segment limit crossed inside a pair
+    same_flow_pairs.delete();
+    cfg_write(CFG_LIMITS, {10'd0, 6'd3, 16'd65000});
+    cfg_wait();
+    f = add_flow(1, 78);
+    queue_slot(lane0_only(f.mergeable(11)));
+    queue_slot(pair_of(f, KIND_IN_ORDER, 13, f, KIND_IN_ORDER, 15));
+    queue_slot(lane0_only(f.mergeable(11)));
+    queue_slot(lane0_only(f.mergeable(13)));
+    queue_slot(pair_of(f, KIND_IN_ORDER, 15, f, KIND_IN_ORDER, 17));
+    for (int i = 0; i < 300; i++) begin
+      queue_slot(pair_of(f, KIND_IN_ORDER, odd_length(), f, KIND_IN_ORDER, odd_length()));
+    end
+    settle("segment limit", 3000);
+    require_pair(VERDICT_MERGE, VERDICT_MERGE_AND_CLOSE, "segment limit reached on lane 1");
+    require_pair(VERDICT_MERGE_AND_CLOSE, VERDICT_OPEN, "segment limit reached on lane 0");
+
+    // sums beyond 16 bits, and a segment longer than the limit
+    cfg_write(CFG_LIMITS, {10'd0, 6'd63, 16'd65535});
+    cfg_wait();
+    f = add_flow(0, 79);
+    queue_slot(lane0_only(f.mergeable(40001)));
+    queue_slot(lane0_only(f.mergeable(30001)));
+    queue_slot(lane0_only(f.mergeable(9999)));
+    queue_slot(pair_of(f, KIND_IN_ORDER, 20001, f, KIND_IN_ORDER, 20001));
+    queue_slot(pair_of(f, KIND_IN_ORDER, 25001, f, KIND_IN_ORDER, 333));
+    settle("wide sums", 1000);
+    cfg_write(CFG_LIMITS, {10'd0, 6'd1, 16'd1000});
+    cfg_wait();
+    queue_slot(pair_of(f, KIND_IN_ORDER, 1501, f, KIND_IN_ORDER, 101));
+    queue_slot(pair_of(f, KIND_IN_ORDER, 99, f, KIND_IN_ORDER, 1));
+    settle("segment limit of one", 1000);
+
+    // random limits and lengths at line rate under random cd ready
+    cfg_write(CFG_LIMITS, {10'd0, 6'($urandom_range(2, 9)), 16'($urandom_range(3000, 9000))});
+    cfg_wait();
+    f = add_flow(1, 3);
+    ready_mode = READY_RANDOM;
+    for (int i = 0; i < 400; i++) begin
+      queue_slot(pair_of(f, KIND_IN_ORDER, odd_length(), f, KIND_IN_ORDER, 2 * odd_length()));
+    end
+    drain("limits");
+  endtask
+
+  // close_then_pass pairs, all-PSH traffic and backpressure
+  task automatic test_psh();
+    flow_source low [4];
+    flow_source high [4];
+    int starved;
+    watchdog_cycles = 12000;
+    slice_reset(8);
+    ready_mode = READY_RANDOM;
+    foreach (low[i]) begin
+      low[i] = add_flow(0, 10 + i);
+      high[i] = add_flow(1, 40 + i);
+    end
+
+    // two close_then_pass verdicts in one advance, four descriptors
+    for (int round = 0; round < 50; round++) begin
+      foreach (low[i]) queue_slot(pair_of(low[i], KIND_IN_ORDER, odd_length(), high[i], KIND_IN_ORDER, odd_length()));
+      if (round % 2 == 0) begin
+        foreach (low[i]) queue_slot(pair_of(low[i], KIND_IN_ORDER, odd_length(), high[i], KIND_IN_ORDER, odd_length()));
+      end
+      foreach (low[i]) begin
+        case (round % 4)
+          1: queue_slot(pair_of(low[i], KIND_PSH, odd_length(), high[i], KIND_IN_ORDER, 0));
+          2: queue_slot(pair_of(low[i], KIND_NOT_MERGEABLE, odd_length(), high[i], KIND_PSH, odd_length()));
+          default: queue_slot(pair_of(low[i], KIND_PSH, odd_length(), high[i], KIND_PSH, odd_length()));
+        endcase
+      end
+    end
+    play();
+
+    // every segment with PSH, two a cycle
+    for (int i = 0; i < 400; i++) begin
+      queue_slot(pair_of(low[i % 4], KIND_PSH, odd_length(), low[i % 4], KIND_PSH, odd_length()));
+    end
+    play();
+
+    // PSH on both lanes while the writer holds cd ready low
+    ready_mode = READY_LOW;
+    for (int i = 0; i < 300; i++) begin
+      queue_slot(pair_of(high[i % 4], KIND_PSH, odd_length(), low[(i + 1) % 4], KIND_PSH, odd_length()));
+    end
+    starved_cycles = 0;
+    repeat (300) @(posedge clk);
+    starved = starved_cycles;
+    if (starved < 100) begin
+      report_error($sformatf("cd ready low for 300 cycles held back the credits only %0d cycles", starved));
+    end
+    ready_mode = READY_RANDOM;
+    play();
+
+    // the same stop and go with pairs that close
+    for (int round = 0; round < 20; round++) begin
+      ready_mode = round % 2 == 0 ? READY_LOW : READY_BURSTY;
+      foreach (low[i]) begin
+        queue_slot(pair_of(low[i], KIND_IN_ORDER, odd_length(), high[i], KIND_IN_ORDER, odd_length()));
+        queue_slot(pair_of(low[i], KIND_PSH, odd_length(), high[i], KIND_PSH, odd_length()));
+      end
+      repeat (40) @(posedge clk);
+    end
+    ready_mode = READY_RANDOM;
+    drain("psh");
+  endtask
+
+  // reset in mid-traffic, with requests during and right after it
+  task automatic test_reset();
+    flow_source f;
+    watchdog_cycles = 12000;
+    slice_reset(8);
+    for (int i = 0; i < 12; i++) void'(add_flow(i % 2, $urandom_range(0, ROWS - 1)));
+    cfg_write(CFG_LIMITS, {10'd0, 6'd9, 16'd7777});
+    cfg_write(CFG_FLUSH_WAIT, 32'd7);
+    ready_mode = READY_RANDOM;
+
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 500; i++) begin
+        f = flows[$urandom_range(0, flows.size() - 1)];
+        queue_slot(pair_of(f, KIND_IN_ORDER, random_length(), f, random_kind(), random_length()));
+      end
+      repeat (200 + 50 * round) @(posedge clk);
+
+      // a request in the first reset cycle is dropped without an answer
+      @(posedge clk);
+      #(drive_ns * 0.5);
+      rst_n = 1'b0;
+      hold_traffic = 1;
+      cfg_read(CFG_LIMITS);
+      repeat (6 + round) @(posedge clk);
+      #(drive_ns * 0.5);
+      rst_n = 1'b1;
+      pending.delete();
+      presenting = 0;
+      hold_traffic = 0;
+      cfg_read(CFG_LIMITS);
+      cfg_read(CFG_FLUSH_WAIT);
+      check_registers();
+      cfg_write(CFG_LIMITS, {10'd0, 6'd9, 16'd7777});
+      cfg_wait();
+    end
+
+    for (int i = 0; i < 400; i++) begin
+      f = flows[$urandom_range(0, flows.size() - 1)];
+      queue_slot(pair_of(f, KIND_IN_ORDER, random_length(), f, KIND_IN_ORDER, random_length()));
+    end
+    drain("reset");
+  endtask
+
+  // an idle flow expires beside a line-rate flow in its bank
+  task automatic test_expiry();
+    flow_source idle;
+    flow_source other;
+    flow_source stream;
+    longint idle_since;
+    longint bound;
+    longint epoch;
+    longint seen;
+    logic [31:0] idle_head;
+    logic [31:0] other_head;
+    parser_desc_t p;
+    watchdog_cycles = 12000;
+    slice_reset(8);
+    epoch = 1024;
+
+    // program the wheel before its counter can pass 1024 after reset
+    cfg_write(CFG_EXPIRY, 32'(epoch));
+    cfg_write(CFG_FLUSH_WAIT, 32'd4);
+    cfg_wait();
+    bound = 2 * epoch + SLICE_CONTEXTS + 4 + 24;
+
+    idle = add_flow(1, 12);
+    other = add_flow(0, 99);
+    stream = add_flow(1, 100);
+    p = idle.mergeable(301);
+    idle_head = p.handle;
+    queue_slot(lane0_only(p));
+    queue_slot(pair_of(idle, KIND_IN_ORDER, 333, idle, KIND_IN_ORDER, 55));
+    p = other.mergeable(77);
+    other_head = p.handle;
+    queue_slot(lane1_only(p));
+    play();
+    repeat (2) @(posedge clk);
+    idle_since = last_accept_cycle;
+
+    // the stream runs until the idle flows are past their bound
+    for (int i = 0; i < bound + 100; i++) begin
+      queue_slot(pair_of(stream, KIND_IN_ORDER, $urandom_range(200, 1460), stream, KIND_IN_ORDER, $urandom_range(200, 1460)));
+    end
+    while (cycle < idle_since + bound) @(posedge clk);
+    model.expire_idle(idle_since + 1);
+    collect();
+    for (int i = 0; i < 2; i++) begin
+      logic [31:0] head;
+      head = i == 0 ? idle_head : other_head;
+      if (!board.observed_cycle.exists(head)) begin
+        report_error($sformatf("flow of head %08h: no expiry descriptor within %0d cycles", head, bound));
+      end else begin
+        seen = board.observed_cycle[head] - idle_since;
+        $display("flow of head %08h expired %0d cycles after its last segment", head, seen);
+        if (seen < epoch) report_error($sformatf("flow of head %08h expired under one epoch after its last segment", head));
+      end
+    end
+
+    // a flow that comes back long after expiry opens a new context
+    for (int i = 0; i < 6; i++) queue_slot(lane1_only(other.mergeable(odd_length())));
+    play();
+
+    // everything idle expires on its own
+    repeat (2) @(posedge clk);
+    idle_since = last_accept_cycle;
+    while (cycle < idle_since + bound) @(posedge clk);
+    model.expire_idle(idle_since + 1);
+    collect();
+    settle("expiry", 200);
+    board.check_drained("expiry");
+    check_registers();
+  endtask
+
+  // Idle contexts and returning flows meet the timer at random, so only the
+  // conservation check judges this run.
+  task automatic test_expiry_race();
+    flow_source race [$];
+    flow_source f;
+    int flows_in_race;
+    int pattern;
+    longint epoch;
+    longint waited;
+    watchdog_cycles = 30000;
+    slice_reset(8);
+    epoch = 1024;
+    cfg_write(CFG_EXPIRY, 32'(epoch));
+    cfg_write(CFG_FLUSH_WAIT, 32'd2);
+    cfg_wait();
+
+    // one flow per context index, in {bank, row} order
+    flows_in_race = 192;
+    for (int i = 0; i < flows_in_race; i++) race.push_back(add_flow(i / ROWS, i % ROWS));
+    board.start_loose();
+    foreach (race[i]) queue_slot(lane0_only(race[i].mergeable(odd_length())));
+    play();
+
+    for (int round = 0; round < 4; round++) begin
+      repeat ($urandom_range(1100, 1900)) @(posedge clk);
+      pattern = $urandom_range(0, 2);
+      for (int i = 0; i < flows_in_race; i++) begin
+        f = race[i];
+        if (pattern == 0 && i + 1 < flows_in_race) begin
+          queue_slot(pair_of(f, KIND_IN_ORDER, odd_length(), race[i + 1], KIND_IN_ORDER, odd_length()));
+          i++;
+        end else begin
+          if (pattern == 2 && $urandom_range(0, 4) == 0) queue_slot(idle_slot());
+          queue_slot(lane0_only(f.mergeable(odd_length())));
+        end
+      end
+      play();
+    end
+
+    // wait until everything has expired
+    waited = 0;
+    while (board.delivered_segments != board.accepted_segments && waited < 3 * epoch + 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (100) @(posedge clk);
+    $display("race: %0d descriptors, %0d by expiry", board.loose_descriptors, board.loose_expiries);
+    board.finish_loose("expiry race");
+    model.resume(board.loose_descriptors, board.loose_merges, board.loose_expiries);
+    check_registers();
+
+    // the model follows the engine again
+    for (int i = 0; i < 300; i++) begin
+      f = race[$urandom_range(0, 15)];
+      queue_slot(pair_of(f, KIND_IN_ORDER, odd_length(), race[$urandom_range(0, 15)], random_kind(), odd_length()));
+    end
+    drain("after the race");
+  endtask
+
+  // random mix of many flows, with register changes between phases
+  task automatic test_mix();
+    flow_source hot [$];
+    flow_source f;
+    int seed;
+    int collision_row;
+    watchdog_cycles = 20000;
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    slice_reset(8);
+
+    // every register, back to back
+    check_registers();
+    cfg_write(CFG_CONTROL, 32'hFFFF_FFFE);
+    cfg_write(CFG_LIMITS, 32'hFFFF_FFFF);
+    cfg_write(CFG_EXPIRY, 32'hFF00_0000);
+    cfg_write(CFG_FLUSH_WAIT, 32'hFFFF_FF5A);
+    cfg_write(CFG_MERGED, 32'h1234_5678);
+    cfg_write(CFG_EMITTED, 32'h1234_5678);
+    cfg_write(CFG_EXPIRED, 32'h1234_5678);
+    cfg_write(10'h3FF, 32'hFFFF_FFFF);
+    check_registers();
+    cfg_write(CFG_CONTROL, 32'h1);
+    cfg_write(CFG_LIMITS, LIMITS_RESET);
+    cfg_write(CFG_EXPIRY, {8'd0, EPOCH_CYCLES_RESET});
+    cfg_write(CFG_FLUSH_WAIT, {24'd0, FLUSH_WAIT_RESET});
+    check_registers();
+
+    // collisions in one row, a crowded bank and flows spread over both banks
+    collision_row = $urandom_range(0, ROWS - 1);
+    for (int i = 0; i < 5; i++) void'(add_flow(0, collision_row));
+    for (int i = 0; i < 4; i++) void'(add_flow(1, $urandom_range(0, ROWS - 1)));
+    for (int i = 0; i < 24; i++) void'(add_flow($urandom_range(0, 1), $urandom_range(0, ROWS - 1)));
+    for (int i = 0; i < 8; i++) hot.push_back(flows[$urandom_range(0, flows.size() - 1)]);
+
+    for (int phase = 0; phase < 4; phase++) begin
+      ready_mode = ready_mode_t'($urandom_range(READY_HIGH, READY_BURSTY));
+      for (int i = 0; i < 1000; i++) begin
+        f = $urandom_range(0, 1) == 0 ? hot[$urandom_range(0, hot.size() - 1)] : flows[$urandom_range(0, flows.size() - 1)];
+        case ($urandom_range(0, 9))
+          0, 1: queue_slot(idle_slot());
+          2: queue_slot(lane0_only(f.of_kind(random_kind(), random_length())));
+          3: queue_slot(lane1_only(f.of_kind(random_kind(), random_length())));
+          4, 5, 6: queue_slot(pair_of(f, random_kind(), random_length(), f, random_kind(), random_length()));
+          default: queue_slot(pair_of(f, random_kind(), random_length(),
+                                      flows[$urandom_range(0, flows.size() - 1)], random_kind(), random_length()));
+        endcase
+      end
+      settle($sformatf("mix phase %0d", phase), 8000);
+
+      // limits and enable change only while the slice is quiet
+      cfg_write(CFG_LIMITS, {10'd0, 6'($urandom_range(2, 63)), 16'($urandom_range(1500, 65535))});
+      cfg_write(CFG_CONTROL, 32'($urandom_range(0, 3) != 0));
+      check_registers();
+    end
+    ready_mode = READY_RANDOM;
+    drain("mix");
+  endtask
+
+  initial begin : main
+    string test;
+    model = new();
+    board = new(0);
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    case (test)
+      "workload": test_workload();
+      "pairs": test_pairs();
+      "limits": test_limits();
+      "psh": test_psh();
+      "reset": test_reset();
+      "expiry": test_expiry();
+      "expiry_race": test_expiry_race();
+      "mix": test_mix();
+      default: report_error($sformatf("unknown test %s", test));
+    endcase
+    repeat (8) @(posedge clk);
+    $display("%s: %0d segments accepted, %0d descriptors matched, %0d cycles", test, board.accepted_segments,
+             board.matched_descriptors, cycle);
+    finish_run();
+  end
+
+endmodule

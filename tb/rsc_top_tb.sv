@@ -1,0 +1,1130 @@
+// Self-checking bench of rsc_top against the transaction-level model
+module rsc_top_tb;
+  import rsc_pkg::*;
+  import rsc_model_pkg::*;
+  import rsc_traffic_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam real REG_PERIOD_NS = 4.0;
+  localparam real REG_DRIVE_NS = 1.0;
+  localparam int CSR_TIMEOUT = 300;
+  localparam int TOP_EGRESS_STAGES = 3;
+  localparam longint PIPELINE_EMPTY_CYCLES = 40;
+  localparam logic [31:0] LIMITS_RESET = {10'd0, SEGMENT_LIMIT_RESET, LENGTH_LIMIT_RESET};
+
+  typedef enum int {
+    READY_HIGH,
+    READY_RANDOM,
+    READY_BURSTY,
+    READY_LOW
+  } ready_mode_t;
+
+  // clocks
+  real period_ns = 0.909;
+  real clk_high_ns = 0.454;
+  real clk_low_ns = 0.455;
+  real drive_ns = 0.227;
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+
+  initial begin : core_clock
+    int period_ps;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.909;
+    period_ps = int'(period_ns * 1000.0);
+    clk_high_ns = (period_ps / 2) / 1000.0;
+    clk_low_ns = (period_ps - period_ps / 2) / 1000.0;
+    drive_ns = (period_ps / 4) / 1000.0;
+    forever begin
+      #(clk_low_ns) clk = 1'b1;
+      #(clk_high_ns) clk = 1'b0;
+    end
+  end
+
+  // reg_clk starts off the core edges, as the two clocks are unrelated
+  initial begin : register_clock
+    #1.3;
+    forever #(REG_PERIOD_NS / 2) reg_clk = !reg_clk;
+  end
+
+  // ports
+  logic rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+  logic pd0_valid = 1'b0;
+  logic [PD_WIDTH-1:0] pd0_data = '0;
+  logic pd0_ready;
+  logic pd1_valid = 1'b0;
+  logic [PD_WIDTH-1:0] pd1_data = '0;
+  logic pd1_ready;
+  logic cd0_valid;
+  logic [CD_WIDTH-1:0] cd0_data;
+  logic cd0_ready = 1'b0;
+  logic cd1_valid;
+  logic [CD_WIDTH-1:0] cd1_data;
+  logic cd1_ready = 1'b0;
+  logic csr_req = 1'b0;
+  logic csr_we = 1'b0;
+  logic [15:0] csr_addr = '0;
+  logic [31:0] csr_wdata = '0;
+  logic [31:0] csr_rdata;
+  logic csr_ack;
+  logic scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  rsc_top dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .reg_clk   (reg_clk),
+    .reg_rst_n (reg_rst_n),
+    .pd0_valid (pd0_valid),
+    .pd0_data  (pd0_data),
+    .pd0_ready (pd0_ready),
+    .pd1_valid (pd1_valid),
+    .pd1_data  (pd1_data),
+    .pd1_ready (pd1_ready),
+    .cd0_valid (cd0_valid),
+    .cd0_data  (cd0_data),
+    .cd0_ready (cd0_ready),
+    .cd1_valid (cd1_valid),
+    .cd1_data  (cd1_data),
+    .cd1_ready (cd1_ready),
+    .csr_req   (csr_req),
+    .csr_we    (csr_we),
+    .csr_addr  (csr_addr),
+    .csr_wdata (csr_wdata),
+    .csr_rdata (csr_rdata),
+    .csr_ack   (csr_ack),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  // model, scoreboard and traffic
+  slice_model models [SLICES];
+  descriptor_scoreboard board;
+  flow_source flows [$];
+  slot_t pending [$];
+  slot_t presented;
+  bit presenting = 0;
+  ready_mode_t ready_mode = READY_HIGH;
+  bit scramble_while_stalled = 0;
+  int burst_left = 0;
+
+  longint cycle = 0;
+  longint watchdog_cycles = 40000;
+  longint last_accept_cycle = 0;
+  longint accept_cycle [logic [31:0]];
+  logic [31:0] accepted_count = '0;
+  logic [31:0] delivered_count = '0;
+  int measure_cycles_left = 0;
+  int measured_transfers = 0;
+  int stalled_cycles = 0;
+  int same_flow_pairs [int];
+
+  // core side state of the checks
+  logic [3:0] core_reset_seen = '0;
+  bit judged = 0;
+  bit previous_normal = 0;
+  logic previous_cd0_valid = 1'b0;
+  logic previous_cd1_valid = 1'b0;
+  logic previous_cd0_ready = 1'b0;
+  logic previous_cd1_ready = 1'b0;
+  logic [CD_WIDTH-1:0] previous_cd0_data = '0;
+  logic [CD_WIDTH-1:0] previous_cd1_data = '0;
+
+  // register side state
+  logic [2:0] reg_reset_seen = '0;
+  bit reg_judged = 0;
+  bit csr_abandon = 0;
+  realtime last_csr_ack_time = 0.0;
+
+  function automatic void finish_run();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", error_count);
+    end
+    $finish;
+  endfunction
+
+  function automatic wide_desc_t widen(input coalesced_desc_t d, input int slice);
+    return {{(CD_WIDTH-SCD_WIDTH-3){1'b0}}, 3'(slice), d};
+  endfunction
+
+  function automatic void collect(input int slice);
+    while (models[slice].produced.size() > 0) begin
+      board.expect_descriptor(widen(models[slice].produced.pop_front(), slice));
+    end
+  endfunction
+
+  function automatic void accept(input parser_desc_t p);
+    int slice;
+    slice = int'(p.rss_hash[2:0]);
+    if (board.loose) begin
+      board.accept_loose(to_slice_desc(p), flow_id_of(p), slice);
+    end else begin
+      models[slice].process(to_slice_desc(p), cycle);
+      collect(slice);
+      board.accept_segment();
+    end
+    accept_cycle[p.handle] = cycle;
+    last_accept_cycle = cycle;
+    if (trace) $display("cycle %0d: slice %0d flow %0d takes %08h seq %08h len %0d flags %02h, %s", cycle, slice,
+                        flow_id_of(p), p.handle, p.seq, p.payload_len, p.flags, models[slice].last_verdict.name());
+    accepted_count++;
+  endfunction
+
+  // A core reset loses what is inside the engine, and the model starts over.
+  function automatic void core_reset_acted();
+    board.discard_in_flight("core reset");
+    foreach (models[s]) models[s].reset();
+    accepted_count = '0;
+    delivered_count = '0;
+  endfunction
+
+  // Port rules that hold in every cycle once reset has acted
+  lane1_valid_needs_lane0: assert property (@(posedge clk) disable iff (!judged) cd1_valid |-> cd0_valid)
+    else report_error("cd1_valid without cd0_valid");
+  lane1_ready_needs_lane0: assert property (@(posedge clk) disable iff (!judged) pd1_ready |-> pd0_ready)
+    else report_error("pd1_ready without pd0_ready");
+  acknowledge_one_cycle: assert property (@(posedge reg_clk) disable iff (!reg_judged) csr_ack |=> !csr_ack)
+    else report_error("csr_ack high for more than one cycle");
+
+  // core edge: transfers, checks, then the next cycle's inputs
+  always @(posedge clk) begin : core_edge
+    bit take0;
+    bit take1;
+    bit ports_in_reset;
+    bit normal;
+    int pair_key;
+    verdict_t verdict0;
+
+    cycle++;
+    core_reset_seen = {core_reset_seen[2:0], !rst_n};
+
+    // The ports are cleared by the edge after the first synchronizer stage
+    // has taken the reset, so they are judged from the third edge on.
+    ports_in_reset = core_reset_seen[2];
+    if (ports_in_reset) judged = 1;
+    normal = judged && !ports_in_reset;
+
+    if (cycle > watchdog_cycles) begin
+      report_error($sformatf("watchdog: still running after %0d cycles", cycle));
+      finish_run();
+    end
+
+    if (trace && core_reset_seen != 0) begin
+      $display("cycle %0d: rst_n seen %b, pd_ready %b%b cd_valid %b%b", cycle, core_reset_seen, pd1_ready, pd0_ready, cd1_valid, cd0_valid);
+    end
+    take0 = pd0_valid && pd0_ready === 1'b1;
+    take1 = pd1_valid && pd1_ready === 1'b1;
+
+    // ports during reset
+    if (judged && ports_in_reset) begin
+      if (pd0_ready !== 1'b0 || pd1_ready !== 1'b0 || cd0_valid !== 1'b0 || cd1_valid !== 1'b0) begin
+        report_error($sformatf("cycle %0d: handshake outputs not low in core reset (pd_ready %b%b cd_valid %b%b)",
+                               cycle, pd1_ready, pd0_ready, cd1_valid, cd0_valid));
+      end
+    end
+
+    // ports in operation
+    if (normal) begin
+      if (pd0_ready !== pd1_ready) begin
+        report_error($sformatf("cycle %0d: pd0_ready %b and pd1_ready %b differ", cycle, pd0_ready, pd1_ready));
+      end
+      if (previous_normal && previous_cd0_valid && !previous_cd0_ready) begin
+        if (cd0_valid !== 1'b1 || cd0_data !== previous_cd0_data) begin
+          report_error($sformatf("cycle %0d: lane 0 descriptor not held while cd0_ready was low", cycle));
+        end
+        if (previous_cd1_valid && (cd1_valid !== 1'b1 || cd1_data !== previous_cd1_data)) begin
+          report_error($sformatf("cycle %0d: lane 1 descriptor not held while cd0_ready was low", cycle));
+        end
+      end else if (previous_normal && previous_cd0_valid && previous_cd1_valid && !previous_cd1_ready) begin
+        if (cd0_valid !== 1'b1 || cd0_data !== previous_cd1_data) begin
+          report_error($sformatf("cycle %0d: lane 1 descriptor did not move to lane 0", cycle));
+        end
+      end
+    end
+
+    // parser transfers, lane 0 first
+    if (judged && presenting) begin
+      verdict0 = VERDICT_OPEN;
+      if (take0 && presented.valid0) begin
+        accept(presented.d0);
+        verdict0 = models[presented.d0.rss_hash[2:0]].last_verdict;
+        presented.valid0 = 0;
+      end
+      if (take1 && presented.valid1) begin
+        if (presented.valid0) report_error($sformatf("cycle %0d: lane 1 taken without lane 0", cycle));
+        accept(presented.d1);
+        if (take0 && flow_id_of(presented.d0) == flow_id_of(presented.d1)) begin
+          pair_key = 8 * int'(verdict0) + int'(models[presented.d1.rss_hash[2:0]].last_verdict);
+          same_flow_pairs[pair_key] = same_flow_pairs.exists(pair_key) ? same_flow_pairs[pair_key] + 1 : 1;
+        end
+        presented.valid1 = 0;
+      end
+      if (!presented.valid0 && !presented.valid1) presenting = 0;
+    end
+    if (measure_cycles_left > 0) begin
+      measured_transfers += int'(take0) + int'(take1);
+      measure_cycles_left--;
+    end
+    if (pd0_valid && pd0_ready === 1'b0) stalled_cycles++;
+
+    // writer transfers, lane 0 first
+    if (judged) begin
+      if (cd0_valid && cd0_ready) begin
+        board.observe(cd0_data, cycle);
+        delivered_count++;
+      end
+      if (cd1_valid && cd1_ready) begin
+        board.observe(cd1_data, cycle);
+        delivered_count++;
+      end
+    end
+    // Transfers on the edge where the reset acts still belong to the time
+    // before it, so the model starts over only after them.
+    if (core_reset_seen[3:2] == 2'b01) core_reset_acted();
+    previous_normal = normal;
+    previous_cd0_valid = cd0_valid;
+    previous_cd1_valid = cd1_valid;
+    previous_cd0_ready = cd0_ready;
+    previous_cd1_ready = cd1_ready;
+    previous_cd0_data = cd0_data;
+    previous_cd1_data = cd1_data;
+
+    if (!presenting && pending.size() > 0) begin
+      presented = pending.pop_front();
+      presenting = 1;
+    end
+
+    // next cycle's inputs, away from the edge
+    #(drive_ns);
+    pd0_valid = presenting && presented.valid0;
+    pd1_valid = presenting && presented.valid1;
+    if (pd0_valid) pd0_data = presented.d0;
+    if (pd1_valid) pd1_data = presented.d1;
+
+    // pd_ready is a register, so its value for this cycle is known here
+    if (scramble_while_stalled && pd0_ready === 1'b0) begin
+      if (pd0_valid) pd0_data = {16{$urandom}};
+      if (pd1_valid) pd1_data = {16{$urandom}};
+    end
+
+    case (ready_mode)
+      READY_HIGH: begin
+        cd0_ready = 1'b1;
+        cd1_ready = 1'b1;
+      end
+      READY_LOW: begin
+        cd0_ready = 1'b0;
+        cd1_ready = 1'b0;
+      end
+      READY_BURSTY: begin
+        if (burst_left > 0) begin
+          burst_left--;
+          cd0_ready = 1'b0;
+        end else begin
+          if ($urandom_range(0, 199) == 0) burst_left = $urandom_range(10, 60);
+          cd0_ready = $urandom_range(0, 7) != 0;
+        end
+        cd1_ready = cd0_ready && $urandom_range(0, 3) != 0;
+      end
+      default: begin
+        cd0_ready = $urandom_range(0, 3) != 0;
+        cd1_ready = cd0_ready && $urandom_range(0, 2) != 0;
+      end
+    endcase
+  end
+
+  // register edge: acknowledge rules
+  always @(posedge reg_clk) begin : register_edge
+    reg_reset_seen = {reg_reset_seen[1:0], !reg_rst_n};
+    if (reg_reset_seen[2]) reg_judged = 1;
+    if (reg_judged && reg_reset_seen[2] && csr_ack !== 1'b0) begin
+      report_error("csr_ack during register reset");
+    end
+    // The master drops its request when reg_rst_n falls, so an answer that
+    // was already on its way may still appear before the reset acts.
+    if (reg_judged && reg_reset_seen == 3'b000 && csr_ack === 1'b1 && !csr_req) begin
+      report_error("csr_ack without a request");
+    end
+  end
+
+  // register port
+  task automatic csr_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                            input bit start_now, output logic [31:0] read_data, output bit acked);
+    int waited;
+    if (!start_now) begin
+      @(posedge reg_clk);
+      #(REG_DRIVE_NS);
+    end
+    csr_req = 1'b1;
+    csr_we = write;
+    csr_addr = address;
+    csr_wdata = write ? data : 32'($urandom);
+    waited = 0;
+    acked = 0;
+    read_data = '0;
+    while (!acked && waited < CSR_TIMEOUT && !csr_abandon) begin
+      @(posedge reg_clk);
+      waited++;
+      if (csr_ack === 1'b1 && !csr_abandon) begin
+        acked = 1;
+        read_data = csr_rdata;
+        last_csr_ack_time = $realtime;
+      end
+    end
+    if (!csr_abandon) begin
+      #(REG_DRIVE_NS);
+      csr_req = 1'b0;
+      csr_we = 1'($urandom);
+      csr_addr = 16'($urandom);
+    end
+  endtask
+
+  task automatic csr_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    bit acked;
+    csr_access(1, address, data, 0, ignored, acked);
+    if (!acked) report_error($sformatf("write of %08h to %04h not acknowledged", data, address));
+  endtask
+
+  task automatic csr_check(input logic [15:0] address, input logic [31:0] expected, input bit start_now = 0);
+    logic [31:0] data;
+    bit acked;
+    csr_access(0, address, 0, start_now, data, acked);
+    if (!acked) begin
+      report_error($sformatf("read of %04h not acknowledged", address));
+    end else begin
+      check_value($sformatf("register %04h", address), data, expected);
+    end
+  endtask
+
+  function automatic logic [15:0] slice_address(input int slice, input logic [9:0] word);
+    return 16'(((slice + 1) << 12) | (int'(word) << 2));
+  endfunction
+
+  task automatic write_slice(input int slice, input logic [9:0] word, input logic [31:0] data);
+    csr_write(slice_address(slice, word), data);
+    models[slice].write_register(word, data);
+  endtask
+
+  task automatic check_slice_registers(input int slice);
+    for (int word = 0; word < 8; word++) begin
+      csr_check(slice_address(slice, 10'(word)), models[slice].read_register(10'(word)));
+    end
+  endtask
+
+  task automatic check_counters();
+    csr_check(16'h0008, accepted_count);
+    csr_check(16'h000C, delivered_count);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      csr_check(slice_address(slice, CFG_MERGED), models[slice].merged);
+      csr_check(slice_address(slice, CFG_EMITTED), models[slice].emitted);
+      csr_check(slice_address(slice, CFG_EXPIRED), models[slice].expired);
+    end
+  endtask
+
+  // traffic helpers
+  function automatic flow_source add_flow(input int slice, input int bank, input int row);
+    flow_source flow;
+    logic [31:0] hash;
+    hash = hash_for(slice, bank, row);
+    flow = new(flows.size(), hash);
+    flows.push_back(flow);
+    return flow;
+  endfunction
+
+  function automatic void queue_slot(input slot_t s);
+    if (s.valid0) board.add_segment(s.d0.handle, flow_id_of(s.d0));
+    if (s.valid1) board.add_segment(s.d1.handle, flow_id_of(s.d1));
+    pending.push_back(s);
+  endfunction
+
+  task automatic play();
+    while (pending.size() > 0 || presenting) @(posedge clk);
+  endtask
+
+  // Waits until every expected descriptor has left and the pipeline is empty.
+  task automatic settle(input string when, input int timeout);
+    int waited;
+    waited = 0;
+    while ((pending.size() > 0 || presenting || board.outstanding() > 0
+            || cycle - last_accept_cycle < PIPELINE_EMPTY_CYCLES) && waited < timeout) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= timeout) begin
+      report_error($sformatf("%s: not settled after %0d cycles (%0d slots waiting)", when, timeout, pending.size()));
+      board.report_outstanding(when);
+    end
+    repeat (16) @(posedge clk);
+  endtask
+
+  // A FIN closes the context of every flow and passes itself.
+  task automatic drain(input string when);
+    ready_mode_t mode;
+    mode = ready_mode;
+    if (ready_mode == READY_LOW) ready_mode = READY_RANDOM;
+    foreach (flows[i]) queue_slot(lane0_only(flows[i].segment(0, FLAGS_FIN)));
+    settle(when, 6000);
+    board.check_drained(when);
+    ready_mode = mode;
+  endtask
+
+  task automatic engine_reset();
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    csr_req = 1'b0;
+    repeat (24) @(posedge clk);
+    #(drive_ns * 1.5);
+    rst_n = 1'b1;
+    @(posedge reg_clk);
+    #(REG_DRIVE_NS);
+    reg_rst_n = 1'b1;
+    wait_ready("engine reset");
+  endtask
+
+  task automatic wait_ready(input string when);
+    int waited;
+    waited = 0;
+    while (pd0_ready !== 1'b1 && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (pd0_ready !== 1'b1) report_error($sformatf("%s: pd0_ready not high after 200 cycles", when));
+  endtask
+
+  // lone PSH segments, one per slice, through an idle engine
+  task automatic measure_latency();
+    flow_source probe;
+    parser_desc_t p;
+    longint port_latency;
+    longint worst;
+    worst = 0;
+    ready_mode = READY_HIGH;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      probe = add_flow(slice, slice % 2, 3 + 11 * slice);
+      p = probe.segment(200 + slice, FLAGS_PSH);
+      queue_slot(lane0_only(p));
+      settle("latency probe", 400);
+      if (board.observed_cycle.exists(p.handle)) begin
+        port_latency = board.observed_cycle[p.handle] - 1 - accept_cycle[p.handle];
+        $display("slice %0d: pass segment on cd0 %0d cycles after its pd transfer", slice, port_latency);
+        if (port_latency > worst) worst = port_latency;
+      end
+    end
+    $display("FIGURE port_latency_cycles %0d", worst);
+    $display("FIGURE verdict_latency_cycles %0d", worst - TOP_EGRESS_STAGES);
+  endtask
+
+  // one flow on both lanes, every cycle
+  task automatic test_workload();
+    flow_source stream;
+    int window;
+    watchdog_cycles = 12000;
+    engine_reset();
+    measure_latency();
+
+    stream = add_flow(2, 1, 37);
+    for (int i = 0; i < 2700; i++) begin
+      queue_slot(pair_of(stream, KIND_IN_ORDER, $urandom_range(64, 1460), stream, KIND_IN_ORDER, $urandom_range(64, 1460)));
+    end
+    repeat (300) @(posedge clk);
+    window = 2000;
+    measured_transfers = 0;
+    measure_cycles_left = window;
+    while (measure_cycles_left > 0) @(posedge clk);
+    $display("FIGURE desc_per_kcycle %0d", measured_transfers * 1000 / window);
+
+    drain("workload");
+    check_counters();
+  endtask
+
+  // two flows in two banks, and one context at every distance
+  task automatic test_pairs();
+    flow_source a;
+    flow_source b;
+    flow_source c;
+    flow_source d;
+    flow_source e;
+    flow_source x;
+    flow_source fillers [$];
+    flow_source filler;
+    watchdog_cycles = 14000;
+    engine_reset();
+
+    a = add_flow(3, 0, 20);
+    b = add_flow(3, 1, 20);
+    c = add_flow(3, 0, 21);
+    d = add_flow(6, 0, 64);
+    e = add_flow(6, 1, 65);
+
+    // two flows in two banks at two a cycle, on two slices
+    for (int i = 0; i < 300; i++) begin
+      queue_slot(pair_of(a, KIND_IN_ORDER, odd_length(), b, KIND_IN_ORDER, odd_length()));
+      if (i % 3 == 0) queue_slot(pair_of(e, KIND_IN_ORDER, odd_length(), d, KIND_IN_ORDER, odd_length()));
+    end
+
+    // two rows of one bank in one cycle
+    for (int i = 0; i < 150; i++) begin
+      if (i % 2 == 0) queue_slot(pair_of(a, KIND_IN_ORDER, odd_length(), c, KIND_IN_ORDER, odd_length()));
+      else queue_slot(pair_of(c, KIND_IN_ORDER, odd_length(), a, KIND_IN_ORDER, odd_length()));
+    end
+    play();
+
+    // one flow at distances 0 to 6 between its segments
+    x = add_flow(3, 1, 90);
+    fillers.push_back(add_flow(3, 1, 91));
+    fillers.push_back(add_flow(3, 0, 90));
+    fillers.push_back(add_flow(3, 0, 5));
+    fillers.push_back(add_flow(4, 1, 90));
+    for (int distance = 0; distance <= 6; distance++) begin
+      for (int i = 0; i < 24; i++) begin
+        if (distance == 0) begin
+          queue_slot(pair_of(x, KIND_IN_ORDER, odd_length(), x, KIND_IN_ORDER, odd_length()));
+        end else begin
+          if ($urandom_range(0, 1) == 0) begin
+            queue_slot(lane0_only(x.mergeable(odd_length())));
+          end else begin
+            filler = fillers[$urandom_range(0, fillers.size() - 1)];
+            queue_slot(pair_of(filler, KIND_IN_ORDER, odd_length(), x, KIND_IN_ORDER, odd_length()));
+          end
+          for (int gap = 1; gap < distance; gap++) begin
+            filler = fillers[$urandom_range(0, fillers.size() - 1)];
+            case ($urandom_range(0, 3))
+              0: queue_slot(idle_slot());
+              1: queue_slot(lane0_only(filler.mergeable(odd_length())));
+              2: queue_slot(lane1_only(filler.mergeable(odd_length())));
+              default: queue_slot(pair_of(filler, KIND_IN_ORDER, odd_length(), fillers[0], KIND_IN_ORDER, odd_length()));
+            endcase
+          end
+        end
+      end
+    end
+    play();
+
+    // random distances under random cd ready
+    ready_mode = READY_RANDOM;
+    for (int i = 0; i < 600; i++) begin
+      filler = fillers[$urandom_range(0, fillers.size() - 1)];
+      case ($urandom_range(0, 5))
+        0: queue_slot(pair_of(x, KIND_IN_ORDER, odd_length(), x, KIND_IN_ORDER, odd_length()));
+        1: queue_slot(lane0_only(x.mergeable(odd_length())));
+        2: queue_slot(lane1_only(x.mergeable(odd_length())));
+        3: queue_slot(pair_of(filler, KIND_IN_ORDER, odd_length(), x, KIND_IN_ORDER, odd_length()));
+        4: queue_slot(pair_of(x, KIND_IN_ORDER, odd_length(), filler, KIND_IN_ORDER, odd_length()));
+        default: queue_slot(idle_slot());
+      endcase
+    end
+    drain("pairs");
+    check_counters();
+  endtask
+
+  function automatic int odd_length();
+    return 2 * $urandom_range(0, 729) + 1;
+  endfunction
+
+  // line-rate flows against the length and segment limits
+  task automatic test_limits();
+    flow_source f;
+    int key;
+    int slice;
+    watchdog_cycles = 16000;
+    engine_reset();
+    same_flow_pairs.delete();
+    slice = 1;
+
+    // length limit crossed inside a pair
+    write_slice(slice, CFG_LIMITS, {10'd0, 6'd63, 16'd6000});
+    f = add_flow(slice, 0, 77);
+    queue_slot(lane0_only(f.mergeable(2001)));
+    queue_slot(pair_of(f, KIND_IN_ORDER, 2001, f, KIND_IN_ORDER, 2001));
+    queue_slot(pair_of(f, KIND_IN_ORDER, 1001, f, KIND_IN_ORDER, 4999));
+    queue_slot(lane0_only(f.mergeable(2000)));
+    queue_slot(pair_of(f, KIND_IN_ORDER, 1000, f, KIND_IN_ORDER, 2999));
+    for (int i = 0; i < 400; i++) begin
+      queue_slot(pair_of(f, KIND_IN_ORDER, $urandom_range(401, 1999), f, KIND_IN_ORDER, $urandom_range(401, 1999)));
+    end
+    settle("length limit", 3000);
+    require_pair(VERDICT_MERGE_AND_CLOSE, VERDICT_OPEN, "limit reached on lane 0");
+    require_pair(VERDICT_MERGE, VERDICT_MERGE_AND_CLOSE, "limit reached on lane 1");
+    require_pair(VERDICT_MERGE, VERDICT_CLOSE_THEN_OPEN, "lane 1 does not fit");
+
+    // segment limit crossed inside a pair
+    same_flow_pairs.delete();
+    write_slice(slice, CFG_LIMITS, {10'd0, 6'd3, 16'd65000});
+    f = add_flow(slice, 1, 78);
+    queue_slot(lane0_only(f.mergeable(11)));
+    queue_slot(pair_of(f, KIND_IN_ORDER, 13, f, KIND_IN_ORDER, 15));
+    queue_slot(lane0_only(f.mergeable(11)));
+    queue_slot(lane0_only(f.mergeable(13)));
+    queue_slot(pair_of(f, KIND_IN_ORDER, 15, f, KIND_IN_ORDER, 17));
+    for (int i = 0; i < 300; i++) begin
+      queue_slot(pair_of(f, KIND_IN_ORDER, odd_length(), f, KIND_IN_ORDER, odd_length()));
+    end
+    settle("segment limit", 3000);
+    require_pair(VERDICT_MERGE, VERDICT_MERGE_AND_CLOSE, "segment limit reached on lane 1");
+    require_pair(VERDICT_MERGE_AND_CLOSE, VERDICT_OPEN, "segment limit reached on lane 0");
+
+    // sums beyond 16 bits, and a segment longer than the limit
+    write_slice(slice, CFG_LIMITS, {10'd0, 6'd63, 16'd65535});
+    f = add_flow(slice, 0, 79);
+    queue_slot(lane0_only(f.mergeable(40001)));
+    queue_slot(lane0_only(f.mergeable(30001)));
+    queue_slot(lane0_only(f.mergeable(9999)));
+    queue_slot(pair_of(f, KIND_IN_ORDER, 20001, f, KIND_IN_ORDER, 20001));
+    queue_slot(pair_of(f, KIND_IN_ORDER, 25001, f, KIND_IN_ORDER, 333));
+    settle("wide sums", 1000);
+    write_slice(slice, CFG_LIMITS, {10'd0, 6'd1, 16'd1000});
+    queue_slot(pair_of(f, KIND_IN_ORDER, 1501, f, KIND_IN_ORDER, 101));
+    queue_slot(pair_of(f, KIND_IN_ORDER, 99, f, KIND_IN_ORDER, 1));
+    settle("segment limit of one", 1000);
+
+    // the same on a second slice with random lengths at line rate
+    write_slice(5, CFG_LIMITS, {10'd0, 6'($urandom_range(2, 9)), 16'($urandom_range(3000, 9000))});
+    f = add_flow(5, 1, 3);
+    ready_mode = READY_RANDOM;
+    for (int i = 0; i < 400; i++) begin
+      queue_slot(pair_of(f, KIND_IN_ORDER, odd_length(), f, KIND_IN_ORDER, 2 * odd_length()));
+    end
+    drain("limits");
+    check_slice_registers(slice);
+    check_counters();
+  endtask
+
+  task automatic require_pair(input verdict_t lane0, input verdict_t lane1, input string what);
+    bit seen;
+    seen = same_flow_pairs.exists(8 * int'(lane0) + int'(lane1));
+    if (!seen) report_error($sformatf("the stimulus never reached: %s", what));
+  endtask
+
+  // close_then_pass pairs, all-PSH traffic and backpressure
+  task automatic test_psh();
+    flow_source low [4];
+    flow_source high [4];
+    int slices [4] = '{0, 3, 5, 7};
+    int low_ready_cycles;
+    watchdog_cycles = 16000;
+    engine_reset();
+    ready_mode = READY_RANDOM;
+    scramble_while_stalled = 1;
+    foreach (slices[i]) begin
+      low[i] = add_flow(slices[i], 0, 10 + i);
+      high[i] = add_flow(slices[i], 1, 40 + i);
+    end
+
+    // two close_then_pass verdicts in one advance, four descriptors
+    for (int round = 0; round < 50; round++) begin
+      foreach (slices[i]) begin
+        queue_slot(pair_of(low[i], KIND_IN_ORDER, odd_length(), high[i], KIND_IN_ORDER, odd_length()));
+      end
+      if (round % 2 == 0) begin
+        foreach (slices[i]) queue_slot(pair_of(low[i], KIND_IN_ORDER, odd_length(), high[i], KIND_IN_ORDER, odd_length()));
+      end
+      foreach (slices[i]) begin
+        case (round % 4)
+          0: queue_slot(pair_of(low[i], KIND_PSH, odd_length(), high[i], KIND_PSH, odd_length()));
+          1: queue_slot(pair_of(low[i], KIND_PSH, odd_length(), high[i], KIND_IN_ORDER, 0));
+          2: queue_slot(pair_of(low[i], KIND_NOT_MERGEABLE, odd_length(), high[i], KIND_PSH, odd_length()));
+          default: queue_slot(pair_of(low[i], KIND_PSH, odd_length(), high[i], KIND_PSH, odd_length()));
+        endcase
+      end
+    end
+    play();
+
+    // every segment with PSH, two a cycle
+    for (int i = 0; i < 400; i++) begin
+      queue_slot(pair_of(low[i % 4], KIND_PSH, odd_length(), low[i % 4], KIND_PSH, odd_length()));
+    end
+    play();
+
+    // PSH on both lanes while the writer holds cd ready low
+    ready_mode = READY_LOW;
+    for (int i = 0; i < 300; i++) begin
+      queue_slot(pair_of(high[i % 4], KIND_PSH, odd_length(), low[(i + 1) % 4], KIND_PSH, odd_length()));
+    end
+    stalled_cycles = 0;
+    repeat (300) @(posedge clk);
+    low_ready_cycles = stalled_cycles;
+    if (low_ready_cycles < 100) begin
+      report_error($sformatf("cd ready low for 300 cycles stalled pd only %0d cycles", low_ready_cycles));
+    end
+    ready_mode = READY_RANDOM;
+    play();
+
+    // the same stop and go with pairs that close
+    for (int round = 0; round < 20; round++) begin
+      ready_mode = round % 2 == 0 ? READY_LOW : READY_BURSTY;
+      foreach (slices[i]) begin
+        queue_slot(pair_of(low[i], KIND_IN_ORDER, odd_length(), high[i], KIND_IN_ORDER, odd_length()));
+        queue_slot(pair_of(low[i], KIND_PSH, odd_length(), high[i], KIND_PSH, odd_length()));
+      end
+      repeat (40) @(posedge clk);
+    end
+    ready_mode = READY_RANDOM;
+    drain("psh");
+    check_counters();
+  endtask
+
+  // background traffic on every slice for the reset runs
+  function automatic void queue_line_rate(input int slots);
+    flow_source f;
+    for (int i = 0; i < slots; i++) begin
+      f = flows[$urandom_range(0, flows.size() - 1)];
+      if ($urandom_range(0, 9) == 0) begin
+        queue_slot(pair_of(f, random_kind(), random_length(), flows[$urandom_range(0, flows.size() - 1)], KIND_IN_ORDER, random_length()));
+      end else begin
+        queue_slot(pair_of(f, KIND_IN_ORDER, random_length(), f, KIND_IN_ORDER, random_length()));
+      end
+    end
+  endfunction
+
+  task automatic register_reset_pulse();
+    @(posedge reg_clk);
+    #(REG_DRIVE_NS * 1.3);
+    reg_rst_n = 1'b0;
+    csr_abandon = 1;
+    csr_req = 1'b0;
+    repeat (4) @(posedge reg_clk);
+    #(REG_DRIVE_NS);
+    reg_rst_n = 1'b1;
+    csr_abandon = 0;
+  endtask
+
+  // drops rst_n between edges in a cycle where both lanes are valid
+  task automatic core_reset_assert();
+    do begin
+      @(posedge clk);
+      #(drive_ns * 1.6);
+    end while (!(pd0_valid && pd1_valid));
+    rst_n = 1'b0;
+  endtask
+
+  task automatic register_sweep();
+    csr_check(16'h0000, ENGINE_ID);
+    csr_write(16'h0004, 32'hA5C3_0F96);
+    csr_check(16'h0004, 32'hA5C3_0F96);
+    csr_write(16'h0000, 32'h0);
+    csr_check(16'h0000, ENGINE_ID);
+    csr_write(16'h0008, 32'hFFFF_FFFF);
+    csr_check(16'h0010, 32'h0);
+    csr_write(16'h9004, 32'hFFFF_FFFF);
+    csr_check(16'h9004, 32'h0);
+    csr_check(16'hF000, 32'h0);
+    csr_check(16'h0006, 32'hA5C3_0F96);
+    for (int slice = 0; slice < SLICES; slice += 3) begin
+      check_slice_registers(slice);
+      write_slice(slice, CFG_CONTROL, 32'hFFFF_FFFE);
+      write_slice(slice, CFG_LIMITS, 32'hFFFF_FFFF);
+      write_slice(slice, CFG_FLUSH_WAIT, 32'hFFFF_FF5A);
+      write_slice(slice, CFG_MERGED, 32'h1234_5678);
+      write_slice(slice, 10'h3FF, 32'hFFFF_FFFF);
+      check_slice_registers(slice);
+      csr_check(slice_address(slice, 10'h3FF), 32'h0);
+      write_slice(slice, CFG_CONTROL, 32'h1);
+      write_slice(slice, CFG_LIMITS, LIMITS_RESET);
+      write_slice(slice, CFG_FLUSH_WAIT, {24'd0, FLUSH_WAIT_RESET});
+    end
+  endtask
+
+  // each reset alone in mid-traffic, and register accesses around them
+  task automatic test_resets();
+    logic [31:0] scratch;
+    logic [31:0] abandoned_data;
+    logic [31:0] data_in_reset;
+    bit abandoned_ack;
+    bit acked;
+    bit acked_in_reset;
+    realtime release_time;
+    watchdog_cycles = 30000;
+    engine_reset();
+    register_sweep();
+
+    for (int i = 0; i < 24; i++) begin
+      void'(add_flow(i % SLICES, i / SLICES % 2, $urandom_range(0, ROWS - 1)));
+    end
+    write_slice(2, CFG_LIMITS, {10'd0, 6'd9, 16'd7777});
+    csr_write(16'h0004, 32'h1111_0001);
+
+    // reg_rst_n alone: after an odd count, then an even count of accesses
+    ready_mode = READY_RANDOM;
+    queue_line_rate(1400);
+    csr_check(16'h0000, ENGINE_ID);
+    register_reset_pulse();
+    csr_check(slice_address(2, CFG_LIMITS), {10'd0, 6'd9, 16'd7777}, 1);
+    csr_write(16'h0004, 32'h2222_0002);
+    csr_check(16'h0004, 32'h2222_0002);
+    register_reset_pulse();
+    csr_check(16'h0004, 32'h2222_0002, 1);
+
+    // an access abandoned by reg_rst_n, then one with its own data
+    fork
+      csr_access(1, 16'h0004, 32'h3333_0003, 0, abandoned_data, abandoned_ack);
+    join_none
+    repeat (2) @(posedge reg_clk);
+    register_reset_pulse();
+    csr_check(slice_address(5, CFG_CONTROL), 32'h1, 1);
+    csr_access(0, 16'h0004, 0, 0, scratch, acked);
+    if (!acked || (scratch !== 32'h2222_0002 && scratch !== 32'h3333_0003)) begin
+      report_error($sformatf("SCRATCH after an abandoned write: %08h", scratch));
+    end
+    csr_write(16'h0004, 32'h4444_0004);
+    csr_check(16'h0004, 32'h4444_0004);
+    play();
+    drain("register resets");
+    check_counters();
+
+    // rst_n alone in mid-traffic, with an access in the first cycle after it
+    queue_line_rate(600);
+    repeat (200) @(posedge clk);
+    core_reset_assert();
+    repeat (20) @(posedge clk);
+    @(posedge reg_clk);
+    #(REG_DRIVE_NS);
+    rst_n = 1'b1;
+    csr_check(slice_address(2, CFG_LIMITS), LIMITS_RESET, 1);
+    csr_check(16'h0004, 32'h0);
+    play();
+    drain("core reset");
+    check_counters();
+
+    // an access during a core reset waits for its end
+    write_slice(2, CFG_LIMITS, {10'd0, 6'd9, 16'd7777});
+    queue_line_rate(300);
+    repeat (100) @(posedge clk);
+    core_reset_assert();
+    repeat (4) @(posedge reg_clk);
+    fork
+      csr_access(0, slice_address(2, CFG_LIMITS), 0, 0, data_in_reset, acked_in_reset);
+    join_none
+    repeat (40) @(posedge clk);
+    if (last_csr_ack_time > 0 && acked_in_reset) begin
+      report_error("register read acknowledged during the core reset");
+    end
+    #(drive_ns * 1.3);
+    release_time = $realtime;
+    rst_n = 1'b1;
+    wait_ready("core reset with a pending access");
+    repeat (60) @(posedge reg_clk);
+    if (!acked_in_reset) begin
+      report_error("register read from the core reset was never acknowledged");
+    end else begin
+      if (last_csr_ack_time < release_time) report_error("register read acknowledged before the core left reset");
+      check_value("LIMITS read across a core reset", data_in_reset, LIMITS_RESET);
+    end
+    play();
+    drain("access during core reset");
+    check_counters();
+  endtask
+
+  // an idle flow expires beside a line-rate flow in its bank
+  task automatic test_expiry();
+    flow_source idle;
+    flow_source other;
+    flow_source stream;
+    longint idle_since;
+    longint bound;
+    longint epoch;
+    longint wait_limit;
+    logic [31:0] idle_head;
+    logic [31:0] other_head;
+    parser_desc_t p;
+    int slice;
+    watchdog_cycles = 14000;
+    engine_reset();
+    slice = 6;
+    epoch = 1024;
+
+    // program the wheel before its counter can pass 1024 after reset
+    write_slice(slice, CFG_EXPIRY, 32'(epoch));
+    write_slice(slice, CFG_FLUSH_WAIT, 32'd4);
+    bound = 2 * epoch + SLICE_CONTEXTS + 4 + 32;
+
+    idle = add_flow(slice, 1, 12);
+    other = add_flow(slice, 0, 99);
+    stream = add_flow(slice, 1, 100);
+    p = idle.mergeable(301);
+    idle_head = p.handle;
+    queue_slot(lane0_only(p));
+    queue_slot(pair_of(idle, KIND_IN_ORDER, 333, idle, KIND_IN_ORDER, 55));
+    p = other.mergeable(77);
+    other_head = p.handle;
+    queue_slot(lane1_only(p));
+    play();
+    idle_since = last_accept_cycle;
+
+    // the stream runs until the idle flow is past its bound
+    for (int i = 0; i < bound + 100; i++) begin
+      queue_slot(pair_of(stream, KIND_IN_ORDER, $urandom_range(200, 1460), stream, KIND_IN_ORDER, $urandom_range(200, 1460)));
+    end
+    while (cycle < idle_since + bound) @(posedge clk);
+    models[slice].expire_idle(idle_since + 1);
+    collect(slice);
+    check_expiry(idle_head, idle_since, epoch, bound, "idle flow beside the stream");
+    check_expiry(other_head, idle_since, epoch, bound, "idle flow in the other bank");
+
+    // a flow that comes back long after expiry opens a new context
+    for (int i = 0; i < 6; i++) queue_slot(lane1_only(other.mergeable(odd_length())));
+    play();
+
+    // everything idle expires on its own
+    wait_limit = last_accept_cycle + bound;
+    while (cycle < wait_limit) @(posedge clk);
+    models[slice].expire_idle(last_accept_cycle + 1);
+    collect(slice);
+    settle("expiry", 200);
+    board.check_drained("expiry");
+    check_slice_registers(slice);
+    check_counters();
+  endtask
+
+  task automatic check_expiry(input logic [31:0] head, input longint since, input longint epoch,
+                              input longint bound, input string what);
+    longint seen;
+    if (!board.observed_cycle.exists(head)) begin
+      report_error($sformatf("%s: no expiry descriptor within %0d cycles", what, bound));
+    end else begin
+      seen = board.observed_cycle[head] - since;
+      $display("%s: expired %0d cycles after its last segment", what, seen);
+      if (seen < epoch) report_error($sformatf("%s: expired after %0d cycles, under one epoch", what, seen));
+    end
+  endtask
+
+  // Idle contexts and returning flows meet the timer at random, so only the
+  // conservation check judges this run.
+  task automatic test_expiry_race();
+    flow_source race [$];
+    flow_source f;
+    int slice;
+    int flows_in_race;
+    int pattern;
+    longint epoch;
+    longint waited;
+    watchdog_cycles = 30000;
+    engine_reset();
+    slice = 5;
+    epoch = 1024;
+    write_slice(slice, CFG_EXPIRY, 32'(epoch));
+    write_slice(slice, CFG_FLUSH_WAIT, 32'd2);
+
+    // one flow per context index, in {bank, row} order
+    flows_in_race = 192;
+    for (int i = 0; i < flows_in_race; i++) race.push_back(add_flow(slice, i / ROWS, i % ROWS));
+    board.start_loose();
+    foreach (race[i]) queue_slot(lane0_only(race[i].mergeable(odd_length())));
+    play();
+
+    for (int round = 0; round < 4; round++) begin
+      repeat ($urandom_range(1100, 1900)) @(posedge clk);
+      pattern = $urandom_range(0, 2);
+      for (int i = 0; i < flows_in_race; i++) begin
+        f = race[i];
+        if (pattern == 0 && i + 1 < flows_in_race) begin
+          queue_slot(pair_of(f, KIND_IN_ORDER, odd_length(), race[i + 1], KIND_IN_ORDER, odd_length()));
+          i++;
+        end else begin
+          if (pattern == 2 && $urandom_range(0, 4) == 0) queue_slot(idle_slot());
+          queue_slot(lane0_only(f.mergeable(odd_length())));
+        end
+      end
+      play();
+    end
+
+    // wait until everything has expired
+    waited = 0;
+    while (board.delivered_segments != board.accepted_segments && waited < 3 * epoch + 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (100) @(posedge clk);
+    $display("race: %0d descriptors, %0d by expiry", board.loose_descriptors, board.loose_expiries);
+    board.finish_loose("expiry race");
+    models[slice].resume(board.loose_descriptors, board.loose_merges, board.loose_expiries);
+    check_slice_registers(slice);
+
+    // the model follows the engine again
+    for (int i = 0; i < 300; i++) begin
+      f = race[$urandom_range(0, 15)];
+      queue_slot(pair_of(f, KIND_IN_ORDER, odd_length(), race[$urandom_range(0, 15)], random_kind(), odd_length()));
+    end
+    drain("after the race");
+    check_counters();
+  endtask
+
+  // random mix of many flows, with limit changes between phases
+  task automatic test_mix();
+    flow_source hot [$];
+    flow_source f;
+    int seed;
+    int phases;
+    int slots;
+    int collision_row;
+    watchdog_cycles = 30000;
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    engine_reset();
+    scramble_while_stalled = 1;
+
+    // collisions in one row, a crowded bank and flows spread over all slices
+    collision_row = $urandom_range(0, ROWS - 1);
+    for (int i = 0; i < 5; i++) void'(add_flow(4, 0, collision_row));
+    for (int i = 0; i < 4; i++) void'(add_flow(1, 1, $urandom_range(0, ROWS - 1)));
+    for (int i = 0; i < 40; i++) void'(add_flow($urandom_range(0, SLICES - 1), $urandom_range(0, 1), $urandom_range(0, ROWS - 1)));
+    for (int i = 0; i < 10; i++) hot.push_back(flows[$urandom_range(0, flows.size() - 1)]);
+
+    phases = 4;
+    slots = 1000;
+    for (int phase = 0; phase < phases; phase++) begin
+      ready_mode = ready_mode_t'($urandom_range(READY_HIGH, READY_BURSTY));
+      for (int i = 0; i < slots; i++) begin
+        f = $urandom_range(0, 1) == 0 ? hot[$urandom_range(0, hot.size() - 1)] : flows[$urandom_range(0, flows.size() - 1)];
+        case ($urandom_range(0, 9))
+          0, 1: queue_slot(idle_slot());
+          2: queue_slot(lane0_only(f.of_kind(random_kind(), random_length())));
+          3: queue_slot(lane1_only(f.of_kind(random_kind(), random_length())));
+          4, 5, 6: queue_slot(pair_of(f, random_kind(), random_length(), f, random_kind(), random_length()));
+          default: queue_slot(pair_of(f, random_kind(), random_length(), flows[$urandom_range(0, flows.size() - 1)], random_kind(), random_length()));
+        endcase
+      end
+      settle($sformatf("mix phase %0d", phase), 8000);
+
+      // limits and enable change only while the engine is quiet
+      for (int k = 0; k < 3; k++) begin
+        int slice;
+        slice = $urandom_range(0, SLICES - 1);
+        write_slice(slice, CFG_LIMITS, {10'd0, 6'($urandom_range(2, 63)), 16'($urandom_range(1500, 65535))});
+        if ($urandom_range(0, 3) == 0) write_slice(slice, CFG_CONTROL, 32'($urandom_range(0, 1)));
+      end
+    end
+    ready_mode = READY_RANDOM;
+    drain("mix");
+    check_counters();
+  endtask
+
+  initial begin : main
+    string test;
+    foreach (models[s]) models[s] = new();
+    board = new(1);
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    case (test)
+      "workload": test_workload();
+      "pairs": test_pairs();
+      "limits": test_limits();
+      "psh": test_psh();
+      "resets": test_resets();
+      "expiry": test_expiry();
+      "expiry_race": test_expiry_race();
+      "mix": test_mix();
+      default: report_error($sformatf("unknown test %s", test));
+    endcase
+    repeat (8) @(posedge clk);
+    $display("%s: %0d segments accepted, %0d descriptors matched, %0d cycles", test, board.accepted_segments,
+             board.matched_descriptors, cycle);
+    finish_run();
+  end
+
+endmodule
