@@ -39,10 +39,11 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 20,
+    "seconds": 2,
     "plusargs": [
       "+test=workload",
       "+test=pairs",
+      "+test=contexts",
       "+test=limits",
       "+test=psh",
       "+test=reset",

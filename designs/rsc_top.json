@@ -51,10 +51,11 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 30,
+    "seconds": 13,
     "plusargs": [
       "+test=workload",
       "+test=pairs",
+      "+test=contexts",
       "+test=limits",
       "+test=psh",
       "+test=resets",

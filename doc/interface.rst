@@ -127,10 +127,10 @@ Resets
   Resets the ingress, the slices, the egress tree, the top registers and
   the core side of the register bridge. Contexts become invalid, timers,
   counters and the scoreboard are cleared, and the configuration returns to
-  its reset values. Descriptors inside the engine are lost. From the first
-  edge that sees the reset, ``pd0_ready``, ``pd1_ready``, ``cd0_valid`` and
-  ``cd1_valid`` are low, and they stay low until the logic behind them has
-  left reset. A register access during the reset waits without
+  its reset values. Descriptors inside the engine are lost.
+  ``pd0_ready``, ``pd1_ready``, ``cd0_valid`` and ``cd1_valid`` go low one
+  edge before the logic behind them is reset, and stay low until that logic
+  has left reset (timing below). A register access during the reset waits without
   ``csr_ack``, and completes once the core is out of reset. Traffic may
   start in the first cycle in which ``pd0_ready`` is high again.
 
@@ -143,9 +143,20 @@ Resets
   an access in the first cycle after the reset is acknowledged with its own
   data.
 
-A reset that is asserted in the middle of a cycle takes effect at a clock
-edge after it has passed two synchronizer stages. A transfer that completes
-on an edge before that still counts.
+Reset timing
+------------
+
+``rst_n`` and ``reg_rst_n`` are sampled by two synchronizer stages in their
+own clock. Counted in rising edges of ``clk`` from the first edge that
+samples ``rst_n`` low (edge 1), the second stage has it at edge 2, the
+handshake outputs ``pd0_ready``, ``pd1_ready``, ``cd0_valid`` and
+``cd1_valid`` are low after edge 3, and the logic behind them is reset at
+edge 4. A transfer on edge 3 or earlier still completes, and a descriptor
+taken then is lost in the reset. No transfer completes from edge 4 on. On
+release the same count applies: the logic leaves reset after edge 3 and
+``pd*_ready`` may rise after edge 3, so the first transfer is taken by
+running logic at edge 4 at the earliest. ``csr_ack`` follows the same rule in
+``reg_clk`` for ``reg_rst_n``.
 
 Slice ports
 ===========
@@ -178,7 +189,7 @@ port              dir   width   meaning
 ================ ===== ======= ==================================================
 
 The top sends a slice at most as many descriptors as it holds credits. Each
-slice starts with eight credits after reset, and ``pd_credit`` returns them
+slice starts with ten credits after reset, and ``pd_credit`` returns them
 as the queue frees entries. ``pd_credit`` is 0 and ``cd*_valid`` and
 ``cfg_ack`` are low while ``rst_n`` is low. A slice takes a new
 configuration request every cycle; ``cfg_rdata`` is 0 when ``cfg_ack`` is

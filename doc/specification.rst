@@ -309,24 +309,30 @@ distance below counts advances.
 edge    stage     work
 ====== ========= ============================================================
 1       steer     slice number from the hash; broadcast register in the top
-2       queue     slice input queue written
-3       S0        up to two operations issued from the queue head; bank
+2       input     slice input register at the port edge
+3       queue     slice input queue written
+4       S0        up to two operations issued from the queue head; bank
                   conflicts and flush slot decided; read rows registered
                   next to the macros
-4       S1        macros sample the read rows; the valid bits are read
-5       S2        read data (218 ps after the edge) captured next to the
+5       S1        macros sample the read rows; the valid bits are read
+6       S2        read data (218 ps after the edge) captured next to the
                   compare logic; lane 1 against lane 0 precomputed
-6       S3        index match, forwarded-state select, key compare,
+7       S3        index match, forwarded-state select, key compare,
                   sequence compare, verdict, new sequence, length, count,
                   ack, window and timestamps; scoreboard entry allocated
-7       S4        checksum fold with its own forward; descriptors built
-8       S5        write-back sampled by the macros; valid bits and age
+8       S4        checksum fold with its own forward; descriptors built
+9       S5        write-back sampled by the macros; valid bits and age
                   stamps written; descriptors in the egress
 ====== ========= ============================================================
 
-A verdict leaves the slice at edge 8, within the limit of 9. The top adds
+The broadcast crosses up to 600 um of the top and fans out to eight
+slices, so it gets a full cycle: the slice captures it in an input register
+beside its pins before any logic sees it, and a lone lane 1 descriptor needs
+no steering into the queue in the cycle it arrives.
+
+A verdict leaves the slice at edge 9, at the limit of 9. The top adds
 three egress stages, so a segment that passes alone is on ``cd*`` at edge
-11. ``verdict_latency_cycles`` counts to edge 8.
+12. ``verdict_latency_cycles`` counts to edge 9.
 
 Issue
 -----
@@ -365,7 +371,7 @@ An entry is allocated when S3 is captured and lives until two advances
 after the write-back edge, so a segment that read its row at the edge of
 that write, or earlier, finds the entry at its own S3. No read depends on
 the macro's behaviour when a row is read and written on the same edge. With
-S3 at edge 6 and the write at edge 8 an entry lives for 8 - 6 + 2 = 4
+S3 at edge 7 and the write at edge 9 an entry lives for 9 - 7 + 2 = 4
 advances, and two are allocated per advance::
 
     SCOREBOARD_DEPTH = 2 x (write edge - S3 edge + 2) = 2 x 4 = 8
@@ -379,13 +385,13 @@ Input queue depth
 -----------------
 
 The top counts a credit for each free queue entry of each slice. A credit
-goes round the loop in four cycles: the top spends it when it writes the
-broadcast register (edge 1), the queue is written at edge 2, S0 frees the
-entry at edge 3 at the earliest, ``pd_credit`` is registered at that edge,
-and the top's counter has it back at edge 4, ready for the send at edge 5.
-At two descriptors a cycle, the queue covers the loop with 2 x 4 = 8
-entries. A band register between top and slice would add two cycles to the
-loop and four entries, so it is used only where placement needs it.
+goes round the loop in five cycles: the top spends it when it writes the
+broadcast register (edge 1), the slice input register takes the descriptor
+at edge 2 and the queue at edge 3, S0 frees the entry at edge 4 at the
+earliest, ``pd_credit`` is registered at that edge, and the top's counter has
+it back at edge 5, ready for the send at edge 6. At two descriptors a cycle,
+the queue covers the loop with 2 x 5 = 10 entries (``QUEUE_DEPTH``). The input
+register always empties into the queue, so it holds no credit of its own.
 
 Egress depth
 ------------
@@ -448,10 +454,11 @@ runs at 200 MHz (5.0 ns).
 
 Each reset passes a two-stage synchronizer on both edges, and the logic
 sees only the synchronized, synchronous reset. ``pd*_ready``, ``cd*_valid``
-and ``csr_ack`` are cleared from the first synchronizer stage, one edge
-before the logic behind them, so no handshake completes while that logic is
-in reset. A slice receives the core reset from the top's synchronizer
-through one more register.
+and ``csr_ack`` are cleared by the output of the synchronizer, and the logic
+behind them takes its reset from one more flip-flop, so they go low one edge
+before that logic is reset and no handshake completes while it is in reset.
+A slice receives the core reset through one further register
+(``interface.rst`` gives the edges).
 
 Scan uses mux-D flip-flops. ASAP7 scan flip-flops have no asynchronous
 reset and only an inverted output, so every register uses a synchronous

@@ -1,9 +1,9 @@
-// New context state from S3 to the write-back. S3 registers the verdicts and
-// the merged or closed contexts. S4 folds the checksums, taking the newest
-// checksum of the context from the operation ahead when that one was still
-// folding at S3, and builds the descriptors. At the S5 edge the macros, the
-// valid bits and the age stamps are written; two operations on one context
-// give one write with lane 1's state.
+// New context state from S3 to the write-back. S3 registers the lane records.
+// S4 folds the checksums, taking the newest checksum of the context from the
+// operation ahead when that one was still folding at S3, and builds the
+// descriptors. At the S5 edge the macros, the valid bits and the age stamps
+// are written; two operations on one context give one write with lane 1's
+// state.
 module context_update
   import rsc_pkg::*;
 (
@@ -13,11 +13,11 @@ module context_update
   input  logic                  advance,
 
   input  logic [1:0]            s2_live,
-  input  lane_result_t [1:0]    result,
+  input  lane_record_t [1:0]    result,
   input  logic [1:0]            epoch,
 
   output logic [1:0]            s3_live,
-  output sb_entry_t [1:0]       s3_entry,
+  output lane_record_t [1:0]    s3_record,
   output logic [1:0]            s4_live,
   output sb_entry_t [1:0]       s4_entry,
 
@@ -56,44 +56,49 @@ module context_update
     endcase
   endfunction
 
-  // a descriptor carries part of its context
+  // descriptors read part of a record
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic coalesced_desc_t descriptor(context_t ctx, reason_t reason);
+  function automatic coalesced_desc_t closed_descriptor(lane_record_t record, reason_t reason);
     coalesced_desc_t closed;
+    logic merged;
+    merged = is_merge(record.verdict);
     closed.reason = reason;
-    closed.ce_seen = ctx.ce_seen;
-    closed.ecn_head = ctx.ecn_head;
-    closed.flags = ctx.flags;
-    closed.seg_count = ctx.seg_count;
-    closed.checksum = ctx.checksum;
-    closed.length = ctx.length;
-    closed.window = ctx.window;
-    closed.ack = ctx.ack;
-    closed.seq_first = ctx.seq_first;
-    closed.tail_handle = ctx.tail_handle;
-    closed.head_handle = ctx.head_handle;
+    closed.ce_seen = record.ctx.ce_seen;
+    closed.ecn_head = record.ctx.ecn_head;
+    closed.flags = record.ctx.flags;
+    closed.seg_count = record.ctx.seg_count;
+    closed.checksum = record.ctx.checksum + 16'(record.csum_carry);
+    closed.length = record.ctx.length;
+    closed.window = merged ? record.segment.window : record.ctx.window;
+    closed.ack = merged ? record.segment.ack : record.ctx.ack;
+    closed.seq_first = record.ctx.seq_first;
+    closed.tail_handle = merged ? record.segment.handle : record.ctx.tail_handle;
+    closed.head_handle = record.ctx.head_handle;
     return closed;
   endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
 
-  // S4 keeps what the write-back and the descriptors need
-  typedef struct packed {
-    logic              flush;
-    logic              flush_close;
-    verdict_t          verdict;
-    logic              rebuild;
-    logic              valid_after;
-    logic              same_index;
-    logic [31:0]       seq_end;
-    slice_desc_t       desc;
-    context_t          ctx;
-  } settled_t;
+  function automatic coalesced_desc_t alone_descriptor(segment_fields_t segment);
+    coalesced_desc_t alone;
+    alone.reason = REASON_PASS;
+    alone.ce_seen = segment.ecn == ECN_CE;
+    alone.ecn_head = segment.ecn;
+    alone.flags = segment.flags;
+    alone.seg_count = 6'd1;
+    alone.checksum = segment.payload_csum;
+    alone.length = segment.payload_len;
+    alone.window = segment.window;
+    alone.ack = segment.ack;
+    alone.seq_first = segment.seq;
+    alone.tail_handle = segment.handle;
+    alone.head_handle = segment.handle;
+    return alone;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // ---------------------------------------------------------------------
   // S3
 
-  logic                 s3_clk;
-  lane_result_t [1:0]   s3;
+  logic s3_clk;
 
   clock_gate u_s3_gate (
     .clk         (clk),
@@ -103,7 +108,7 @@ module context_update
   );
 
   always_ff @(posedge s3_clk) begin
-    s3 <= result;
+    s3_record <= result;
   end
 
   always_ff @(posedge clk) begin
@@ -114,69 +119,60 @@ module context_update
     end
   end
 
-  for (genvar l = 0; l < 2; l++) begin : g_s3_entry
-    assign s3_entry[l].valid = s3[l].valid_after;
-    assign s3_entry[l].index = {s3[l].desc.bank, s3[l].desc.row};
-    assign s3_entry[l].ctx = s3[l].rebuild ? opened_context(s3[l].desc, s3[l].seq_end)
-                                           : s3[l].ctx;
-  end
-
   // ---------------------------------------------------------------------
   // S4 checksum fold
 
-  settled_t [1:0]   s4;
-  logic [1:0][15:0] settled_csum;
-  logic [15:0]      base0;
-  logic [15:0]      base1;
-  logic [15:0]      merged0;
-  logic [15:0]      merged1;
-  logic [15:0]      csum0;
-  logic [15:0]      csum1;
+  // The fold keeps its end-around carry apart (csum_carry) and adds it into
+  // the next fold of the context, so the S4-to-S4 forward holds one carry
+  // chain; the views and descriptors add it when they read the checksum.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [16:0] running_sum(lane_record_t record);
+    return record.rebuild ? {1'b0, record.segment.payload_csum}
+                          : {record.csum_carry, record.ctx.checksum};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  for (genvar l = 0; l < 2; l++) begin : g_settled_csum
-    assign settled_csum[l] = s4_entry[l].ctx.checksum;
+  function automatic logic [16:0] fold(logic [16:0] base, logic [15:0] addend, logic odd);
+    logic [15:0] aligned;
+    aligned = odd ? {addend[7:0], addend[15:8]} : addend;
+    return {1'b0, base[15:0]} + {1'b0, aligned} + 17'(base[16]);
+  endfunction
+
+  lane_record_t [1:0] s3;
+  lane_record_t [1:0] s4;
+  logic [1:0][16:0]   settled_sum;
+  logic [16:0]        base0;
+  logic [16:0]        base1;
+  logic [16:0]        merged0;
+  logic [16:0]        merged1;
+  logic [16:0]        csum0;
+  logic [16:0]        csum1;
+
+  assign s3[0] = merged_record(s3_record[0]);
+  assign s3[1] = merged_record(lane1_resolved(s3_record[1], s3_record[0]));
+
+  for (genvar l = 0; l < 2; l++) begin : g_settled_sum
+    assign settled_sum[l] = running_sum(s4[l]);
   end
 
   always_comb begin
-    base0 = s3[0].ctx.checksum;
-    base1 = s3[1].ctx.checksum;
+    base0 = {1'b0, s3[0].ctx.checksum};
+    base1 = {1'b0, s3[1].ctx.checksum};
     for (int l = 0; l < 2; l++) begin
       if (s3[0].csum_ahead[l]) begin
-        base0 = settled_csum[l];
+        base0 = settled_sum[l];
       end
       if (s3[1].csum_ahead[l]) begin
-        base1 = settled_csum[l];
+        base1 = settled_sum[l];
       end
     end
   end
 
-  logic [15:0] merged1_own;
-  logic [15:0] merged1_pair;
-
-  checksum_fold u_fold0 (
-    .base   (base0),
-    .addend (s3[0].desc.payload_csum),
-    .odd    (s3[0].odd),
-    .sum    (merged0)
-  );
-
-  checksum_fold u_fold1 (
-    .base   (base1),
-    .addend (s3[1].desc.payload_csum),
-    .odd    (s3[1].odd),
-    .sum    (merged1_own)
-  );
-
   // Behind lane 0's merge, lane 1 adds the precomputed sum of both payloads
   // to lane 0's base, so the two folds are not chained.
-  checksum_fold u_fold_pair (
-    .base   (base0),
-    .addend (s3[1].csum_pair),
-    .odd    (1'b0),
-    .sum    (merged1_pair)
-  );
-
-  assign merged1 = s3[1].follows_merge ? merged1_pair : merged1_own;
+  assign merged0 = fold(base0, s3[0].segment.payload_csum, s3[0].odd);
+  assign merged1 = s3[1].follows_merge ? fold(base0, s3[1].csum_pair, 1'b0)
+                                       : fold(base1, s3[1].segment.payload_csum, s3[1].odd);
 
   assign csum0 = is_merge(s3[0].verdict) ? merged0 : base0;
 
@@ -193,23 +189,13 @@ module context_update
   // ---------------------------------------------------------------------
   // S4
 
-  logic     s4_clk;
-  settled_t [1:0] settling;
+  logic s4_clk;
+  lane_record_t [1:0] settling;
 
   always_comb begin
-    for (int l = 0; l < 2; l++) begin
-      settling[l].flush = s3[l].flush;
-      settling[l].flush_close = s3[l].flush_close;
-      settling[l].verdict = s3[l].verdict;
-      settling[l].rebuild = s3[l].rebuild;
-      settling[l].valid_after = s3[l].valid_after;
-      settling[l].same_index = s3[l].same_index;
-      settling[l].seq_end = s3[l].seq_end;
-      settling[l].desc = s3[l].desc;
-      settling[l].ctx = s3[l].ctx;
-    end
-    settling[0].ctx.checksum = csum0;
-    settling[1].ctx.checksum = csum1;
+    settling = s3;
+    {settling[0].csum_carry, settling[0].ctx.checksum} = csum0;
+    {settling[1].csum_carry, settling[1].ctx.checksum} = csum1;
   end
 
   clock_gate u_s4_gate (
@@ -219,8 +205,46 @@ module context_update
     .gated_clk   (s4_clk)
   );
 
+  // write-back decisions, settled a stage early so that the wide write data
+  // select comes straight from flip-flops
+  function automatic logic [3:0] write_back(lane_record_t [1:0] records, logic [1:0] live);
+    logic [1:0] changes;
+    logic [1:0] back;
+    logic [1:0] macro;
+    for (int l = 0; l < 2; l++) begin
+      changes[l] = live[l] && (records[l].flush ? records[l].flush_close
+                                                : records[l].verdict != VERDICT_PASS);
+    end
+    // lane 1 carries the final state of a shared context
+    back[0] = changes[0] && !records[1].same_index;
+    back[1] = changes[1] || (changes[0] && records[1].same_index);
+    for (int l = 0; l < 2; l++) begin
+      macro[l] = back[l] && records[l].valid_after;
+    end
+    return {macro, back};
+  endfunction
+
+  logic [1:0] writes_back;
+  logic [1:0] writes_macro;
+  logic [1:0] lane1_writes;    // per bank
+
   always_ff @(posedge s4_clk) begin
     s4 <= settling;
+  end
+
+  always_ff @(posedge clk) begin
+    logic [3:0] writes;
+    if (!rst_n) begin
+      writes_back <= '0;
+      writes_macro <= '0;
+      lane1_writes <= '0;
+    end else if (advance) begin
+      writes = write_back(settling, s3_live);
+      {writes_macro, writes_back} <= writes;
+      for (int b = 0; b < 2; b++) begin
+        lane1_writes[b] <= writes[3] && settling[1].index[INDEX_BITS-1] == 1'(b);
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -233,38 +257,28 @@ module context_update
 
   for (genvar l = 0; l < 2; l++) begin : g_s4_entry
     assign s4_entry[l].valid = s4[l].valid_after;
-    assign s4_entry[l].index = {s4[l].desc.bank, s4[l].desc.row};
-    assign s4_entry[l].ctx = s4[l].rebuild ? opened_context(s4[l].desc, s4[l].seq_end)
-                                           : s4[l].ctx;
+    assign s4_entry[l].index = s4[l].index;
+    assign s4_entry[l].ctx = record_state(s4[l]);
   end
 
   // ---------------------------------------------------------------------
   // write-back at the S5 edge
 
-  logic [1:0] changes;
-  logic [1:0] writes_back;
-  logic [1:0] writes_macro;
+  // The advance is folded into the two lane enables before the index decode,
+  // so the widely loaded advance net sees two gates here.
+  logic [1:0] valid_write;
+  logic [1:0] age_write;
 
-  always_comb begin
-    for (int l = 0; l < 2; l++) begin
-      changes[l] = s4_live[l] && (s4[l].flush ? s4[l].flush_close
-                                               : s4[l].verdict != VERDICT_PASS);
-    end
-    // lane 1 carries the final state of a shared context
-    writes_back[0] = changes[0] && !s4[1].same_index;
-    writes_back[1] = changes[1] || (changes[0] && s4[1].same_index);
-    for (int l = 0; l < 2; l++) begin
-      writes_macro[l] = writes_back[l] && s4[l].valid_after;
-    end
-  end
+  assign valid_write = writes_back & {2{advance}};
+  assign age_write = writes_macro & {2{advance}};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       context_valid <= '0;
-    end else if (advance) begin
+    end else begin
       for (int l = 0; l < 2; l++) begin
-        if (writes_back[l]) begin
-          context_valid[s4_entry[l].index] <= s4[l].valid_after;
+        if (valid_write[l]) begin
+          context_valid[s4[l].index] <= s4[l].valid_after;
         end
       end
     end
@@ -272,11 +286,9 @@ module context_update
 
   // stamps are read only beside a valid bit
   always_ff @(posedge clk) begin
-    if (advance) begin
-      for (int l = 0; l < 2; l++) begin
-        if (writes_macro[l]) begin
-          context_age[s4_entry[l].index] <= epoch;
-        end
+    for (int l = 0; l < 2; l++) begin
+      if (age_write[l]) begin
+        context_age[s4[l].index] <= epoch;
       end
     end
   end
@@ -284,29 +296,42 @@ module context_update
   // one write per bank; S0 never pairs two rows of one bank
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      logic lane1_here;
-      lane1_here = writes_macro[1] && s4[1].desc.bank == 1'(b);
       write_enable[b] = advance
-                     && (lane1_here || (writes_macro[0] && s4[0].desc.bank == 1'(b)));
-      write_row[b] = lane1_here ? s4[1].desc.row : s4[0].desc.row;
-      write_data[b] = lane1_here ? s4_entry[1].ctx : s4_entry[0].ctx;
+                     && (lane1_writes[b]
+                         || (writes_macro[0] && s4[0].index[INDEX_BITS-1] == 1'(b)));
+      write_row[b] = lane1_writes[b] ? s4[1].index[ROW_BITS-1:0] : s4[0].index[ROW_BITS-1:0];
+      write_data[b] = lane1_writes[b] ? s4_entry[1].ctx : s4_entry[0].ctx;
     end
   end
 
   // ---------------------------------------------------------------------
   // descriptors of this advance, in order
 
-  always_comb begin
-    emit_valid[0] = s4_live[0] && closes(s4[0].verdict);
-    emit_valid[1] = s4_live[0] && passes(s4[0].verdict);
-    emit_valid[2] = s4_live[1] && (s4[1].flush ? s4[1].flush_close : closes(s4[1].verdict));
-    emit_valid[3] = s4_live[1] && !s4[1].flush && passes(s4[1].verdict);
+  // which places of the advance hold a descriptor, settled a stage early so
+  // the egress picks them from flip-flops
+  function automatic logic [ROW_SLOTS-1:0] emits(lane_record_t [1:0] records, logic [1:0] live);
+    logic [ROW_SLOTS-1:0] places;
+    places[0] = live[0] && closes(records[0].verdict);
+    places[1] = live[0] && passes(records[0].verdict);
+    places[2] = live[1] && (records[1].flush ? records[1].flush_close : closes(records[1].verdict));
+    places[3] = live[1] && !records[1].flush && passes(records[1].verdict);
+    return places;
+  endfunction
 
-    emit_desc[0] = descriptor(s4[0].ctx, close_reason(s4[0].verdict));
-    emit_desc[1] = descriptor(opened_context(s4[0].desc, s4[0].seq_end), REASON_PASS);
-    emit_desc[2] = descriptor(s4[1].ctx, s4[1].flush ? REASON_EXPIRY
-                                                     : close_reason(s4[1].verdict));
-    emit_desc[3] = descriptor(opened_context(s4[1].desc, s4[1].seq_end), REASON_PASS);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      emit_valid <= '0;
+    end else if (advance) begin
+      emit_valid <= emits(settling, s3_live);
+    end
+  end
+
+  always_comb begin
+    emit_desc[0] = closed_descriptor(s4[0], close_reason(s4[0].verdict));
+    emit_desc[1] = alone_descriptor(s4[0].segment);
+    emit_desc[2] = closed_descriptor(s4[1], s4[1].flush ? REASON_EXPIRY
+                                                        : close_reason(s4[1].verdict));
+    emit_desc[3] = alone_descriptor(s4[1].segment);
   end
 
   // events counted as they leave for the egress

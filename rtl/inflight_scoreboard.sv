@@ -1,82 +1,61 @@
-// States left by the operations of the last four advances, two per advance.
-// The first two advances are the S3 and S4 registers of context_update; this
-// unit keeps the two after the write-back and lists all eight newest first,
-// lane 1 ahead of lane 0. It also matches the S1 operations against the
-// operations that will hold those places when they reach S3.
+// In-flight operations by age, two per advance, lane 1 ahead of lane 0. The
+// S3 and S4 records of context_update are the first two ages; this unit keeps
+// the states written back at the last advance and matches the S0 operations
+// against every operation that will be in the scoreboard at their own S3.
+// The oldest age needs no register: merge_verdict takes it one stage early,
+// while it is still in the written entries.
 module inflight_scoreboard
   import rsc_pkg::*;
 (
   input  logic                  clk,
-  input  logic                  rst_n,
   input  logic                  scan_en,
   input  logic                  advance,
 
+  input  index_t [1:0]          s0_index,
+  input  logic [1:0]            s1_live,
+  input  index_t [1:0]          s1_index,
+  input  logic [1:0]            s2_live,
+  input  index_t [1:0]          s2_index,
   input  logic [1:0]            s3_live,
-  input  sb_entry_t [1:0]       s3_entry,
+  input  index_t [1:0]          s3_index,
   input  logic [1:0]            s4_live,
   input  sb_entry_t [1:0]       s4_entry,
 
-  input  logic [1:0]            s2_live,
-  input  index_t [1:0]          s2_index,
-  input  index_t [1:0]          s1_index,
-
-  output sb_entry_t [SCOREBOARD_DEPTH-1:0] entry,
-  output logic [1:0][SCOREBOARD_DEPTH-1:0] s1_match
+  output sb_entry_t [1:0]       written,
+  output logic [1:0][SCOREBOARD_DEPTH-1:0] s0_match
 );
 
   localparam int AGES = SCOREBOARD_ADVANCES;
 
-  // the two advances after the write-back
-  logic            tail_clk;
-  sb_entry_t [1:0] written;
-  sb_entry_t [1:0] oldest;
-  logic [1:0]      written_live;
+  // states after the write-back
+  logic written_clk;
 
-  clock_gate u_tail_gate (
+  clock_gate u_written_gate (
     .clk         (clk),
     .enable      (advance),
     .test_enable (scan_en),
-    .gated_clk   (tail_clk)
+    .gated_clk   (written_clk)
   );
 
-  always_ff @(posedge tail_clk) begin
+  always_ff @(posedge written_clk) begin
     written <= s4_entry;
-    oldest <= written;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      written_live <= '0;
-    end else if (advance) begin
-      written_live <= s4_live;
-    end
-  end
+  // ages at the S0 operations' own S3, three advances on
+  index_t [AGES-1:0][1:0] later_index;
+  logic [AGES-1:0][1:0]   later_live;
 
-  // newest first
-  sb_entry_t [AGES-1:0][1:0] by_age;
-
-  assign by_age = {oldest, written, s4_entry, s3_entry};
-
-  for (genvar a = 0; a < AGES; a++) begin : g_age
-    assign entry[2*a] = by_age[a][1];
-    assign entry[2*a+1] = by_age[a][0];
-  end
-
-  // places at the S1 operations' own S3, one advance on
-  index_t [AGES-1:0][1:0] next_index;
-  logic [AGES-1:0][1:0]   next_live;
-
-  assign next_index = {written[1].index, written[0].index,
-                       s4_entry[1].index, s4_entry[0].index,
-                       s3_entry[1].index, s3_entry[0].index,
-                       s2_index[1], s2_index[0]};
-  assign next_live = {written_live, s4_live, s3_live, s2_live};
+  assign later_index = {s4_entry[1].index, s4_entry[0].index,
+                        s3_index[1], s3_index[0],
+                        s2_index[1], s2_index[0],
+                        s1_index[1], s1_index[0]};
+  assign later_live = {s4_live, s3_live, s2_live, s1_live};
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
       for (int a = 0; a < AGES; a++) begin
-        s1_match[l][2*a] = next_live[a][1] && next_index[a][1] == s1_index[l];
-        s1_match[l][2*a+1] = next_live[a][0] && next_index[a][0] == s1_index[l];
+        s0_match[l][2*a] = later_live[a][1] && later_index[a][1] == s0_index[l];
+        s0_match[l][2*a+1] = later_live[a][0] && later_index[a][0] == s0_index[l];
       end
     end
   end

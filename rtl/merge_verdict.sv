@@ -1,8 +1,10 @@
-// Merge decision of both lanes (S1 to S3). S1 reads the valid bits and
-// precomputes what the two descriptors alone determine: scoreboard matches,
-// lane 1 against lane 0, and the size limits less the payload lengths. S3
-// takes the newest state of each context, compares and decides, with lane 1
-// decided for each way lane 0 can leave a shared context and picked at the end.
+// Merge decision of both lanes (S1 to S3). S2 compares each segment with
+// every state its context can have at S3: the newest settled state (older
+// scoreboard ages or the read data), the states that the advance ahead is
+// deciding in the same cycle, and each length that advance can leave. S3 then
+// only picks flags, by the index match and the records of the advance ahead,
+// and decides; lane 1 is decided for each way lane 0 can leave a shared
+// context and picked by lane 0's verdict at the end.
 module merge_verdict
   import rsc_pkg::*;
 (
@@ -21,57 +23,79 @@ module merge_verdict
   input  logic [CONTEXTS-1:0]      context_valid,
   input  context_t [1:0]           read_data,
 
-  // scoreboard, newest first, and the matches of the S1 operations
-  input  sb_entry_t [SCOREBOARD_DEPTH-1:0] entry,
-  input  logic [1:0][SCOREBOARD_DEPTH-1:0] s1_match,
+  // operations ahead, and the matches of the S0 operations against them
+  input  lane_record_t [1:0]       s3_record,
+  input  sb_entry_t [1:0]          s4_entry,
+  input  sb_entry_t [1:0]          written,
+  input  logic [1:0][SCOREBOARD_DEPTH-1:0] s0_match,
 
   output logic [1:0]               s1_live,
   output index_t [1:0]             s1_index,
   output logic [1:0]               s2_live,
   output index_t [1:0]             s2_index,
 
-  output lane_result_t [1:0]       result
+  output lane_record_t [1:0]       result
 );
 
-  localparam int SOURCES = SCOREBOARD_DEPTH + 2;
+  localparam int SETTLED = SCOREBOARD_DEPTH - 2;
+
+  // what one segment, or both segments of a pair, add to a context size
+  typedef struct packed {
+    logic [16:0]       first;          // payload length, or lane 0's
+    logic [16:0]       second;         // lane 1's for a pair
+    logic [16:0]       full_second;    // second with one more segment of lane 1's size
+    logic signed [6:0] count_room;     // segment_limit - added segments
+  } room_t;
+
+  // a context size as a sum, so that a limit compare needs no adder ahead
+  typedef struct packed {
+    logic [15:0] length;
+    logic [15:0] added;
+    logic [5:0]  seg_count;
+  } size_t;
+
+  // S2 results for one lane
+  typedef struct packed {
+    logic [2:0]        pick;           // lane 1 ahead, lane 0 ahead, base
+    logic              in_flight;      // some scoreboard entry holds the index
+    logic [1:0]        base_folding;   // base from S3 lane 1 or lane 0, folding now
+    logic              base_valid;
+    logic              base_next;      // base hit, in order, ordered and fits
+    logic              base_key_equal;
+    logic              base_full;
+    logic [1:0]        ahead_key_equal;
+    logic [1:0]        ahead_follows;  // in order and ordered after the state ahead
+    logic              keep;           // not mergeable, PSH or a flush
+    logic [4:0]        state_pick;     // lane 1 opened, lane 0 opened, or a picked state
+    logic [31:0]       seq_end;
+  } lane_early_t;
+
+  // S2 results for lane 1 against lane 0
+  typedef struct packed {
+    logic              same_index;
+    logic              keys_match;     // lane 1 has lane 0's key
+    logic              follows;        // lane 1 in order and ordered after lane 0
+    logic              open_fits;      // lane 1 fits a context opened by lane 0
+    logic              open_full;
+    logic              base_fits;      // lane 1 fits lane 0's base merged with lane 0
+    logic              base_full;
+    logic [15:0]       pair_length;    // both payload lengths
+    logic [1:0][15:0]  csum_pair;      // lane 0 context length even, odd
+  } pair_early_t;
 
   // The helpers take whole descriptors and contexts and read a few fields.
   /* verilator lint_off UNUSEDSIGNAL */
 
-  // ---------------------------------------------------------------------
-  // verdict table, first row that applies
-
-  function automatic verdict_t decide(
-    logic mergeable,
-    logic hit,
-    logic other,
-    logic in_order,
-    logic ordered,
-    logic fits,
-    logic full_after,
-    logic psh
-  );
-    logic next;
-    next = hit && in_order && ordered && fits;
-    if (!mergeable && hit) return VERDICT_CLOSE_THEN_PASS;      // row 1
-    if (!mergeable) return VERDICT_PASS;                         // row 2
-    if (next && psh) return VERDICT_CLOSE_THEN_PASS;             // row 3
-    if (next && full_after) return VERDICT_MERGE_AND_CLOSE;      // row 4
+  // verdict table, folded on keep (not mergeable, or PSH): such a segment
+  // never changes another flow's context and closes its own
+  function automatic verdict_t decide(logic keep, logic valid, logic hit, logic next,
+                                      logic full_after);
+    if (keep && hit) return VERDICT_CLOSE_THEN_PASS;            // rows 1, 3, 6
+    if (keep) return VERDICT_PASS;                               // rows 2, 8, 10
+    if (next && full_after) return VERDICT_MERGE_AND_CLOSE;     // row 4
     if (next) return VERDICT_MERGE;                              // row 5
-    if (hit && psh) return VERDICT_CLOSE_THEN_PASS;              // row 6
-    if (hit) return VERDICT_CLOSE_THEN_OPEN;                     // row 7
-    if (other && psh) return VERDICT_PASS;                       // row 8
-    if (other) return VERDICT_CLOSE_THEN_OPEN;                   // row 9
-    if (psh) return VERDICT_PASS;                                // row 10
+    if (valid) return VERDICT_CLOSE_THEN_OPEN;                   // rows 7, 9
     return VERDICT_OPEN;                                         // row 11
-  endfunction
-
-  function automatic logic is_merge(verdict_t verdict);
-    return verdict == VERDICT_MERGE || verdict == VERDICT_MERGE_AND_CLOSE;
-  endfunction
-
-  function automatic logic is_open(verdict_t verdict);
-    return verdict == VERDICT_OPEN || verdict == VERDICT_CLOSE_THEN_OPEN;
   endfunction
 
   // serial number compare: a is not older than b
@@ -88,6 +112,13 @@ module merge_verdict
     return not_older(segment.ack, ack) && segment.ts_present == ts_present && ts_ok;
   endfunction
 
+  // in order and ordered after a state
+  function automatic logic follows_state(slice_desc_t segment, logic [31:0] seq_next,
+                                         logic [31:0] ack, logic ts_present,
+                                         logic [31:0] ts_val, logic [31:0] ts_ecr);
+    return segment.seq == seq_next && ordered_after(segment, ack, ts_present, ts_val, ts_ecr);
+  endfunction
+
   function automatic logic can_merge(slice_desc_t segment, logic enable);
     return enable
         && segment.l4_ok
@@ -100,37 +131,87 @@ module merge_verdict
         && !segment.flags[FLAG_CWR];
   endfunction
 
-  // context merged with one segment; the checksum is folded in S4
-  function automatic context_t merge_into(context_t base, slice_desc_t segment,
-                                          logic [31:0] seq_end, logic [15:0] length,
-                                          logic [5:0] seg_count);
-    context_t merged;
-    merged = base;
-    merged.seq_next = seq_end;
-    merged.ack = segment.ack;
-    merged.window = segment.window;
-    merged.flags = base.flags | segment.flags;
-    merged.ts_val = segment.ts_val;
-    merged.ts_ecr = segment.ts_ecr;
-    merged.length = length;
-    merged.tail_handle = segment.handle;
-    merged.seg_count = seg_count;
-    merged.ce_seen = base.ce_seen || segment.ecn == ECN_CE;
-    return merged;
+  function automatic room_t room(logic [15:0] first, logic [15:0] second,
+                                 logic [16:0] full_second, logic [5:0] count_limit,
+                                 logic [1:0] segments);
+    room_t added;
+    added.first = 17'(first);
+    added.second = 17'(second);
+    added.full_second = full_second;
+    added.count_room = $signed({1'b0, count_limit}) - $signed({5'b0, segments});
+    return added;
   endfunction
 
-  function automatic context_t select_context(logic [SOURCES-1:0] select,
-                                              sb_entry_t [SCOREBOARD_DEPTH-1:0] entries,
-                                              context_t [1:0] bank_data);
+  // carry-save adder: three operands to two
+  function automatic logic [41:0] compress(logic [20:0] a, logic [20:0] b, logic [20:0] c);
+    return {a ^ b ^ c, ((a & b) | (a & c) | (b & c)) << 1};
+  endfunction
+
+  // a + b + c + d > limit, through carry-save levels and one carry chain
+  function automatic logic above(logic [16:0] a, logic [16:0] b, logic [16:0] c,
+                                 logic [16:0] d, logic [15:0] limit);
+    logic [41:0] first;
+    logic [41:0] second;
+    logic [41:0] third;
+    logic [20:0] total;
+    first = compress(21'(a), 21'(b), 21'(c));
+    second = compress(first[41:21], first[20:0], 21'(d));
+    third = compress(second[41:21], second[20:0], ~21'(limit));
+    total = third[41:21] + third[20:0];
+    return !total[20];
+  endfunction
+
+  function automatic logic fits(size_t size, room_t added, logic [15:0] limit);
+    return !above(17'(size.length), 17'(size.added), added.first, added.second, limit)
+        && $signed({1'b0, size.seg_count}) <= added.count_room;
+  endfunction
+
+  function automatic logic full_after(size_t size, room_t added, logic [15:0] limit);
+    return above(17'(size.length), 17'(size.added), added.first, added.full_second, limit)
+        || $signed({1'b0, size.seg_count}) == added.count_room;
+  endfunction
+
+  // a + b == c without a carry chain: every bit's carry in must be the carry
+  // out that the bit below implies
+  function automatic logic sum_equals(logic [31:0] a, logic [31:0] b, logic [31:0] c);
+    logic [31:0] carry_out;
+    carry_out = (a & b) | ((a | b) & ~c);
+    return (a ^ b ^ c) == {carry_out[30:0], 1'b0};
+  endfunction
+
+  function automatic context_t pick_state(logic [2:0] pick, context_t [2:0] states);
     context_t chosen;
     chosen = '0;
-    for (int k = 0; k < SCOREBOARD_DEPTH; k++) begin
-      chosen |= entries[k].ctx & {CTX_WIDTH{select[k]}};
-    end
-    for (int b = 0; b < 2; b++) begin
-      chosen |= bank_data[b] & {CTX_WIDTH{select[SCOREBOARD_DEPTH + b]}};
+    for (int k = 0; k < 3; k++) begin
+      chosen |= states[k] & {CTX_WIDTH{pick[k]}};
     end
     return chosen;
+  endfunction
+
+  function automatic compare_fields_t compare_fields(context_t state);
+    return '{ts_ecr: state.ts_ecr, ts_val: state.ts_val, ts_present: state.ts_present,
+             ack: state.ack, seq_next: state.seq_next, key: state.key};
+  endfunction
+
+  function automatic compare_fields_t opened_fields(slice_desc_t segment, logic [31:0] seq_end);
+    return '{ts_ecr: segment.ts_ecr, ts_val: segment.ts_val, ts_present: segment.ts_present,
+             ack: segment.ack, seq_next: seq_end, key: segment.key};
+  endfunction
+
+  function automatic kept_fields_t kept_fields(context_t state);
+    kept_fields_t kept;
+    kept.ce_seen = state.ce_seen;
+    kept.seg_count = state.seg_count;
+    kept.seq_first = state.seq_first;
+    kept.head_handle = state.head_handle;
+    kept.tail_handle = state.tail_handle;
+    kept.checksum = state.checksum;
+    kept.length = state.length;
+    kept.ecn_head = state.ecn_head;
+    kept.flags = state.flags;
+    kept.window = state.window;
+    kept.ack = state.ack;
+    return kept;
   endfunction
 
   /* verilator lint_on UNUSEDSIGNAL */
@@ -138,8 +219,34 @@ module merge_verdict
   // ---------------------------------------------------------------------
   // S1
 
-  logic      s1_clk;
+  // where each operation will find its context at S3, newest first
+  typedef struct packed {
+    logic [2:0]         pick;          // lane 1 ahead, lane 0 ahead, base
+    logic               in_flight;     // some scoreboard entry holds the index
+    logic [SETTLED-1:0] settled;       // base from this age
+    logic               reads;         // base from the read data
+  } match_t;
+
+  logic        s1_clk;
   slice_op_t [1:0] s1_op;
+  match_t [1:0] s1_pick;
+  match_t [1:0] s0_pick;
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      logic any_settled;
+      s0_pick[l].pick[2] = s0_match[l][0];
+      s0_pick[l].pick[1] = s0_match[l][1] && !s0_match[l][0];
+      s0_pick[l].pick[0] = !s0_match[l][0] && !s0_match[l][1];
+      s0_pick[l].in_flight = s0_match[l] != '0;
+      any_settled = 1'b0;
+      for (int k = 0; k < SETTLED; k++) begin
+        s0_pick[l].settled[k] = s0_match[l][k+2] && !any_settled;
+        any_settled |= s0_match[l][k+2];
+      end
+      s0_pick[l].reads = !any_settled;
+    end
+  end
 
   clock_gate u_s1_gate (
     .clk         (clk),
@@ -150,6 +257,7 @@ module merge_verdict
 
   always_ff @(posedge s1_clk) begin
     s1_op <= s0_op;
+    s1_pick <= s0_pick;
   end
 
   always_ff @(posedge clk) begin
@@ -165,111 +273,21 @@ module merge_verdict
   end
 
   // ---------------------------------------------------------------------
-  // S2 precompute
+  // S2 registers
 
-  typedef struct packed {
-    logic              same_index;
-    logic [1:0]        mergeable;
-    logic [1:0]        valid_read;
-    logic [1:0][SOURCES-1:0] select;
-    logic [1:0][31:0]  seq_end;
-    logic              keys_match;     // lane 1 has lane 0's key
-    logic              seq_follows;    // lane 1 starts where lane 0 ends
-    logic              order_follows;  // lane 1 is ordered after lane 0
-    logic [1:0][16:0]  length_room;    // length_limit - payload_len
-    logic [1:0][17:0]  full_room;      // length_limit - 2 x payload_len
-    logic [15:0]       pair_length;    // both payload lengths
-    logic [17:0]       pair_room;      // length_limit - both lengths
-    logic [18:0]       pair_full_room; // pair_room - lane 1 length
-    logic [5:0]        segment_limit;
-    logic [5:0]        count_full;     // segment_limit - 1
-    logic [5:0]        pair_count_room;
-    logic [5:0]        pair_count_full;
-    verdict_t          after_open;     // lane 1 behind lane 0's open
-    verdict_t          after_close;    // lane 1 behind lane 0's close
-    logic [1:0][15:0]  csum_pair;      // lane 0 context length even, odd
-  } precompute_t;
+  logic              s2_clk;
+  slice_op_t [1:0]   s2_op;
+  context_t [1:0]    s2_base;
+  lane_early_t [1:0] pre;
+  pair_early_t       pair;
+  logic [2:0][LENGTH_SOURCES-1:0] pre_fits;
+  logic [2:0][LENGTH_SOURCES-1:0] pre_full;
 
-  precompute_t early;
-  logic [1:0][15:0] pair_csum;
-
-  always_comb begin
-    logic [16:0] pair_sum;
-    logic [16:0] pair_limit_sum;
-    logic        pair_fits;
-    logic        pair_full;
-
-    early.csum_pair = pair_csum;
-    early.same_index = s1_live[0] && s1_live[1] && s1_index[0] == s1_index[1];
-
-    for (int l = 0; l < 2; l++) begin
-      logic any_match;
-      early.mergeable[l] = can_merge(s1_op[l].desc, merge_enable);
-      early.valid_read[l] = context_valid[s1_index[l]];
-      early.seq_end[l] = s1_op[l].desc.seq + 32'(s1_op[l].desc.payload_len);
-      early.length_room[l] = {1'b0, length_limit} - {1'b0, s1_op[l].desc.payload_len};
-      early.full_room[l] = {2'b0, length_limit} - {1'b0, s1_op[l].desc.payload_len, 1'b0};
-
-      // newest match first, else the bank read
-      any_match = 1'b0;
-      for (int k = 0; k < SCOREBOARD_DEPTH; k++) begin
-        early.select[l][k] = s1_match[l][k] && !any_match;
-        any_match |= s1_match[l][k];
-      end
-      early.select[l][SCOREBOARD_DEPTH] = !any_match && !s1_op[l].desc.bank;
-      early.select[l][SCOREBOARD_DEPTH+1] = !any_match && s1_op[l].desc.bank;
-    end
-
-    early.keys_match = s1_op[1].desc.key == s1_op[0].desc.key;
-    early.seq_follows = s1_op[1].desc.seq == early.seq_end[0];
-    early.order_follows = ordered_after(s1_op[1].desc, s1_op[0].desc.ack, s1_op[0].desc.ts_present,
-                                        s1_op[0].desc.ts_val, s1_op[0].desc.ts_ecr);
-
-    pair_sum = {1'b0, s1_op[0].desc.payload_len} + {1'b0, s1_op[1].desc.payload_len};
-    pair_limit_sum = pair_sum + {1'b0, s1_op[1].desc.payload_len};
-    early.pair_length = pair_sum[15:0];
-    early.pair_room = {2'b0, length_limit} - {1'b0, pair_sum};
-    early.pair_full_room = {3'b0, length_limit} - {2'b0, pair_sum} - {3'b0, s1_op[1].desc.payload_len};
-
-    early.segment_limit = segment_limit;
-    early.count_full = segment_limit - 6'd1;
-    early.pair_count_room = segment_limit == '0 ? 6'd0 : segment_limit - 6'd1;
-    early.pair_count_full = segment_limit - 6'd2;
-
-    // lane 0 opened the context: lane 1 meets a one-segment context of P0
-    pair_fits = pair_sum <= {1'b0, length_limit} && segment_limit >= 6'd2;
-    pair_full = segment_limit == 6'd2 || pair_limit_sum > {1'b0, length_limit};
-    early.after_open = decide(early.mergeable[1], early.keys_match, !early.keys_match,
-                              early.seq_follows, early.order_follows, pair_fits, pair_full,
-                              s1_op[1].desc.flags[FLAG_PSH]);
-
-    // lane 0 closed the context: lane 1 finds none
-    early.after_close = decide(early.mergeable[1], 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0,
-                               s1_op[1].desc.flags[FLAG_PSH]);
-  end
-
-  // both payload sums in lane order, for lane 0 context lengths even and odd
-  for (genvar odd = 0; odd < 2; odd++) begin : g_pair
-    logic [15:0] first;
-
-    assign first = odd ? {s1_op[0].desc.payload_csum[7:0], s1_op[0].desc.payload_csum[15:8]}
-                       : s1_op[0].desc.payload_csum;
-
-    checksum_fold u_pair_fold (
-      .base   (first),
-      .addend (s1_op[1].desc.payload_csum),
-      .odd    (1'(odd) ^ s1_op[0].desc.payload_len[0]),
-      .sum    (pair_csum[odd])
-    );
-  end
-
-  // ---------------------------------------------------------------------
-  // S2
-
-  logic            s2_clk;
-  slice_op_t [1:0] s2_op;
-  context_t [1:0]  s2_read;
-  precompute_t     pre;
+  lane_early_t [1:0] early;
+  context_t [1:0]    base;
+  pair_early_t       pair_early;
+  logic [2:0][LENGTH_SOURCES-1:0] early_fits;
+  logic [2:0][LENGTH_SOURCES-1:0] early_full;
 
   clock_gate u_s2_gate (
     .clk         (clk),
@@ -280,8 +298,11 @@ module merge_verdict
 
   always_ff @(posedge s2_clk) begin
     s2_op <= s1_op;
-    s2_read <= read_data;
+    s2_base <= base;
     pre <= early;
+    pair <= pair_early;
+    pre_fits <= early_fits;
+    pre_full <= early_full;
   end
 
   always_ff @(posedge clk) begin
@@ -297,96 +318,132 @@ module merge_verdict
   end
 
   // ---------------------------------------------------------------------
-  // S3 newest state of each context
+  // S3 states: lane 1 ahead, lane 0 ahead, base
 
-  slice_desc_t p0;
-  slice_desc_t p1;
-  context_t    c0;
-  context_t    c1;
-  logic        c0_valid;
-  logic        c1_valid;
+  slice_desc_t         p0;
+  slice_desc_t         p1;
+  lane_record_t [1:0]  ahead_record;
+  context_t [1:0]      ahead;
+  context_t [1:0][2:0] source;
+  context_t            c0;
+  context_t            own1;
+  logic [1:0]          keep;
 
   assign p0 = s2_op[0].desc;
   assign p1 = s2_op[1].desc;
+  assign ahead_record[0] = merged_record(s3_record[0]);
+  assign ahead_record[1] = merged_record(lane1_resolved(s3_record[1], s3_record[0]));
 
   always_comb begin
-    c0 = select_context(pre.select[0], entry, s2_read);
-    c1 = select_context(pre.select[1], entry, s2_read);
-    c0_valid = pre.valid_read[0] && pre.select[0][SOURCES-1 -: 2] != '0;
-    c1_valid = pre.valid_read[1] && pre.select[1][SOURCES-1 -: 2] != '0;
-    for (int k = 0; k < SCOREBOARD_DEPTH; k++) begin
-      c0_valid |= pre.select[0][k] && entry[k].valid;
-      c1_valid |= pre.select[1][k] && entry[k].valid;
+    for (int k = 0; k < 2; k++) begin
+      ahead[k] = record_state(ahead_record[k]);
+    end
+    for (int l = 0; l < 2; l++) begin
+      source[l][2] = ahead[1];
+      source[l][1] = ahead[0];
+      source[l][0] = s2_base[l];
+      // the base from S3 takes its checksum as S4 has folded it
+      for (int k = 0; k < 2; k++) begin
+        if (pre[l].base_folding[1-k]) begin
+          source[l][0].checksum = s4_entry[k].ctx.checksum;
+        end
+      end
+    end
+  end
+
+  assign c0 = pick_state(pre[0].pick, source[0]);
+  assign own1 = pick_state(pre[1].pick, source[1]);
+  assign keep[0] = pre[0].keep;
+  assign keep[1] = pre[1].keep;
+
+  // ---------------------------------------------------------------------
+  // S3 flags picked per lane
+
+  logic [1:0] valid;
+  logic [1:0] hit;
+  logic [1:0] next;
+  logic [1:0] full;
+  logic       merge_next;   // lane 1 behind lane 0's merge
+  logic       merge_full;
+
+  always_comb begin
+    logic [2:0] source_valid;
+    logic [2:0] source_hit;
+    logic [2:0] source_next;
+    logic [2:0] source_full;
+    logic [2:0] pair_next;
+    logic [2:0] pair_full;
+
+    for (int l = 0; l < 2; l++) begin
+      for (int k = 0; k < 2; k++) begin
+        source_valid[k+1] = s3_record[k].valid_after;
+        source_hit[k+1] = source_valid[k+1] && pre[l].ahead_key_equal[k];
+        source_next[k+1] = source_hit[k+1] && pre[l].ahead_follows[k]
+                        && (s3_record[k].length_source & pre_fits[l]) != '0;
+        source_full[k+1] = (s3_record[k].length_source & pre_full[l]) != '0;
+      end
+      source_valid[0] = pre[l].base_valid;
+      source_hit[0] = pre[l].base_valid && pre[l].base_key_equal;
+      source_next[0] = pre[l].base_next;
+      source_full[0] = pre[l].base_full;
+
+      valid[l] = (pre[l].pick & source_valid) != '0;
+      hit[l] = (pre[l].pick & source_hit) != '0;
+      next[l] = (pre[l].pick & source_next) != '0;
+      full[l] = (pre[l].pick & source_full) != '0;
+    end
+
+    // lane 0's context merged with P0, against P1
+    for (int k = 0; k < 2; k++) begin
+      pair_next[k+1] = (s3_record[k].length_source & pre_fits[2]) != '0;
+      pair_full[k+1] = (s3_record[k].length_source & pre_full[2]) != '0;
+    end
+    pair_next[0] = pair.base_fits;
+    pair_full[0] = pair.base_full;
+    merge_next = pair.keys_match && pair.follows && (pre[0].pick & pair_next) != '0;
+    merge_full = (pre[0].pick & pair_full) != '0;
+  end
+
+  // ---------------------------------------------------------------------
+  // S3 compare fields as each lane leaves its context
+
+  // The state of a kept context is the picked one, and lane 1 behind lane 0
+  // keeps lane 0's; S2 knows which, so the fields come out of one select.
+  compare_fields_t [1:0] state;
+
+  always_comb begin
+    compare_fields_t [4:0] fields;
+    for (int l = 0; l < 2; l++) begin
+      fields = {opened_fields(p1, pre[1].seq_end), opened_fields(p0, pre[0].seq_end),
+                compare_fields(ahead[1]), compare_fields(ahead[0]), compare_fields(source[l][0])};
+      state[l] = '0;
+      for (int k = 0; k < 5; k++) begin
+        state[l] |= fields[k] & {$bits(compare_fields_t){pre[l].state_pick[k]}};
+      end
     end
   end
 
   // ---------------------------------------------------------------------
-  // S3 lane 0
+  // S3 lane 0 verdict
 
-  logic     hit0;
   verdict_t verdict0;
-  context_t merged0;
+  logic     open0;
+  logic     merge0;
+  logic     merge_only0;
+  logic     close0;
 
-  always_comb begin
-    logic fits;
-    logic full_after;
-    hit0 = c0_valid && c0.key == p0.key;
-    fits = !pre.length_room[0][16]
-        && c0.length <= pre.length_room[0][15:0]
-        && c0.seg_count < pre.segment_limit;
-    full_after = c0.seg_count == pre.count_full
-              || pre.full_room[0][17]
-              || c0.length > pre.full_room[0][15:0];
-    verdict0 = decide(pre.mergeable[0], hit0, c0_valid && !hit0,
-                      p0.seq == c0.seq_next,
-                      ordered_after(p0, c0.ack, c0.ts_present, c0.ts_val, c0.ts_ecr),
-                      fits, full_after, p0.flags[FLAG_PSH]);
-    merged0 = merge_into(c0, p0, pre.seq_end[0], c0.length + p0.payload_len,
-                         c0.seg_count + 6'd1);
-  end
-
-  // ---------------------------------------------------------------------
-  // S3 lane 1, once for each way lane 0 can leave a shared context
-
-  logic     hit1;
-  verdict_t verdict1_own;
-  verdict_t verdict1_after_merge;
-
-  always_comb begin
-    logic fits;
-    logic full_after;
-    logic pair_fits;
-    logic pair_full;
-
-    // lane 0 kept the context, or lane 1 has its own
-    hit1 = c1_valid && c1.key == p1.key;
-    fits = !pre.length_room[1][16]
-        && c1.length <= pre.length_room[1][15:0]
-        && c1.seg_count < pre.segment_limit;
-    full_after = c1.seg_count == pre.count_full
-              || pre.full_room[1][17]
-              || c1.length > pre.full_room[1][15:0];
-    verdict1_own = decide(pre.mergeable[1], hit1, c1_valid && !hit1,
-                          p1.seq == c1.seq_next,
-                          ordered_after(p1, c1.ack, c1.ts_present, c1.ts_val, c1.ts_ecr),
-                          fits, full_after, p1.flags[FLAG_PSH]);
-
-    // lane 0 merged: the context ends where P0 ends
-    pair_fits = !pre.pair_room[17]
-             && c0.length <= pre.pair_room[15:0]
-             && c0.seg_count < pre.pair_count_room;
-    pair_full = c0.seg_count == pre.pair_count_full
-             || pre.pair_full_room[18]
-             || c0.length > pre.pair_full_room[15:0];
-    verdict1_after_merge = decide(pre.mergeable[1], pre.keys_match, !pre.keys_match,
-                                  pre.seq_follows, pre.order_follows, pair_fits, pair_full,
-                                  p1.flags[FLAG_PSH]);
-  end
+  assign verdict0 = decide(keep[0], valid[0], hit[0], next[0], full[0]);
+  assign open0 = !keep[0] && !next[0];
+  assign merge0 = !keep[0] && next[0];
+  assign merge_only0 = merge0 && !full[0];
+  assign close0 = (keep[0] && hit[0]) || (merge0 && full[0]);
 
   // A flush is dropped when its context is gone or an operation with its
   // index is in flight, from S1 to the scoreboard.
   logic flush1;
   logic flush_drop;
+
+  assign flush1 = s2_op[1].flush;
 
   always_comb begin
     logic younger;
@@ -395,123 +452,285 @@ module merge_verdict
       younger |= s0_live[l] && {s0_op[l].desc.bank, s0_op[l].desc.row} == s2_index[1];
       younger |= s1_live[l] && s1_index[l] == s2_index[1];
     end
-    flush1 = s2_op[1].flush;
-    flush_drop = pre.same_index
-              || !c1_valid
-              || pre.select[1][SOURCES-1 -: 2] == '0
-              || younger;
-  end
-
-  // lane 0's outcome for a shared context
-  logic follows_open;
-  logic follows_merge;
-  logic follows_close;
-  logic follows_any;
-
-  assign follows_open = pre.same_index && is_open(verdict0);
-  assign follows_merge = pre.same_index && verdict0 == VERDICT_MERGE;
-  assign follows_close = pre.same_index
-                      && (verdict0 == VERDICT_MERGE_AND_CLOSE
-                          || verdict0 == VERDICT_CLOSE_THEN_PASS);
-  assign follows_any = follows_open || follows_merge;
-
-  verdict_t verdict1;
-
-  always_comb begin
-    if (follows_open) begin
-      verdict1 = pre.after_open;
-    end else if (follows_merge) begin
-      verdict1 = verdict1_after_merge;
-    end else if (follows_close) begin
-      verdict1 = pre.after_close;
-    end else begin
-      verdict1 = verdict1_own;
-    end
-  end
-
-  // lane 1 context for each case, selected by lane 0's outcome
-  context_t opened0;
-  context_t ctx1;
-  logic     base1_valid;
-  logic     keeps1;
-
-  assign opened0 = opened_context(p0, pre.seq_end[0]);
-
-  always_comb begin
-    context_t after_open;
-    context_t after_merge;
-    context_t own;
-    logic     merge_open;
-    logic     merge_after_merge;
-    logic     merge_own;
-
-    merge_open = is_merge(pre.after_open) && !flush1;
-    merge_after_merge = is_merge(verdict1_after_merge) && !flush1;
-    merge_own = is_merge(verdict1_own) && !flush1;
-
-    after_open = merge_open
-      ? merge_into(opened0, p1, pre.seq_end[1], pre.pair_length, 6'd2)
-      : opened0;
-    after_merge = merge_after_merge
-      ? merge_into(merged0, p1, pre.seq_end[1], c0.length + pre.pair_length,
-                   c0.seg_count + 6'd2)
-      : merged0;
-    own = merge_own
-      ? merge_into(c1, p1, pre.seq_end[1], c1.length + p1.payload_len, c1.seg_count + 6'd1)
-      : c1;
-
-    if (follows_open) begin
-      ctx1 = after_open;
-    end else if (follows_merge) begin
-      ctx1 = after_merge;
-    end else begin
-      ctx1 = own;
-    end
-
-    base1_valid = follows_any || (!follows_close && c1_valid);
-    keeps1 = flush1 ? flush_drop : verdict1 == VERDICT_PASS;
+    flush_drop = pair.same_index || !valid[1] || pre[1].in_flight || younger;
   end
 
   // ---------------------------------------------------------------------
-  // results
+  // S3 sizes that these records can leave, for the next advance's S2
+
+  size_t [LENGTH_SOURCES-1:0] size_after;
+  logic [LENGTH_SOURCES-1:0][15:0] length_after;
 
   always_comb begin
+    size_after[0] = '{length: p1.payload_len, added: '0, seg_count: 6'd1};
+    size_after[1] = '{length: pair.pair_length, added: '0, seg_count: 6'd2};
+    size_after[2] = '{length: c0.length, added: pair.pair_length, seg_count: c0.seg_count + 6'd2};
+    size_after[3] = '{length: own1.length, added: p1.payload_len, seg_count: own1.seg_count + 6'd1};
+    size_after[4] = '{length: p0.payload_len, added: '0, seg_count: 6'd1};
+    size_after[5] = '{length: c0.length, added: p0.payload_len, seg_count: c0.seg_count + 6'd1};
+    size_after[6] = '{length: own1.length, added: '0, seg_count: own1.seg_count};
+    size_after[7] = '{length: c0.length, added: '0, seg_count: c0.seg_count};
+    for (int j = 0; j < LENGTH_SOURCES; j++) begin
+      length_after[j] = size_after[j].length + size_after[j].added;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // S3 lane 1, once for each way lane 0 leaves a shared context
+
+  // what lane 1 leaves, for one outcome of lane 0
+  typedef struct packed {
+    verdict_t                  verdict;
+    logic                      rebuild;
+    logic                      valid_after;
+    logic [LENGTH_SOURCES-1:0] length_source;
+    logic                      odd;
+    logic [1:0]                csum_ahead;
+    logic [15:0]               length;
+    logic [5:0]                seg_count;
+    logic [15:0]               state_length;
+    logic [5:0]                state_seg_count;
+  } outcome_t;
+
+  // lane 1's sizes follow this order in size_after
+  localparam int AFTER_OPEN = 0;
+  localparam int AFTER_MERGE = 1;
+  localparam int OWN = 2;
+  localparam int AFTER_CLOSE = 3;
+
+  outcome_t [3:0] outcome1;
+  logic [3:0]     follows;      // lane 0's outcome for lane 1, one-hot
+
+  always_comb begin
+    logic [3:0] case_valid;
+    logic [3:0] case_hit;
+    logic [3:0] case_next;
+    logic [3:0] case_full;
+    logic [3:0] base_odd;
+
+    case_valid = {1'b0, valid[1], 1'b1, 1'b1};
+    case_hit = {1'b0, hit[1], pair.keys_match, pair.keys_match};
+    case_next = {1'b0, next[1], merge_next, pair.keys_match && pair.follows && pair.open_fits};
+    case_full = {1'b0, full[1], merge_full, pair.open_full};
+    base_odd = {own1.length[0], own1.length[0], c0.length[0] ^ p0.payload_len[0],
+                p0.payload_len[0]};
+
+    for (int c = 0; c < 4; c++) begin
+      logic opens;
+      logic merges;
+      logic keeps;
+      int   size;
+      opens = !keep[1] && !case_next[c];
+      merges = !keep[1] && case_next[c];
+      keeps = flush1 ? flush_drop : keep[1] && !case_hit[c];
+      outcome1[c].verdict = flush1 ? VERDICT_PASS
+                                   : decide(keep[1], case_valid[c], case_hit[c], case_next[c],
+                                            case_full[c]);
+      outcome1[c].rebuild = opens;
+      outcome1[c].valid_after = opens || (merges && !case_full[c]) || (keeps && case_valid[c]);
+      size = merges ? c + 1 : c + 4;
+      if (c == AFTER_CLOSE) begin
+        size = 6;
+      end
+      outcome1[c].length_source = opens ? LENGTH_SOURCES'(1) : LENGTH_SOURCES'(1) << size;
+      outcome1[c].odd = base_odd[c];
+      outcome1[c].csum_ahead = c == OWN || c == AFTER_CLOSE ? pre[1].pick[2:1] : 2'b00;
+      outcome1[c].length = length_after[size];
+      outcome1[c].seg_count = size_after[size].seg_count;
+      outcome1[c].state_length = opens ? p1.payload_len : length_after[size];
+      outcome1[c].state_seg_count = opens ? 6'd1 : size_after[size].seg_count;
+    end
+
+    follows[AFTER_OPEN] = pair.same_index && open0;
+    follows[AFTER_MERGE] = pair.same_index && merge_only0;
+    follows[AFTER_CLOSE] = pair.same_index && close0;
+    follows[OWN] = !pair.same_index || (keep[0] && !hit[0]);
+  end
+
+  // ---------------------------------------------------------------------
+  // S3 records
+
+  always_comb begin
+    outcome_t chosen;
+
+    // lane 0
     result[0].flush = 1'b0;
     result[0].flush_close = 1'b0;
     result[0].verdict = verdict0;
-    result[0].rebuild = is_open(verdict0);
-    result[0].valid_after = is_open(verdict0)
-                         || verdict0 == VERDICT_MERGE
-                         || (verdict0 == VERDICT_PASS && c0_valid);
+    result[0].rebuild = open0;
+    result[0].takes_segment = !keep[0];
+    result[0].valid_after = open0 || merge_only0 || (keep[0] && !hit[0] && valid[0]);
     result[0].same_index = 1'b0;
+    result[0].follows_open = 1'b0;
     result[0].follows_merge = 1'b0;
     result[0].odd = c0.length[0];
-    result[0].csum_ahead = {pre.select[0][0], pre.select[0][1]};
+    result[0].csum_ahead = pre[0].pick[2:1];
     result[0].csum_pair = '0;
-    result[0].seq_end = pre.seq_end[0];
-    result[0].desc = p0;
-    result[0].ctx = is_merge(verdict0) ? merged0 : c0;
+    result[0].csum_carry = 1'b0;
+    result[0].length_source = {!open0 && !merge0, 1'b0, merge0, open0, 4'b0};
+    result[0].index = s2_index[0];
+    result[0].state = state[0];
+    result[0].segment = segment_fields(p0);
+    result[0].ctx = kept_fields(c0);
+    if (merge0) begin
+      result[0].ctx.seg_count = size_after[5].seg_count;
+      result[0].ctx.length = length_after[5];
+    end
+    result[0].state_length = open0 ? p0.payload_len : result[0].ctx.length;
+    result[0].state_seg_count = open0 ? 6'd1 : result[0].ctx.seg_count;
 
+    // Lane 1 sharing lane 0's context picked the same state as lane 0, so
+    // only its outcome depends on lane 0's verdict; the fields it takes
+    // from lane 0 are filled in after the register.
+    chosen = '0;
+    for (int c = 0; c < 4; c++) begin
+      chosen |= outcome1[c] & {$bits(outcome_t){follows[c]}};
+    end
     result[1].flush = flush1;
     result[1].flush_close = flush1 && !flush_drop;
-    result[1].verdict = flush1 ? VERDICT_PASS : verdict1;
-    result[1].rebuild = !flush1 && is_open(verdict1);
-    result[1].valid_after = (!flush1 && (is_open(verdict1) || verdict1 == VERDICT_MERGE))
-                         || (keeps1 && base1_valid);
-    result[1].same_index = pre.same_index;
-    result[1].follows_merge = follows_merge;
-    if (follows_open) begin
-      result[1].odd = p0.payload_len[0];
-    end else if (follows_merge) begin
-      result[1].odd = c0.length[0] ^ p0.payload_len[0];
-    end else begin
-      result[1].odd = c1.length[0];
+    result[1].verdict = chosen.verdict;
+    result[1].rebuild = chosen.rebuild;
+    result[1].takes_segment = !keep[1];
+    result[1].valid_after = chosen.valid_after;
+    result[1].same_index = pair.same_index;
+    result[1].follows_open = follows[AFTER_OPEN];
+    result[1].follows_merge = follows[AFTER_MERGE];
+    result[1].odd = chosen.odd;
+    result[1].csum_ahead = chosen.csum_ahead;
+    result[1].csum_pair = pair.csum_pair[c0.length[0]];
+    result[1].csum_carry = 1'b0;
+    result[1].length_source = chosen.length_source;
+    result[1].index = s2_index[1];
+    result[1].state = state[1];
+    result[1].segment = segment_fields(p1);
+    result[1].ctx = kept_fields(own1);
+    result[1].ctx.length = chosen.length;
+    result[1].ctx.seg_count = chosen.seg_count;
+    result[1].state_length = chosen.state_length;
+    result[1].state_seg_count = chosen.state_seg_count;
+  end
+
+  // ---------------------------------------------------------------------
+  // S2 newest settled state
+
+  // Scoreboard ages 2 to 4 at S3 are the S3 and S4 records and the written
+  // entries now, so their states are taken and compared a stage early.
+  sb_entry_t [SETTLED-1:0] settled;
+
+  for (genvar l = 0; l < 2; l++) begin : g_settled
+    assign settled[1-l].valid = ahead_record[l].valid_after;
+    assign settled[1-l].index = ahead_record[l].index;
+    assign settled[1-l].ctx = ahead[l];
+    assign settled[3-l] = s4_entry[l];
+    assign settled[5-l] = written[l];
+  end
+
+  // ---------------------------------------------------------------------
+  // S2 compares
+
+  room_t [2:0]      limits;
+  logic [1:0][15:0] pair_csum;
+  // the S1 descriptors, read in part
+  /* verilator lint_off UNUSEDSIGNAL */
+  slice_desc_t      q0;
+  slice_desc_t      q1;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign q0 = s1_op[0].desc;
+  assign q1 = s1_op[1].desc;
+
+  always_comb begin
+    limits[0] = room(q0.payload_len, '0, 17'(q0.payload_len), segment_limit, 2'd1);
+    limits[1] = room(q1.payload_len, '0, 17'(q1.payload_len), segment_limit, 2'd1);
+    limits[2] = room(q0.payload_len, q1.payload_len, {q1.payload_len, 1'b0}, segment_limit, 2'd2);
+
+    for (int l = 0; l < 2; l++) begin
+      slice_desc_t segment;
+      size_t       base_size;
+
+      segment = s1_op[l].desc;
+
+      early[l].pick = s1_pick[l].pick;
+      early[l].in_flight = s1_pick[l].in_flight;
+      early[l].base_folding = s1_pick[l].settled[1:0];
+
+      // newest settled state, else the read data
+      base[l] = read_data[segment.bank] & {CTX_WIDTH{s1_pick[l].reads}};
+      early[l].base_valid = s1_pick[l].reads && context_valid[s1_index[l]];
+      for (int k = 0; k < SETTLED; k++) begin
+        base[l] |= settled[k].ctx & {CTX_WIDTH{s1_pick[l].settled[k]}};
+        early[l].base_valid |= s1_pick[l].settled[k] && settled[k].valid;
+      end
+
+      base_size = '{length: base[l].length, added: '0, seg_count: base[l].seg_count};
+      early[l].base_key_equal = base[l].key == segment.key;
+      early[l].base_next = early[l].base_valid && early[l].base_key_equal
+                        && follows_state(segment, base[l].seq_next, base[l].ack,
+                                         base[l].ts_present, base[l].ts_val, base[l].ts_ecr)
+                        && fits(base_size, limits[l], length_limit);
+      early[l].base_full = full_after(base_size, limits[l], length_limit);
+
+      // against the states that the advance ahead decides now
+      for (int k = 0; k < 2; k++) begin
+        early[l].ahead_key_equal[k] = result[k].state.key == segment.key;
+        early[l].ahead_follows[k] = follows_state(segment, result[k].state.seq_next,
+                                                  result[k].state.ack,
+                                                  result[k].state.ts_present,
+                                                  result[k].state.ts_val,
+                                                  result[k].state.ts_ecr);
+      end
+
+      early[l].keep = s1_op[l].flush || !can_merge(segment, merge_enable)
+                   || segment.flags[FLAG_PSH];
+      early[l].seq_end = segment.seq + 32'(segment.payload_len);
     end
-    result[1].csum_ahead = follows_any ? 2'b00 : {pre.select[1][0], pre.select[1][1]};
-    result[1].csum_pair = pre.csum_pair[c0.length[0]];
-    result[1].seq_end = pre.seq_end[1];
-    result[1].desc = p1;
-    result[1].ctx = ctx1;
+
+    early[0].state_pick = early[0].keep ? {2'b00, s1_pick[0].pick} : 5'b01000;
+    if (!early[1].keep) begin
+      early[1].state_pick = 5'b10000;
+    end else if (s1_live[0] && s1_live[1] && s1_index[0] == s1_index[1]) begin
+      early[1].state_pick = early[0].state_pick;
+    end else begin
+      early[1].state_pick = {2'b00, s1_pick[1].pick};
+    end
+
+    // every size the advance ahead can leave, for lane 0, lane 1 and the pair
+    for (int v = 0; v < 3; v++) begin
+      for (int j = 0; j < LENGTH_SOURCES; j++) begin
+        early_fits[v][j] = fits(size_after[j], limits[v], length_limit);
+        early_full[v][j] = full_after(size_after[j], limits[v], length_limit);
+      end
+    end
+
+    // lane 1 against lane 0
+    pair_early.same_index = s1_live[0] && s1_live[1] && s1_index[0] == s1_index[1];
+    pair_early.keys_match = q1.key == q0.key;
+    pair_early.follows = sum_equals(q0.seq, 32'(q0.payload_len), q1.seq)
+                      && ordered_after(q1, q0.ack, q0.ts_present, q0.ts_val, q0.ts_ecr);
+    pair_early.open_fits = fits('{length: q0.payload_len, added: '0, seg_count: 6'd1}, limits[1],
+                                length_limit);
+    pair_early.open_full = full_after('{length: q0.payload_len, added: '0, seg_count: 6'd1},
+                                      limits[1], length_limit);
+    pair_early.base_fits = fits('{length: base[0].length, added: '0, seg_count: base[0].seg_count},
+                                limits[2], length_limit);
+    pair_early.base_full = full_after('{length: base[0].length, added: '0,
+                                        seg_count: base[0].seg_count}, limits[2], length_limit);
+    pair_early.pair_length = q0.payload_len + q1.payload_len;
+    pair_early.csum_pair = pair_csum;
+  end
+
+  // both payload sums in lane order, for lane 0 context lengths even and odd
+  for (genvar odd = 0; odd < 2; odd++) begin : g_pair
+    logic [15:0] first;
+
+    assign first = odd ? {q0.payload_csum[7:0], q0.payload_csum[15:8]} : q0.payload_csum;
+
+    checksum_fold u_pair_fold (
+      .base   (first),
+      .addend (q1.payload_csum),
+      .odd    (1'(odd) ^ q0.payload_len[0]),
+      .sum    (pair_csum[odd])
+    );
   end
 
 endmodule

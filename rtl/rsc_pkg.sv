@@ -198,6 +198,76 @@ package rsc_pkg;
     context_t          ctx;
   } lane_result_t;
 
+  // what a segment gives a descriptor or an opened context, besides key and timestamps
+  typedef struct packed {
+    logic [31:0]       handle;
+    logic [15:0]       payload_csum;
+    logic [15:0]       payload_len;
+    logic [1:0]        ecn;
+    logic [7:0]        flags;
+    logic [15:0]       window;
+    logic [31:0]       ack;
+    logic [31:0]       seq;
+  } segment_fields_t;
+
+  // context fields that the next segment of the flow is compared against
+  typedef struct packed {
+    logic [31:0]       ts_ecr;
+    logic [31:0]       ts_val;
+    logic              ts_present;
+    logic [31:0]       ack;
+    logic [31:0]       seq_next;
+    logic [103:0]      key;
+  } compare_fields_t;
+
+  // context fields that a merge keeps or a closed context puts out
+  typedef struct packed {
+    logic              ce_seen;
+    logic [5:0]        seg_count;
+    logic [31:0]       seq_first;
+    logic [31:0]       head_handle;
+    logic [31:0]       tail_handle;
+    logic [15:0]       checksum;
+    logic [15:0]       length;
+    logic [1:0]        ecn_head;
+    logic [7:0]        flags;
+    logic [15:0]       window;
+    logic [31:0]       ack;
+  } kept_fields_t;
+
+  // lengths and counts that an S3 record can leave, so that the next advance
+  // can compare against all of them before the record is known
+  localparam int LENGTH_SOURCES = 8;
+
+  // S3 and S4 record of one lane. state holds the compare fields as the
+  // operation leaves the context, state_length and state_seg_count its size.
+  // ctx holds the context that the operation merged or closed, merged in
+  // length and seg_count only; merged_record adds the segment's flags and
+  // ce_seen. Lane 1 behind lane 0 takes the rest of its context from lane 0's
+  // record (lane1_resolved).
+  typedef struct packed {
+    logic              flush;
+    logic              flush_close;
+    verdict_t          verdict;
+    logic              rebuild;        // the context is opened from the segment
+    logic              takes_segment;  // ack, window and tail_handle are the segment's
+    logic              valid_after;
+    logic              same_index;     // lane 1 shares lane 0's context
+    logic              follows_open;   // lane 1 sees lane 0's opened context
+    logic              follows_merge;  // lane 1 sees lane 0's merge
+    logic              odd;            // context length before the merge is odd
+    logic [1:0]        csum_ahead;     // checksum from S4 lane 1 or lane 0
+    logic [15:0]       csum_pair;      // both payload sums, folded in order
+    logic              csum_carry;     // end-around carry not yet added to ctx.checksum
+    logic [LENGTH_SOURCES-1:0] length_source;
+    index_t            index;
+    logic [15:0]       state_length;
+    logic [5:0]        state_seg_count;
+    compare_fields_t   state;
+    segment_fields_t   segment;
+    kept_fields_t      ctx;
+  } lane_record_t;
+
   /* verilator lint_on UNUSEDPARAM */
 
   // context opened from one segment; the index and l4_ok are not part of it
@@ -221,6 +291,87 @@ package rsc_pkg;
     opened.seg_count = 6'd1;
     opened.ce_seen = segment.ecn == ECN_CE;
     return opened;
+  endfunction
+
+  function automatic segment_fields_t segment_fields(slice_desc_t segment);
+    segment_fields_t fields;
+    fields.handle = segment.handle;
+    fields.payload_csum = segment.payload_csum;
+    fields.payload_len = segment.payload_len;
+    fields.ecn = segment.ecn;
+    fields.flags = segment.flags;
+    fields.window = segment.window;
+    fields.ack = segment.ack;
+    fields.seq = segment.seq;
+    return fields;
+  endfunction
+
+  // context as a lane record leaves it
+  function automatic context_t record_state(lane_record_t record);
+    context_t state;
+    state.key = record.state.key;
+    state.seq_next = record.state.seq_next;
+    state.ack = record.state.ack;
+    state.ts_present = record.state.ts_present;
+    state.ts_val = record.state.ts_val;
+    state.ts_ecr = record.state.ts_ecr;
+    state.window = record.takes_segment ? record.segment.window : record.ctx.window;
+    state.tail_handle = record.takes_segment ? record.segment.handle : record.ctx.tail_handle;
+    state.length = record.state_length;
+    state.seg_count = record.state_seg_count;
+    if (record.rebuild) begin
+      state.flags = record.segment.flags;
+      state.ecn_head = record.segment.ecn;
+      state.ce_seen = record.segment.ecn == ECN_CE;
+      state.seq_first = record.segment.seq;
+      state.head_handle = record.segment.handle;
+      state.checksum = record.segment.payload_csum;
+    end else begin
+      state.flags = record.ctx.flags;
+      state.ecn_head = record.ctx.ecn_head;
+      state.ce_seen = record.ctx.ce_seen;
+      state.seq_first = record.ctx.seq_first;
+      state.head_handle = record.ctx.head_handle;
+      state.checksum = record.ctx.checksum + 16'(record.csum_carry);
+    end
+    return state;
+  endfunction
+
+  // lane 1's record completed from lane 0's where lane 1 follows lane 0's
+  // open or merge; the checksum of a merge is settled by the S4 fold
+  function automatic lane_record_t lane1_resolved(lane_record_t lane1, lane_record_t lane0);
+    lane_record_t resolved;
+    resolved = lane1;
+    if (lane1.follows_open) begin
+      resolved.ctx.seq_first = lane0.segment.seq;
+      resolved.ctx.head_handle = lane0.segment.handle;
+      resolved.ctx.ecn_head = lane0.segment.ecn;
+      resolved.ctx.checksum = lane0.segment.payload_csum;
+      resolved.ctx.flags = lane0.segment.flags;
+      resolved.ctx.ce_seen = lane0.segment.ecn == ECN_CE;
+    end
+    if (lane1.follows_merge) begin
+      resolved.ctx.flags |= lane0.segment.flags;
+      resolved.ctx.ce_seen |= lane0.segment.ecn == ECN_CE;
+    end
+    if (lane1.follows_open || lane1.follows_merge) begin
+      resolved.ctx.tail_handle = lane0.segment.handle;
+      resolved.ctx.ack = lane0.segment.ack;
+      resolved.ctx.window = lane0.segment.window;
+    end
+    return resolved;
+  endfunction
+
+  // the segment's flags and CE mark added to a context it merged into
+  function automatic lane_record_t merged_record(lane_record_t record);
+    lane_record_t merged;
+    merged = record;
+    if (!record.flush
+        && (record.verdict == VERDICT_MERGE || record.verdict == VERDICT_MERGE_AND_CLOSE)) begin
+      merged.ctx.flags |= record.segment.flags;
+      merged.ctx.ce_seen |= record.segment.ecn == ECN_CE;
+    end
+    return merged;
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 

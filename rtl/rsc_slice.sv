@@ -48,6 +48,7 @@ module rsc_slice (
   slice_config u_config (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .cfg_req        (cfg_req),
     .cfg_we         (cfg_we),
     .cfg_addr       (cfg_addr),
@@ -109,7 +110,7 @@ module rsc_slice (
   logic [1:0]               s2_live;
   index_t [1:0]             s2_index;
   logic [1:0]               s3_live;
-  sb_entry_t [1:0]          s3_entry;
+  lane_record_t [1:0]       s3_record;
   logic [1:0]               s4_live;
   sb_entry_t [1:0]          s4_entry;
 
@@ -123,8 +124,6 @@ module rsc_slice (
     .pd1_valid     (pd1_valid),
     .pd1_data      (slice_desc_t'(pd1_data)),
     .pd_credit     (pd_credit),
-    .ahead_live    ({s3_live, s2_live, s1_live}),
-    .ahead_index   ({s3_entry[1].index, s3_entry[0].index, s2_index, s1_index}),
     .flush_pending (flush_pending),
     .flush_index   (flush_index),
     .flush_forced  (flush_forced),
@@ -154,9 +153,9 @@ module rsc_slice (
   end
 
   // merge decision
-  sb_entry_t [SCOREBOARD_DEPTH-1:0] entry;
-  logic [1:0][SCOREBOARD_DEPTH-1:0] s1_match;
-  lane_result_t [1:0]               result;
+  sb_entry_t [1:0]                  written;
+  logic [1:0][SCOREBOARD_DEPTH-1:0] s0_match;
+  lane_record_t [1:0]               result;
 
   merge_verdict u_verdict (
     .clk           (clk),
@@ -170,8 +169,10 @@ module rsc_slice (
     .s0_op         (s0_op),
     .context_valid (context_valid),
     .read_data     (read_data),
-    .entry         (entry),
-    .s1_match      (s1_match),
+    .s3_record     (s3_record),
+    .s4_entry      (s4_entry),
+    .written       (written),
+    .s0_match      (s0_match),
     .s1_live       (s1_live),
     .s1_index      (s1_index),
     .s2_live       (s2_live),
@@ -181,18 +182,19 @@ module rsc_slice (
 
   inflight_scoreboard u_scoreboard (
     .clk      (clk),
-    .rst_n    (rst_n),
     .scan_en  (scan_en),
     .advance  (advance),
-    .s3_live  (s3_live),
-    .s3_entry (s3_entry),
-    .s4_live  (s4_live),
-    .s4_entry (s4_entry),
+    .s0_index ({{s0_op[1].desc.bank, s0_op[1].desc.row}, {s0_op[0].desc.bank, s0_op[0].desc.row}}),
+    .s1_live  (s1_live),
+    .s1_index (s1_index),
     .s2_live  (s2_live),
     .s2_index (s2_index),
-    .s1_index (s1_index),
-    .entry    (entry),
-    .s1_match (s1_match)
+    .s3_live  (s3_live),
+    .s3_index ({s3_record[1].index, s3_record[0].index}),
+    .s4_live  (s4_live),
+    .s4_entry (s4_entry),
+    .written  (written),
+    .s0_match (s0_match)
   );
 
   // new state, write-back and descriptors
@@ -208,7 +210,7 @@ module rsc_slice (
     .result        (result),
     .epoch         (epoch),
     .s3_live       (s3_live),
-    .s3_entry      (s3_entry),
+    .s3_record     (s3_record),
     .s4_live       (s4_live),
     .s4_entry      (s4_entry),
     .context_valid (context_valid),

@@ -4,6 +4,7 @@ module slice_config
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        cfg_req,
   input  logic        cfg_we,
@@ -26,62 +27,126 @@ module slice_config
   output logic [7:0]  flush_wait
 );
 
-  logic [31:0] merged_total;
-  logic [31:0] emitted_total;
-  logic [31:0] expired_total;
-  logic        write;
-  logic [31:0] read_value;
+  // The bus arrives late in the cycle, so every word is decoded on its own
+  // and each writable register is loaded through its own clock gate.
+  logic       in_page;
+  logic [6:0] word;
+  logic [6:0] write_word;
 
-  assign write = cfg_req & cfg_we;
+  assign in_page = cfg_req && cfg_addr[9:3] == '0;
+
+  always_comb begin
+    for (int w = 0; w < 7; w++) begin
+      word[w] = in_page && cfg_addr[2:0] == 3'(w);
+      write_word[w] = word[w] && cfg_we;
+    end
+  end
 
   // writable registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       merge_enable <= 1'b1;
-      length_limit <= LENGTH_LIMIT_RESET;
-      segment_limit <= SEGMENT_LIMIT_RESET;
-      epoch_cycles <= EPOCH_CYCLES_RESET;
-      flush_wait <= FLUSH_WAIT_RESET;
-    end else if (write) begin
-      case (cfg_addr)
-        CFG_CONTROL: merge_enable <= cfg_wdata[0];
-        CFG_LIMITS: begin
-          length_limit <= cfg_wdata[15:0];
-          segment_limit <= cfg_wdata[21:16];
-        end
-        CFG_EXPIRY: epoch_cycles <= cfg_wdata[23:0];
-        CFG_FLUSH_WAIT: flush_wait <= cfg_wdata[7:0];
-        default: ;
-      endcase
+    end else if (write_word[CFG_CONTROL[2:0]]) begin
+      merge_enable <= cfg_wdata[0];
     end
   end
 
+  logic limits_clk;
+  logic expiry_clk;
+  logic flush_wait_clk;
+
+  clock_gate u_limits_gate (
+    .clk         (clk),
+    .enable      (write_word[CFG_LIMITS[2:0]] || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (limits_clk)
+  );
+
+  clock_gate u_expiry_gate (
+    .clk         (clk),
+    .enable      (write_word[CFG_EXPIRY[2:0]] || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (expiry_clk)
+  );
+
+  clock_gate u_flush_wait_gate (
+    .clk         (clk),
+    .enable      (write_word[CFG_FLUSH_WAIT[2:0]] || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (flush_wait_clk)
+  );
+
+  always_ff @(posedge limits_clk) begin
+    length_limit <= rst_n ? cfg_wdata[15:0] : LENGTH_LIMIT_RESET;
+    segment_limit <= rst_n ? cfg_wdata[21:16] : SEGMENT_LIMIT_RESET;
+  end
+
+  always_ff @(posedge expiry_clk) begin
+    epoch_cycles <= rst_n ? cfg_wdata[23:0] : EPOCH_CYCLES_RESET;
+  end
+
+  always_ff @(posedge flush_wait_clk) begin
+    flush_wait <= rst_n ? cfg_wdata[7:0] : FLUSH_WAIT_RESET;
+  end
+
   // event counters
+  // Events are counted one cycle after they happen. Each counter carries
+  // into its upper bytes through registered all-ones flags, so no carry
+  // chain is longer than a byte.
+  localparam int COUNTERS = 3;
+
+  logic [COUNTERS-1:0][1:0]  events;
+  logic [COUNTERS-1:0][31:0] total;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      merged_total <= '0;
-      emitted_total <= '0;
-      expired_total <= '0;
+      events <= '0;
     end else begin
-      merged_total <= merged_total + 32'(merged_events);
-      emitted_total <= emitted_total + 32'(emitted_events);
-      expired_total <= expired_total + 32'(expired_event);
+      events <= {{1'b0, expired_event}, emitted_events, merged_events};
+    end
+  end
+
+  for (genvar c = 0; c < COUNTERS; c++) begin : g_counter
+    logic [7:0]  low_next;
+    logic        carry;
+    logic [2:0]  ones;      // bits 7:1, 7:0 and 15:8 all ones
+    logic        upper_ones;  // bits 23:16 all ones
+    logic [31:0] next;
+
+    assign low_next = total[c][7:0] + 8'(events[c]);
+    assign carry = (events[c] == 2'd2 && ones[0]) || (events[c] == 2'd1 && ones[1]);
+    assign next = {carry && ones[2] && upper_ones ? total[c][31:24] + 8'd1 : total[c][31:24],
+                   carry && ones[2] ? total[c][23:16] + 8'd1 : total[c][23:16],
+                   carry ? total[c][15:8] + 8'd1 : total[c][15:8],
+                   low_next};
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        total[c] <= '0;
+        ones <= '0;
+        upper_ones <= 1'b0;
+      end else begin
+        total[c] <= next;
+        ones <= {next[15:8] == 8'hff, next[7:0] == 8'hff, next[7:1] == 7'h7f};
+        upper_ones <= next[23:16] == 8'hff;
+      end
     end
   end
 
   // read data
-  always_comb begin
-    case (cfg_addr)
-      CFG_CONTROL: read_value = {31'd0, merge_enable};
-      CFG_LIMITS: read_value = {10'd0, segment_limit, length_limit};
-      CFG_EXPIRY: read_value = {8'd0, epoch_cycles};
-      CFG_FLUSH_WAIT: read_value = {24'd0, flush_wait};
-      CFG_MERGED: read_value = merged_total;
-      CFG_EMITTED: read_value = emitted_total;
-      CFG_EXPIRED: read_value = expired_total;
-      default: read_value = '0;
-    endcase
-  end
+  logic [6:0][31:0] value;
+  logic [31:0]      read_value;
+
+  assign value[CFG_CONTROL[2:0]] = {31'd0, merge_enable};
+  assign value[CFG_LIMITS[2:0]] = {10'd0, segment_limit, length_limit};
+  assign value[CFG_EXPIRY[2:0]] = {8'd0, epoch_cycles};
+  assign value[CFG_FLUSH_WAIT[2:0]] = {24'd0, flush_wait};
+  assign value[CFG_MERGED[2:0]] = total[0];
+  assign value[CFG_EMITTED[2:0]] = total[1];
+  assign value[CFG_EXPIRED[2:0]] = total[2];
+
+  // the low address bits steer the value, the rest of the request gates it
+  assign read_value = cfg_addr[2:0] == 3'd7 ? '0 : value[cfg_addr[2:0]];
 
   // answer one cycle after the request
   always_ff @(posedge clk) begin
@@ -90,7 +155,7 @@ module slice_config
       cfg_rdata <= '0;
     end else begin
       cfg_ack <= cfg_req;
-      cfg_rdata <= (cfg_req & ~cfg_we) ? read_value : '0;
+      cfg_rdata <= read_value & {32{in_page && !cfg_we}};
     end
   end
 

@@ -1,9 +1,11 @@
 // Input queue and issue stage (S0) of the slice. The queue is written
-// straight from the broadcast, up to two descriptors a cycle, and is kept as
-// an even and an odd half so that the two head entries come out of two 4:1
-// selects. At each advance S0 takes up to two operations in order, decides
-// which of them need a read of their bank and which bank conflicts hold lane
-// 1 back, and places a waiting flush into lane 1 when its bank is free.
+// straight from the broadcast, up to two descriptors a cycle, through one
+// data select for the even and one for the odd entries. Every entry compares
+// its index with the operations in flight and with the entry behind it, so the
+// issue decision only picks those flags with a one-hot head. At each advance
+// S0 takes up to two operations in order, decides which of them need a read
+// of their bank and which bank conflicts hold lane 1 back, and places a
+// waiting flush into lane 1 when its bank is free.
 module slice_ingress
   import rsc_pkg::*;
 (
@@ -18,10 +20,6 @@ module slice_ingress
   input  slice_desc_t           pd1_data,
   output logic [1:0]            pd_credit,
 
-  // operations in S1, S2 and S3, which hold back a read
-  input  logic [5:0]            ahead_live,
-  input  index_t [5:0]          ahead_index,
-
   input  logic                  flush_pending,
   input  index_t                flush_index,
   input  logic                  flush_forced,
@@ -33,19 +31,17 @@ module slice_ingress
   output logic [1:0][ROW_BITS-1:0] read_row
 );
 
-  localparam int HALF = QUEUE_DEPTH / 2;
-
-  logic [2:0]           head;
-  logic [2:0]           tail;
-  logic [QUEUE_BITS-1:0] count;
-  slice_desc_t          even_entry [HALF];
-  slice_desc_t          odd_entry [HALF];
+  logic [2:0]             tail;
+  logic [QUEUE_BITS-1:0]  count;
+  logic [QUEUE_DEPTH-1:0] head;      // one-hot
+  slice_desc_t [QUEUE_DEPTH-1:0] entry;
 
   // queue write
-  logic [2:0]           tail_next;
+  logic [2:0]             tail_next;
+  logic [1:0]             arrivals;
   logic [QUEUE_DEPTH-1:0] entry_write;
-  logic [QUEUE_DEPTH-1:0] entry_takes_lane0;
-  logic [1:0]           arrivals;
+  slice_desc_t            even_data;
+  slice_desc_t            odd_data;
 
   assign tail_next = tail + 3'd1;
   assign arrivals = 2'(pd0_valid) + 2'(pd1_valid);
@@ -53,90 +49,102 @@ module slice_ingress
   always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       entry_write[i] = (3'(i) == tail && arrivals != 2'd0)
-                     || (3'(i) == tail_next && arrivals == 2'd2);
-      entry_takes_lane0[i] = 3'(i) == tail && pd0_valid;
+                    || (3'(i) == tail_next && arrivals == 2'd2);
     end
   end
 
-  for (genvar s = 0; s < HALF; s++) begin : g_slot
-    logic even_clk;
-    logic odd_clk;
+  // the first arrival goes to the tail entry, lane 1 of a pair behind it
+  assign even_data = (tail[0] || !pd0_valid) ? pd1_data : pd0_data;
+  assign odd_data = (tail[0] && pd0_valid) ? pd0_data : pd1_data;
 
-    clock_gate u_even_gate (
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
+    logic        entry_clk;
+    slice_desc_t stored;
+
+    clock_gate u_gate (
       .clk         (clk),
-      .enable      (entry_write[2*s]),
+      .enable      (entry_write[i]),
       .test_enable (scan_en),
-      .gated_clk   (even_clk)
+      .gated_clk   (entry_clk)
     );
 
-    clock_gate u_odd_gate (
-      .clk         (clk),
-      .enable      (entry_write[2*s+1]),
-      .test_enable (scan_en),
-      .gated_clk   (odd_clk)
-    );
-
-    slice_desc_t even_stored;
-    slice_desc_t odd_stored;
-
-    always_ff @(posedge even_clk) begin
-      even_stored <= entry_takes_lane0[2*s] ? pd0_data : pd1_data;
+    always_ff @(posedge entry_clk) begin
+      stored <= i % 2 == 0 ? even_data : odd_data;
     end
 
-    always_ff @(posedge odd_clk) begin
-      odd_stored <= entry_takes_lane0[2*s+1] ? pd0_data : pd1_data;
-    end
+    assign entry[i] = stored;
+  end
 
-    assign even_entry[s] = even_stored;
-    assign odd_entry[s] = odd_stored;
+  // indexes of the operations issued at the last four advances (S0 to S3),
+  // kept here beside the queue
+  logic [7:0]   flight_live;
+  index_t [7:0] flight_index;
+
+  // flags of every entry
+  index_t [QUEUE_DEPTH-1:0] index;
+  logic [QUEUE_DEPTH-1:0]   bank;
+  logic [QUEUE_DEPTH-1:0]   in_flight;
+  logic [QUEUE_DEPTH-1:0]   same_behind;
+  logic [QUEUE_DEPTH-1:0]   conflict_behind;
+
+  // An operation already in S0 to S3 will be in the scoreboard at the
+  // entry's own S3, so the entry needs no read of its row.
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      index[i] = {entry[i].bank, entry[i].row};
+      bank[i] = entry[i].bank;
+      in_flight[i] = 1'b0;
+      for (int k = 0; k < 8; k++) begin
+        in_flight[i] |= flight_live[k] && flight_index[k] == index[i];
+      end
+    end
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      logic rows_equal;
+      logic banks_equal;
+      rows_equal = entry[(i+1) % QUEUE_DEPTH].row == entry[i].row;
+      banks_equal = entry[(i+1) % QUEUE_DEPTH].bank == entry[i].bank;
+      same_behind[i] = banks_equal && rows_equal;
+      conflict_behind[i] = banks_equal && !rows_equal;
+    end
   end
 
   // queue head
-  slice_desc_t even_head;
-  slice_desc_t odd_head;
-  slice_desc_t head0;
-  slice_desc_t head1;
-  index_t      even_index;
-  index_t      odd_index;
-  logic        even_ahead;
-  logic        odd_ahead;
-  index_t      index0;
-  index_t      index1;
-  logic        ahead0;
-  logic        ahead1;
+  // The two head entries are one even and one odd entry, so each comes out
+  // of a four-way select and the lanes swap when the head is odd.
+  localparam int HALF = QUEUE_DEPTH / 2;
 
-  assign even_head = even_entry[head[2:1] + 2'(head[0])];
-  assign odd_head = odd_entry[head[2:1]];
-  assign even_index = {even_head.bank, even_head.row};
-  assign odd_index = {odd_head.bank, odd_head.row};
+  logic [QUEUE_DEPTH-1:0] head1;
+  logic [HALF-1:0]        even_pick;
+  logic [HALF-1:0]        odd_pick;
+  logic                   head_odd;
+  slice_desc_t            even_head;
+  slice_desc_t            odd_head;
+  slice_desc_t            head0_desc;
+  slice_desc_t            head1_desc;
 
-  // An operation already in S0 to S3 will be in the scoreboard at the
-  // head's own S3, so the head needs no read of its row.
+  assign head1 = {head[QUEUE_DEPTH-2:0], head[QUEUE_DEPTH-1]};
+
   always_comb begin
-    even_ahead = 1'b0;
-    odd_ahead = 1'b0;
-    for (int k = 0; k < 2; k++) begin
-      even_ahead |= s0_live[k] && {s0_op[k].desc.bank, s0_op[k].desc.row} == even_index;
-      odd_ahead |= s0_live[k] && {s0_op[k].desc.bank, s0_op[k].desc.row} == odd_index;
+    head_odd = 1'b0;
+    even_head = '0;
+    odd_head = '0;
+    for (int k = 0; k < HALF; k++) begin
+      even_pick[k] = head[2*k] || head1[2*k];
+      odd_pick[k] = head[2*k+1] || head1[2*k+1];
+      head_odd |= head[2*k+1];
+      even_head |= entry[2*k] & {SD_WIDTH{even_pick[k]}};
+      odd_head |= entry[2*k+1] & {SD_WIDTH{odd_pick[k]}};
     end
-    for (int k = 0; k < 6; k++) begin
-      even_ahead |= ahead_live[k] && ahead_index[k] == even_index;
-      odd_ahead |= ahead_live[k] && ahead_index[k] == odd_index;
-    end
+    head0_desc = head_odd ? odd_head : even_head;
+    head1_desc = head_odd ? even_head : odd_head;
   end
-
-  assign head0 = head[0] ? odd_head : even_head;
-  assign head1 = head[0] ? even_head : odd_head;
-  assign index0 = head[0] ? odd_index : even_index;
-  assign index1 = head[0] ? even_index : odd_index;
-  assign ahead0 = head[0] ? odd_ahead : even_ahead;
-  assign ahead1 = head[0] ? even_ahead : odd_ahead;
 
   // issue
   logic present0;
   logic present1;
   logic read0;
   logic read1;
+  logic bank0;
   logic flush_bank;
   logic flush_blocks0;
   logic pair_conflict;
@@ -147,11 +155,12 @@ module slice_ingress
 
   assign present0 = count != '0;
   assign present1 = count > QUEUE_BITS'(1);
-  assign read0 = !ahead0;
-  assign read1 = !ahead1 && index1 != index0;
+  assign read0 = (head & in_flight) == '0;
+  assign read1 = (head1 & in_flight) == '0 && (head & same_behind) == '0;
+  assign bank0 = (head & bank) != '0;
   assign flush_bank = flush_index[INDEX_BITS-1];
-  assign flush_blocks0 = read0 && head0.bank == flush_bank;
-  assign pair_conflict = head1.bank == head0.bank && head1.row != head0.row;
+  assign flush_blocks0 = read0 && bank0 == flush_bank;
+  assign pair_conflict = (head & conflict_behind) != '0;
 
   assign take0 = present0 && !(flush_forced && flush_blocks0);
   assign take1 = take0 && present1 && !flush_forced && !pair_conflict;
@@ -168,7 +177,7 @@ module slice_ingress
 
   always_comb begin
     lane1_op.flush = take_flush;
-    lane1_op.desc = head1;
+    lane1_op.desc = head1_desc;
     if (take_flush) begin
       {lane1_op.desc.bank, lane1_op.desc.row} = flush_index;
     end
@@ -179,21 +188,25 @@ module slice_ingress
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      bank_read[b] = (lane0_reads && head0.bank == 1'(b))
+      bank_read[b] = (lane0_reads && bank0 == 1'(b))
                   || (lane1_reads && lane1_op.desc.bank == 1'(b));
-      bank_row[b] = (lane0_reads && head0.bank == 1'(b)) ? head0.row : lane1_op.desc.row;
+      bank_row[b] = (lane0_reads && bank0 == 1'(b)) ? head0_desc.row : lane1_op.desc.row;
     end
   end
 
   // queue pointers and credits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head <= '0;
+      head <= QUEUE_DEPTH'(1);
       tail <= '0;
       count <= '0;
       pd_credit <= '0;
     end else begin
-      head <= head + 3'(taken);
+      case (taken)
+        2'd1: head <= head1;
+        2'd2: head <= {head[QUEUE_DEPTH-3:0], head[QUEUE_DEPTH-1:QUEUE_DEPTH-2]};
+        default: ;
+      endcase
       tail <= tail + 3'(arrivals);
       count <= count + QUEUE_BITS'(arrivals) - QUEUE_BITS'(taken);
       pd_credit <= taken;
@@ -212,19 +225,27 @@ module slice_ingress
   );
 
   always_ff @(posedge s0_clk) begin
-    s0_op[0] <= '{flush: 1'b0, desc: head0};
+    s0_op[0] <= '{flush: 1'b0, desc: head0_desc};
     s0_op[1] <= lane1_op;
     read_row <= bank_row;
+    flight_index[7:2] <= flight_index[5:0];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s0_live <= '0;
       s0_read <= '0;
+      flight_live[7:2] <= '0;
     end else if (advance) begin
       s0_live <= {take1 || take_flush, take0};
       s0_read <= bank_read;
+      flight_live[7:2] <= flight_live[5:0];
     end
+  end
+
+  assign flight_live[1:0] = s0_live;
+  for (genvar k = 0; k < 2; k++) begin : g_flight
+    assign flight_index[k] = {s0_op[k].desc.bank, s0_op[k].desc.row};
   end
 
   assign read_enable = s0_read & {2{advance}};

@@ -18,26 +18,28 @@ module timer_wheel
   output index_t                pointer
 );
 
-  logic [23:0] cycle_count;
+  // cycles of the epoch including this one, so that the epoch end is one
+  // compare of two registers
+  logic [23:0] cycles_done;
   logic        epoch_end;
   logic        enabled;
   logic [1:0]  distance;
 
   assign enabled = epoch_cycles != '0;
-  assign epoch_end = cycle_count >= epoch_cycles - 24'd1;
+  assign epoch_end = cycles_done >= epoch_cycles;
 
   // epoch
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cycle_count <= '0;
+      cycles_done <= 24'd1;
       epoch <= '0;
-    end else if (!enabled) begin
-      cycle_count <= '0;
-    end else if (epoch_end) begin
-      cycle_count <= '0;
-      epoch <= epoch + 2'd1;
+    end else if (!enabled || epoch_end) begin
+      cycles_done <= 24'd1;
+      if (enabled) begin
+        epoch <= epoch + 2'd1;
+      end
     end else begin
-      cycle_count <= cycle_count + 24'd1;
+      cycles_done <= cycles_done + 24'd1;
     end
   end
 

@@ -3,7 +3,7 @@ package rsc_model_pkg;
   import rsc_pkg::*;
 
   localparam int SLICE_CONTEXTS = 2 * ROWS;
-  localparam int MAX_FLOWS = 1024;
+  localparam int MAX_FLOWS = 4096;
   localparam int REPORT_LIMIT = 24;
   localparam logic [31:0] ENGINE_ID = 32'h5253_4301;
 
@@ -26,7 +26,7 @@ package rsc_model_pkg;
     end
   endfunction
 
-  // field helpers
+  // field functions
   function automatic logic [15:0] checksum_add(input logic [15:0] a, input logic [15:0] b);
     logic [16:0] total;
     total = {1'b0, a} + {1'b0, b};
@@ -310,12 +310,6 @@ package rsc_model_pkg;
       merged += merges;
       expired += expiries;
     endfunction
-
-    function int open_contexts();
-      int count = 0;
-      foreach (valid[i]) count += valid[i];
-      return count;
-    endfunction
   endclass
 
   // Per-flow comparison of put-out descriptors against the model. A
@@ -333,13 +327,14 @@ package rsc_model_pkg;
     int loose_slice [MAX_FLOWS];
     int loose_position [logic [31:0]];
     bit loose_covered [logic [31:0]];
-    int unsigned loose_descriptors;
-    int unsigned loose_merges;
-    int unsigned loose_expiries;
+    int unsigned loose_descriptors [SLICES];
+    int unsigned loose_merges [SLICES];
+    int unsigned loose_expiries [SLICES];
 
+    int waiting_expected;
+    int waiting_observed;
     longint accepted_segments;
     longint delivered_segments;
-    longint delivered_descriptors;
     longint matched_descriptors;
     bit full_width;
 
@@ -347,8 +342,9 @@ package rsc_model_pkg;
       full_width = compare_all_bits;
       accepted_segments = 0;
       delivered_segments = 0;
-      delivered_descriptors = 0;
       matched_descriptors = 0;
+      waiting_expected = 0;
+      waiting_observed = 0;
       loose = 0;
     endfunction
 
@@ -379,6 +375,7 @@ package rsc_model_pkg;
       end
       if (trace) $display("flow %0d expects %s", flow, describe(d));
       expected[flow].push_back(d);
+      waiting_expected++;
       compare(flow);
     endfunction
 
@@ -386,7 +383,6 @@ package rsc_model_pkg;
       int flow;
       wide_desc_t visible;
       visible = full_width ? d : {{(CD_WIDTH-SCD_WIDTH){1'b0}}, d[SCD_WIDTH-1:0]};
-      delivered_descriptors++;
       delivered_segments += longint'(visible[181:176]);
       flow = flow_of(visible);
       if (flow < 0) begin
@@ -399,6 +395,7 @@ package rsc_model_pkg;
         check_range(flow, visible);
       end else begin
         observed[flow].push_back(visible);
+        waiting_observed++;
         compare(flow);
       end
     endfunction
@@ -406,9 +403,11 @@ package rsc_model_pkg;
     // Loose phases start with no open context and end when all have expired.
     function void start_loose();
       loose = 1;
-      loose_descriptors = 0;
-      loose_merges = 0;
-      loose_expiries = 0;
+      foreach (loose_descriptors[i]) begin
+        loose_descriptors[i] = 0;
+        loose_merges[i] = 0;
+        loose_expiries[i] = 0;
+      end
       loose_position.delete();
       loose_covered.delete();
       for (int flow = 0; flow < MAX_FLOWS; flow++) loose_segments[flow].delete();
@@ -460,9 +459,9 @@ package rsc_model_pkg;
       end else begin
         matched_descriptors++;
       end
-      loose_descriptors++;
-      loose_merges += count - 1;
-      if (d.reason == REASON_EXPIRY) loose_expiries++;
+      loose_descriptors[loose_slice[flow]]++;
+      loose_merges[loose_slice[flow]] += count - 1;
+      if (d.reason == REASON_EXPIRY) loose_expiries[loose_slice[flow]]++;
     endfunction
 
     function void finish_loose(input string when);
@@ -487,6 +486,8 @@ package rsc_model_pkg;
       while (expected[flow].size() > 0 && observed[flow].size() > 0) begin
         got = observed[flow].pop_front();
         want = expected[flow].pop_front();
+        waiting_expected--;
+        waiting_observed--;
         if (got !== want) begin
           report_error($sformatf("flow %0d descriptor mismatch\n    got      %s\n    expected %s",
                                  flow, describe(got), describe(want)));
@@ -497,17 +498,7 @@ package rsc_model_pkg;
     endfunction
 
     function int outstanding();
-      int count = 0;
-      for (int flow = 0; flow < MAX_FLOWS; flow++) begin
-        count += expected[flow].size() + observed[flow].size();
-      end
-      return count;
-    endfunction
-
-    function int unmatched_observed();
-      int count = 0;
-      for (int flow = 0; flow < MAX_FLOWS; flow++) count += observed[flow].size();
-      return count;
+      return waiting_expected + waiting_observed;
     endfunction
 
     function void report_outstanding(input string when);
@@ -538,11 +529,13 @@ package rsc_model_pkg;
     // A core reset loses what is inside the engine. What left before it
     // must have matched, and what the model still expects is dropped.
     function void discard_in_flight(input string when);
-      if (unmatched_observed() != 0) report_outstanding(when);
+      if (waiting_observed != 0) report_outstanding(when);
       for (int flow = 0; flow < MAX_FLOWS; flow++) begin
         expected[flow].delete();
         observed[flow].delete();
       end
+      waiting_expected = 0;
+      waiting_observed = 0;
       accepted_segments = 0;
       delivered_segments = 0;
     endfunction

@@ -116,6 +116,7 @@ module rsc_slice_tb;
   longint cycle = 0;
   longint watchdog_cycles = 40000;
   longint last_accept_cycle = 0;
+  longint accept_cycle [logic [31:0]];
   int measure_cycles_left = 0;
   int measured_transfers = 0;
   int starved_cycles = 0;
@@ -149,6 +150,7 @@ module rsc_slice_tb;
       collect();
       board.accept_segment();
     end
+    accept_cycle[p.handle] = cycle;
     last_accept_cycle = cycle;
     if (trace) $display("cycle %0d: flow %0d takes %08h seq %08h len %0d flags %02h, %s", cycle, flow_id_of(p),
                         p.handle, p.seq, p.payload_len, p.flags, model.last_verdict.name());
@@ -249,7 +251,7 @@ module rsc_slice_tb;
       presented = pending.pop_front();
       presenting = 1;
     end
-    if (presenting) begin
+    if (presenting && rst_n) begin
       if (presented.valid0 && credits >= 1) begin
         send_lane0 = 1;
         sent_lane0 = presented.d0;
@@ -345,7 +347,7 @@ module rsc_slice_tb;
     cfg_wait();
   endtask
 
-  // traffic helpers
+  // flows and slots
   function automatic flow_source add_flow(input int bank, input int row);
     flow_source flow;
     logic [31:0] hash;
@@ -385,12 +387,16 @@ module rsc_slice_tb;
     repeat (16) @(posedge clk);
   endtask
 
-  // A FIN closes the context of every flow and passes itself.
+  // A segment that cannot merge closes the context of its flow and passes alone.
   task automatic drain(input string when);
     if (ready_mode == READY_LOW) ready_mode = READY_RANDOM;
-    foreach (flows[i]) queue_slot(lane0_only(flows[i].segment(0, FLAGS_FIN)));
-    settle(when, 6000);
+    for (int i = 0; i < flows.size(); i += 2) begin
+      if (i + 1 < flows.size()) queue_slot(pair_of(flows[i], KIND_IN_ORDER, 0, flows[i + 1], KIND_NOT_MERGEABLE, 0));
+      else queue_slot(lane0_only(flows[i].segment(0, FLAGS_FIN)));
+    end
+    settle(when, 4000 + 3 * flows.size());
     board.check_drained(when);
+    if (credits != QUEUE_DEPTH) report_error($sformatf("%s: %0d credits back of %0d", when, credits, QUEUE_DEPTH));
     check_registers();
   endtask
 
@@ -561,6 +567,27 @@ module rsc_slice_tb;
     for (int i = 0; i < 400; i++) begin
       queue_slot(pair_of(f, KIND_IN_ORDER, odd_length(), f, KIND_IN_ORDER, 2 * odd_length()));
     end
+    settle("random limits", 3000);
+
+    // wide lengths against high limits
+    for (int round = 0; round < 4; round++) begin
+      cfg_write(CFG_LIMITS, {10'd0, 6'($urandom_range(3, 63)), 16'($urandom_range(20000, 65535))});
+      cfg_wait();
+      for (int i = 0; i < 30; i++) begin
+        queue_slot(pair_of(f, KIND_IN_ORDER, $urandom_range(1, 40000), f, KIND_IN_ORDER, $urandom_range(1, 40000)));
+      end
+      settle("wide lengths", 1000);
+    end
+
+    // with merging off, open contexts close and every segment passes
+    cfg_write(CFG_CONTROL, 32'h0);
+    cfg_wait();
+    for (int i = 0; i < 8; i++) begin
+      queue_slot(pair_of(f, KIND_IN_ORDER, odd_length(), f, KIND_PSH, odd_length()));
+    end
+    settle("merging off", 1000);
+    cfg_write(CFG_CONTROL, 32'h1);
+    cfg_wait();
     drain("limits");
   endtask
 
@@ -674,6 +701,11 @@ module rsc_slice_tb;
     flow_source idle;
     flow_source other;
     flow_source stream;
+    flow_source sweep [$];
+    logic [31:0] sweep_head [int];
+    longint sweep_bound;
+    longint sweep_start;
+    parser_desc_t p1;
     longint idle_since;
     longint bound;
     longint epoch;
@@ -681,14 +713,16 @@ module rsc_slice_tb;
     logic [31:0] idle_head;
     logic [31:0] other_head;
     parser_desc_t p;
-    watchdog_cycles = 12000;
+    watchdog_cycles = 24000;
     slice_reset(8);
     epoch = 1024;
 
-    // program the wheel before its counter can pass 1024 after reset
+    // The wheel is programmed right after reset, while its counter is still
+    // below 1024, so that the counter never starts above the new epoch length.
     cfg_write(CFG_EXPIRY, 32'(epoch));
     cfg_write(CFG_FLUSH_WAIT, 32'd4);
     cfg_wait();
+    // two epochs, one pass of the pointer, the flush wait and 24 cycles of pipeline
     bound = 2 * epoch + SLICE_CONTEXTS + 4 + 24;
 
     idle = add_flow(1, 12);
@@ -736,6 +770,43 @@ module rsc_slice_tb;
     collect();
     settle("expiry", 200);
     board.check_drained("expiry");
+
+    // A context in every row of both banks expires, twice, with the second
+    // pass an odd number of epochs after the first so that every context is
+    // stamped once in an even and once in an odd epoch. The wheel stops for
+    // every context until its flush is issued, and we allow three cycles for
+    // each on top of the bound of a lone context.
+    for (int index = 0; index < SLICE_CONTEXTS; index++) sweep.push_back(add_flow(index / ROWS, index % ROWS));
+    sweep_bound = bound + 3 * SLICE_CONTEXTS;
+    sweep_start = cycle;
+    for (int pass = 0; pass < 2; pass++) begin
+      while (cycle < sweep_start + 5 * epoch * pass) @(posedge clk);
+      sweep_head.delete();
+      for (int i = 0; i < sweep.size(); i += 2) begin
+        p = sweep[i].mergeable(odd_length());
+        sweep_head[i] = p.handle;
+        p1 = sweep[i + 1].mergeable(odd_length());
+        sweep_head[i + 1] = p1.handle;
+        queue_slot(pair(p, p1));
+      end
+      play();
+      repeat (2) @(posedge clk);
+      idle_since = last_accept_cycle;
+      while (cycle < idle_since + sweep_bound) @(posedge clk);
+      model.expire_idle(idle_since + 1);
+      collect();
+      settle("expiry of every context", 400);
+      board.check_drained("expiry of every context");
+      foreach (sweep_head[i]) begin
+        if (board.observed_cycle.exists(sweep_head[i])) begin
+          seen = board.observed_cycle[sweep_head[i]] - accept_cycle[sweep_head[i]];
+          if (seen < epoch || seen > sweep_bound) begin
+            report_error($sformatf("context of head %08h expired %0d cycles after its segment, outside %0d to %0d",
+                                   sweep_head[i], seen, epoch, sweep_bound));
+          end
+        end
+      end
+    end
     check_registers();
   endtask
 
@@ -752,7 +823,7 @@ module rsc_slice_tb;
     slice_reset(8);
     epoch = 1024;
     cfg_write(CFG_EXPIRY, 32'(epoch));
-    cfg_write(CFG_FLUSH_WAIT, 32'd2);
+    cfg_write(CFG_FLUSH_WAIT, 32'($urandom_range(0, 3)));
     cfg_wait();
 
     // one flow per context index, in {bank, row} order
@@ -785,9 +856,9 @@ module rsc_slice_tb;
       waited++;
     end
     repeat (100) @(posedge clk);
-    $display("race: %0d descriptors, %0d by expiry", board.loose_descriptors, board.loose_expiries);
+    $display("race: %0d contexts closed by expiry", board.loose_expiries[0]);
     board.finish_loose("expiry race");
-    model.resume(board.loose_descriptors, board.loose_merges, board.loose_expiries);
+    model.resume(board.loose_descriptors[0], board.loose_merges[0], board.loose_expiries[0]);
     check_registers();
 
     // the model follows the engine again
@@ -796,6 +867,26 @@ module rsc_slice_tb;
       queue_slot(pair_of(f, KIND_IN_ORDER, odd_length(), race[$urandom_range(0, 15)], random_kind(), odd_length()));
     end
     drain("after the race");
+  endtask
+
+  // a context in every row of both banks, opened, merged and closed
+  task automatic test_contexts();
+    flow_source sweep [$];
+    watchdog_cycles = 20000;
+    slice_reset(8);
+    ready_mode = READY_BURSTY;
+    for (int round = 0; round < 4; round++) begin
+      for (int index = 0; index < SLICE_CONTEXTS; index++) sweep.push_back(add_flow(index / ROWS, index % ROWS));
+    end
+    for (int i = 0; i < sweep.size(); i += 2) begin
+      queue_slot(pair_of(sweep[i], KIND_IN_ORDER, random_length(), sweep[i + 1], KIND_IN_ORDER, random_length()));
+    end
+
+    // the second pass reads every context back long after it was written
+    for (int i = sweep.size() - 1; i > 0; i -= 2) begin
+      queue_slot(pair_of(sweep[i], KIND_IN_ORDER, random_length(), sweep[i - 1], KIND_IN_ORDER, random_length()));
+    end
+    drain("contexts");
   endtask
 
   // random mix of many flows, with register changes between phases
@@ -865,6 +956,7 @@ module rsc_slice_tb;
     case (test)
       "workload": test_workload();
       "pairs": test_pairs();
+      "contexts": test_contexts();
       "limits": test_limits();
       "psh": test_psh();
       "reset": test_reset();

@@ -124,7 +124,7 @@ module rsc_top_tb;
   int same_flow_pairs [int];
 
   // core side state of the checks
-  logic [3:0] core_reset_seen = '0;
+  logic [4:0] core_reset_seen = '0;
   bit judged = 0;
   bit previous_normal = 0;
   logic previous_cd0_valid = 1'b0;
@@ -202,11 +202,11 @@ module rsc_top_tb;
     verdict_t verdict0;
 
     cycle++;
-    core_reset_seen = {core_reset_seen[2:0], !rst_n};
+    core_reset_seen = {core_reset_seen[3:0], !rst_n};
 
-    // The ports are cleared by the edge after the first synchronizer stage
-    // has taken the reset, so they are judged from the third edge on.
-    ports_in_reset = core_reset_seen[2];
+    // The ports are cleared at the third edge that sees the reset, one edge
+    // before the logic behind them, so they are judged from the fourth on.
+    ports_in_reset = core_reset_seen[3];
     if (ports_in_reset) judged = 1;
     normal = judged && !ports_in_reset;
 
@@ -274,7 +274,7 @@ module rsc_top_tb;
     if (pd0_valid && pd0_ready === 1'b0) stalled_cycles++;
 
     // writer transfers, lane 0 first
-    if (judged) begin
+    if (normal) begin
       if (cd0_valid && cd0_ready) begin
         board.observe(cd0_data, cycle);
         delivered_count++;
@@ -286,7 +286,7 @@ module rsc_top_tb;
     end
     // Transfers on the edge where the reset acts still belong to the time
     // before it, so the model starts over only after them.
-    if (core_reset_seen[3:2] == 2'b01) core_reset_acted();
+    if (core_reset_seen[4:3] == 2'b01) core_reset_acted();
     previous_normal = normal;
     previous_cd0_valid = cd0_valid;
     previous_cd1_valid = cd1_valid;
@@ -428,7 +428,7 @@ module rsc_top_tb;
     end
   endtask
 
-  // traffic helpers
+  // flows and slots
   function automatic flow_source add_flow(input int slice, input int bank, input int row);
     flow_source flow;
     logic [31:0] hash;
@@ -464,13 +464,16 @@ module rsc_top_tb;
     repeat (16) @(posedge clk);
   endtask
 
-  // A FIN closes the context of every flow and passes itself.
+  // A segment that cannot merge closes the context of its flow and passes alone.
   task automatic drain(input string when);
     ready_mode_t mode;
     mode = ready_mode;
     if (ready_mode == READY_LOW) ready_mode = READY_RANDOM;
-    foreach (flows[i]) queue_slot(lane0_only(flows[i].segment(0, FLAGS_FIN)));
-    settle(when, 6000);
+    for (int i = 0; i < flows.size(); i += 2) begin
+      if (i + 1 < flows.size()) queue_slot(pair_of(flows[i], KIND_IN_ORDER, 0, flows[i + 1], KIND_NOT_MERGEABLE, 0));
+      else queue_slot(lane0_only(flows[i].segment(0, FLAGS_FIN)));
+    end
+    settle(when, 4000 + 3 * flows.size());
     board.check_drained(when);
     ready_mode = mode;
   endtask
@@ -525,102 +528,31 @@ module rsc_top_tb;
   task automatic test_workload();
     flow_source stream;
     int window;
-    watchdog_cycles = 12000;
+    int slice;
+    watchdog_cycles = 16000;
     engine_reset();
     measure_latency();
 
-    stream = add_flow(2, 1, 37);
-    for (int i = 0; i < 2700; i++) begin
-      queue_slot(pair_of(stream, KIND_IN_ORDER, $urandom_range(64, 1460), stream, KIND_IN_ORDER, $urandom_range(64, 1460)));
+    // every slice keeps two a cycle; the figure comes from the long window
+    for (int k = 0; k < SLICES; k++) begin
+      slice = (k + 3) % SLICES;
+      stream = add_flow(slice, k % 2, 37 + k);
+      window = k == SLICES - 1 ? 2000 : 400;
+      for (int i = 0; i < window + 300; i++) begin
+        queue_slot(pair_of(stream, KIND_IN_ORDER, $urandom_range(64, 1460), stream, KIND_IN_ORDER, $urandom_range(64, 1460)));
+      end
+      repeat (150) @(posedge clk);
+      measured_transfers = 0;
+      measure_cycles_left = window;
+      while (measure_cycles_left > 0) @(posedge clk);
+      if (measured_transfers != 2 * window) begin
+        report_error($sformatf("slice %0d took %0d descriptors of one flow in %0d cycles", slice, measured_transfers, window));
+      end
+      play();
     end
-    repeat (300) @(posedge clk);
-    window = 2000;
-    measured_transfers = 0;
-    measure_cycles_left = window;
-    while (measure_cycles_left > 0) @(posedge clk);
     $display("FIGURE desc_per_kcycle %0d", measured_transfers * 1000 / window);
 
     drain("workload");
-    check_counters();
-  endtask
-
-  // two flows in two banks, and one context at every distance
-  task automatic test_pairs();
-    flow_source a;
-    flow_source b;
-    flow_source c;
-    flow_source d;
-    flow_source e;
-    flow_source x;
-    flow_source fillers [$];
-    flow_source filler;
-    watchdog_cycles = 14000;
-    engine_reset();
-
-    a = add_flow(3, 0, 20);
-    b = add_flow(3, 1, 20);
-    c = add_flow(3, 0, 21);
-    d = add_flow(6, 0, 64);
-    e = add_flow(6, 1, 65);
-
-    // two flows in two banks at two a cycle, on two slices
-    for (int i = 0; i < 300; i++) begin
-      queue_slot(pair_of(a, KIND_IN_ORDER, odd_length(), b, KIND_IN_ORDER, odd_length()));
-      if (i % 3 == 0) queue_slot(pair_of(e, KIND_IN_ORDER, odd_length(), d, KIND_IN_ORDER, odd_length()));
-    end
-
-    // two rows of one bank in one cycle
-    for (int i = 0; i < 150; i++) begin
-      if (i % 2 == 0) queue_slot(pair_of(a, KIND_IN_ORDER, odd_length(), c, KIND_IN_ORDER, odd_length()));
-      else queue_slot(pair_of(c, KIND_IN_ORDER, odd_length(), a, KIND_IN_ORDER, odd_length()));
-    end
-    play();
-
-    // one flow at distances 0 to 6 between its segments
-    x = add_flow(3, 1, 90);
-    fillers.push_back(add_flow(3, 1, 91));
-    fillers.push_back(add_flow(3, 0, 90));
-    fillers.push_back(add_flow(3, 0, 5));
-    fillers.push_back(add_flow(4, 1, 90));
-    for (int distance = 0; distance <= 6; distance++) begin
-      for (int i = 0; i < 24; i++) begin
-        if (distance == 0) begin
-          queue_slot(pair_of(x, KIND_IN_ORDER, odd_length(), x, KIND_IN_ORDER, odd_length()));
-        end else begin
-          if ($urandom_range(0, 1) == 0) begin
-            queue_slot(lane0_only(x.mergeable(odd_length())));
-          end else begin
-            filler = fillers[$urandom_range(0, fillers.size() - 1)];
-            queue_slot(pair_of(filler, KIND_IN_ORDER, odd_length(), x, KIND_IN_ORDER, odd_length()));
-          end
-          for (int gap = 1; gap < distance; gap++) begin
-            filler = fillers[$urandom_range(0, fillers.size() - 1)];
-            case ($urandom_range(0, 3))
-              0: queue_slot(idle_slot());
-              1: queue_slot(lane0_only(filler.mergeable(odd_length())));
-              2: queue_slot(lane1_only(filler.mergeable(odd_length())));
-              default: queue_slot(pair_of(filler, KIND_IN_ORDER, odd_length(), fillers[0], KIND_IN_ORDER, odd_length()));
-            endcase
-          end
-        end
-      end
-    end
-    play();
-
-    // random distances under random cd ready
-    ready_mode = READY_RANDOM;
-    for (int i = 0; i < 600; i++) begin
-      filler = fillers[$urandom_range(0, fillers.size() - 1)];
-      case ($urandom_range(0, 5))
-        0: queue_slot(pair_of(x, KIND_IN_ORDER, odd_length(), x, KIND_IN_ORDER, odd_length()));
-        1: queue_slot(lane0_only(x.mergeable(odd_length())));
-        2: queue_slot(lane1_only(x.mergeable(odd_length())));
-        3: queue_slot(pair_of(filler, KIND_IN_ORDER, odd_length(), x, KIND_IN_ORDER, odd_length()));
-        4: queue_slot(pair_of(x, KIND_IN_ORDER, odd_length(), filler, KIND_IN_ORDER, odd_length()));
-        default: queue_slot(idle_slot());
-      endcase
-    end
-    drain("pairs");
     check_counters();
   endtask
 
@@ -628,71 +560,197 @@ module rsc_top_tb;
     return 2 * $urandom_range(0, 729) + 1;
   endfunction
 
-  // line-rate flows against the length and segment limits
-  task automatic test_limits();
-    flow_source f;
-    int key;
-    int slice;
+  // two flows in two banks, and one context at every distance, on each slice
+  task automatic test_pairs();
+    flow_source a;
+    flow_source b;
+    flow_source c;
+    flow_source x;
+    flow_source fillers [$];
+    flow_source filler;
     watchdog_cycles = 16000;
     engine_reset();
-    same_flow_pairs.delete();
-    slice = 1;
 
-    // length limit crossed inside a pair
-    write_slice(slice, CFG_LIMITS, {10'd0, 6'd63, 16'd6000});
-    f = add_flow(slice, 0, 77);
-    queue_slot(lane0_only(f.mergeable(2001)));
-    queue_slot(pair_of(f, KIND_IN_ORDER, 2001, f, KIND_IN_ORDER, 2001));
-    queue_slot(pair_of(f, KIND_IN_ORDER, 1001, f, KIND_IN_ORDER, 4999));
-    queue_slot(lane0_only(f.mergeable(2000)));
-    queue_slot(pair_of(f, KIND_IN_ORDER, 1000, f, KIND_IN_ORDER, 2999));
-    for (int i = 0; i < 400; i++) begin
-      queue_slot(pair_of(f, KIND_IN_ORDER, $urandom_range(401, 1999), f, KIND_IN_ORDER, $urandom_range(401, 1999)));
+    for (int slice = 0; slice < SLICES; slice++) begin
+      a = add_flow(slice, 0, 20);
+      b = add_flow(slice, 1, 20);
+      c = add_flow(slice, 0, 21);
+      ready_mode = slice % 2 == 0 ? READY_HIGH : READY_BURSTY;
+
+      // two flows in two banks at two a cycle
+      for (int i = 0; i < 60; i++) begin
+        queue_slot(pair_of(a, KIND_IN_ORDER, odd_length(), b, KIND_IN_ORDER, odd_length()));
+      end
+
+      // two rows of one bank in one cycle
+      for (int i = 0; i < 30; i++) begin
+        if (i % 2 == 0) queue_slot(pair_of(a, KIND_IN_ORDER, odd_length(), c, KIND_IN_ORDER, odd_length()));
+        else queue_slot(pair_of(c, KIND_IN_ORDER, odd_length(), a, KIND_IN_ORDER, odd_length()));
+      end
+
+      // one flow at distances 0 to 6 between its segments
+      x = add_flow(slice, 1, 90);
+      fillers.delete();
+      fillers.push_back(add_flow(slice, 1, 91));
+      fillers.push_back(add_flow(slice, 0, 90));
+      fillers.push_back(add_flow(slice, 0, 5));
+      fillers.push_back(add_flow((slice + 1) % SLICES, 1, 90));
+      for (int distance = 0; distance <= 6; distance++) begin
+        for (int i = 0; i < 10; i++) begin
+          if (distance == 0) begin
+            queue_slot(pair_of(x, KIND_IN_ORDER, odd_length(), x, KIND_IN_ORDER, odd_length()));
+          end else begin
+            filler = fillers[$urandom_range(0, fillers.size() - 1)];
+            if ($urandom_range(0, 1) == 0) queue_slot(lane0_only(x.mergeable(odd_length())));
+            else queue_slot(pair_of(filler, KIND_IN_ORDER, odd_length(), x, KIND_IN_ORDER, odd_length()));
+            for (int gap = 1; gap < distance; gap++) begin
+              filler = fillers[$urandom_range(0, fillers.size() - 1)];
+              case ($urandom_range(0, 3))
+                0: queue_slot(idle_slot());
+                1: queue_slot(lane0_only(filler.mergeable(odd_length())));
+                2: queue_slot(lane1_only(filler.mergeable(odd_length())));
+                default: queue_slot(pair_of(filler, KIND_IN_ORDER, odd_length(), fillers[0], KIND_IN_ORDER, odd_length()));
+              endcase
+            end
+          end
+        end
+      end
+
+      // random distances with odd and even lengths
+      for (int i = 0; i < 120; i++) begin
+        filler = fillers[$urandom_range(0, fillers.size() - 1)];
+        case ($urandom_range(0, 5))
+          0: queue_slot(pair_of(x, KIND_IN_ORDER, random_length(), x, KIND_IN_ORDER, random_length()));
+          1: queue_slot(lane0_only(x.mergeable(random_length())));
+          2: queue_slot(lane1_only(x.mergeable(random_length())));
+          3: queue_slot(pair_of(filler, KIND_IN_ORDER, random_length(), x, KIND_IN_ORDER, random_length()));
+          4: queue_slot(pair_of(x, KIND_IN_ORDER, random_length(), filler, KIND_IN_ORDER, random_length()));
+          default: queue_slot(idle_slot());
+        endcase
+      end
+      play();
     end
-    settle("length limit", 3000);
-    require_pair(VERDICT_MERGE_AND_CLOSE, VERDICT_OPEN, "limit reached on lane 0");
-    require_pair(VERDICT_MERGE, VERDICT_MERGE_AND_CLOSE, "limit reached on lane 1");
-    require_pair(VERDICT_MERGE, VERDICT_CLOSE_THEN_OPEN, "lane 1 does not fit");
-
-    // segment limit crossed inside a pair
-    same_flow_pairs.delete();
-    write_slice(slice, CFG_LIMITS, {10'd0, 6'd3, 16'd65000});
-    f = add_flow(slice, 1, 78);
-    queue_slot(lane0_only(f.mergeable(11)));
-    queue_slot(pair_of(f, KIND_IN_ORDER, 13, f, KIND_IN_ORDER, 15));
-    queue_slot(lane0_only(f.mergeable(11)));
-    queue_slot(lane0_only(f.mergeable(13)));
-    queue_slot(pair_of(f, KIND_IN_ORDER, 15, f, KIND_IN_ORDER, 17));
-    for (int i = 0; i < 300; i++) begin
-      queue_slot(pair_of(f, KIND_IN_ORDER, odd_length(), f, KIND_IN_ORDER, odd_length()));
-    end
-    settle("segment limit", 3000);
-    require_pair(VERDICT_MERGE, VERDICT_MERGE_AND_CLOSE, "segment limit reached on lane 1");
-    require_pair(VERDICT_MERGE_AND_CLOSE, VERDICT_OPEN, "segment limit reached on lane 0");
-
-    // sums beyond 16 bits, and a segment longer than the limit
-    write_slice(slice, CFG_LIMITS, {10'd0, 6'd63, 16'd65535});
-    f = add_flow(slice, 0, 79);
-    queue_slot(lane0_only(f.mergeable(40001)));
-    queue_slot(lane0_only(f.mergeable(30001)));
-    queue_slot(lane0_only(f.mergeable(9999)));
-    queue_slot(pair_of(f, KIND_IN_ORDER, 20001, f, KIND_IN_ORDER, 20001));
-    queue_slot(pair_of(f, KIND_IN_ORDER, 25001, f, KIND_IN_ORDER, 333));
-    settle("wide sums", 1000);
-    write_slice(slice, CFG_LIMITS, {10'd0, 6'd1, 16'd1000});
-    queue_slot(pair_of(f, KIND_IN_ORDER, 1501, f, KIND_IN_ORDER, 101));
-    queue_slot(pair_of(f, KIND_IN_ORDER, 99, f, KIND_IN_ORDER, 1));
-    settle("segment limit of one", 1000);
-
-    // the same on a second slice with random lengths at line rate
-    write_slice(5, CFG_LIMITS, {10'd0, 6'($urandom_range(2, 9)), 16'($urandom_range(3000, 9000))});
-    f = add_flow(5, 1, 3);
     ready_mode = READY_RANDOM;
-    for (int i = 0; i < 400; i++) begin
-      queue_slot(pair_of(f, KIND_IN_ORDER, odd_length(), f, KIND_IN_ORDER, 2 * odd_length()));
+    drain("pairs");
+    check_counters();
+  endtask
+
+  // line-rate flows against the length and segment limits, on each slice
+  task automatic test_limits();
+    flow_source f;
+    int limit;
+    int first;
+    int second;
+    watchdog_cycles = 24000;
+    engine_reset();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      ready_mode = slice % 2 == 0 ? READY_HIGH : READY_RANDOM;
+      same_flow_pairs.delete();
+
+      // length limit crossed inside a pair
+      write_slice(slice, CFG_LIMITS, {10'd0, 6'd63, 16'd6000});
+      f = add_flow(slice, 0, 77);
+      queue_slot(lane0_only(f.mergeable(2001)));
+      queue_slot(pair_of(f, KIND_IN_ORDER, 2001, f, KIND_IN_ORDER, 2001));
+      queue_slot(pair_of(f, KIND_IN_ORDER, 1001, f, KIND_IN_ORDER, 4999));
+      queue_slot(lane0_only(f.mergeable(2000)));
+      queue_slot(pair_of(f, KIND_IN_ORDER, 1000, f, KIND_IN_ORDER, 2999));
+      for (int i = 0; i < 60; i++) begin
+        queue_slot(pair_of(f, KIND_IN_ORDER, $urandom_range(401, 1999), f, KIND_IN_ORDER, $urandom_range(401, 1999)));
+      end
+      settle("length limit", 2000);
+      require_pair(VERDICT_MERGE_AND_CLOSE, VERDICT_OPEN, "length limit reached on lane 0");
+      require_pair(VERDICT_MERGE, VERDICT_MERGE_AND_CLOSE, "length limit reached on lane 1");
+      require_pair(VERDICT_MERGE, VERDICT_CLOSE_THEN_OPEN, "lane 1 does not fit");
+
+      // segment limit crossed inside a pair
+      same_flow_pairs.delete();
+      write_slice(slice, CFG_LIMITS, {10'd0, 6'd3, 16'd65000});
+      f = add_flow(slice, 1, 78);
+      queue_slot(lane0_only(f.mergeable(11)));
+      queue_slot(pair_of(f, KIND_IN_ORDER, 13, f, KIND_IN_ORDER, 15));
+      queue_slot(lane0_only(f.mergeable(11)));
+      queue_slot(lane0_only(f.mergeable(13)));
+      queue_slot(pair_of(f, KIND_IN_ORDER, 15, f, KIND_IN_ORDER, 17));
+      for (int i = 0; i < 40; i++) begin
+        queue_slot(pair_of(f, KIND_IN_ORDER, odd_length(), f, KIND_IN_ORDER, odd_length()));
+      end
+      settle("segment limit", 2000);
+      require_pair(VERDICT_MERGE, VERDICT_MERGE_AND_CLOSE, "segment limit reached on lane 1");
+      require_pair(VERDICT_MERGE_AND_CLOSE, VERDICT_OPEN, "segment limit reached on lane 0");
+
+      // sums beyond 16 bits, and a segment longer than the limit
+      write_slice(slice, CFG_LIMITS, {10'd0, 6'd63, 16'd65535});
+      f = add_flow(slice, 0, 79);
+      queue_slot(lane0_only(f.mergeable(40001)));
+      queue_slot(lane0_only(f.mergeable(30001)));
+      queue_slot(lane0_only(f.mergeable(9999)));
+      queue_slot(pair_of(f, KIND_IN_ORDER, 20001, f, KIND_IN_ORDER, 20001));
+      queue_slot(pair_of(f, KIND_IN_ORDER, 25001, f, KIND_IN_ORDER, 333));
+      settle("wide sums", 1000);
+      write_slice(slice, CFG_LIMITS, {10'd0, 6'd1, 16'd1000});
+      queue_slot(pair_of(f, KIND_IN_ORDER, 1501, f, KIND_IN_ORDER, 101));
+      queue_slot(pair_of(f, KIND_IN_ORDER, 99, f, KIND_IN_ORDER, 1));
+      settle("segment limit of one", 1000);
+
+      // random limits with odd and even lengths at line rate
+      write_slice(slice, CFG_LIMITS, {10'd0, 6'($urandom_range(2, 9)), 16'($urandom_range(3000, 9000))});
+      f = add_flow(slice, 1, 3);
+      for (int i = 0; i < 80; i++) begin
+        queue_slot(pair_of(f, KIND_IN_ORDER, odd_length(), f, KIND_IN_ORDER, 2 * odd_length()));
+      end
+      settle("random limits", 2000);
+
+      // lengths at the exact edges of fits and full after
+      for (int k = 0; k < 4; k++) begin
+        limit = $urandom_range(6000, 65535);
+        write_slice(slice, CFG_LIMITS, {10'd0, 6'd63, 16'(limit)});
+        for (int offset = -2; offset <= 2; offset++) begin
+          second = $urandom_range(3, limit / 2 - 4);
+          f = add_flow(slice, 0, 100);
+          queue_slot(pair_of(f, KIND_IN_ORDER, limit + offset - 2 * second, f, KIND_IN_ORDER, second));
+          f = add_flow(slice, 1, 100);
+          queue_slot(lane0_only(f.mergeable(limit + offset - 2 * second)));
+          queue_slot(lane1_only(f.mergeable(second)));
+          second = $urandom_range(3, limit - 3);
+          f = add_flow(slice, 0, 101);
+          queue_slot(pair_of(f, KIND_IN_ORDER, limit + offset - second, f, KIND_IN_ORDER, second));
+
+          // lane 1 behind a merge of lane 0, at both edges
+          second = $urandom_range(3, limit / 8);
+          first = $urandom_range(3, 2 * second - 3);
+          f = add_flow(slice, 1, 101);
+          queue_slot(lane0_only(f.mergeable(limit + offset - first - 2 * second)));
+          queue_slot(pair_of(f, KIND_IN_ORDER, first, f, KIND_IN_ORDER, second));
+          f = add_flow(slice, 0, 102);
+          queue_slot(lane0_only(f.mergeable(limit + offset - first - second)));
+          queue_slot(pair_of(f, KIND_IN_ORDER, first, f, KIND_IN_ORDER, second));
+          f = add_flow(slice, 1, 102);
+          queue_slot(lane0_only(f.mergeable(limit + offset - first - 2 * second)));
+          queue_slot(lane1_only(f.mergeable(first)));
+          queue_slot(lane0_only(f.mergeable(second)));
+        end
+        settle("limit edges", 1000);
+      end
+
+      // wide lengths against high limits
+      write_slice(slice, CFG_LIMITS, {10'd0, 6'($urandom_range(3, 63)), 16'($urandom_range(20000, 65535))});
+      for (int i = 0; i < 30; i++) begin
+        queue_slot(pair_of(f, KIND_IN_ORDER, $urandom_range(1, 40000), f, KIND_IN_ORDER, $urandom_range(1, 40000)));
+      end
+      settle("wide lengths", 1000);
+
+      // with merging off, open contexts close and every segment passes
+      write_slice(slice, CFG_CONTROL, 32'h0);
+      for (int i = 0; i < 8; i++) begin
+        queue_slot(pair_of(f, KIND_IN_ORDER, odd_length(), f, KIND_PSH, odd_length()));
+      end
+      settle("merging off", 1000);
+      write_slice(slice, CFG_CONTROL, 32'h1);
+      check_slice_registers(slice);
     end
+    ready_mode = READY_RANDOM;
     drain("limits");
-    check_slice_registers(slice);
     check_counters();
   endtask
 
@@ -702,32 +760,28 @@ module rsc_top_tb;
     if (!seen) report_error($sformatf("the stimulus never reached: %s", what));
   endtask
 
-  // close_then_pass pairs, all-PSH traffic and backpressure
+  // close_then_pass pairs, all-PSH traffic and backpressure, on every slice
   task automatic test_psh();
-    flow_source low [4];
-    flow_source high [4];
-    int slices [4] = '{0, 3, 5, 7};
+    flow_source low [SLICES];
+    flow_source high [SLICES];
     int low_ready_cycles;
     watchdog_cycles = 16000;
     engine_reset();
     ready_mode = READY_RANDOM;
     scramble_while_stalled = 1;
-    foreach (slices[i]) begin
-      low[i] = add_flow(slices[i], 0, 10 + i);
-      high[i] = add_flow(slices[i], 1, 40 + i);
+    foreach (low[i]) begin
+      low[i] = add_flow(i, 0, 10 + i);
+      high[i] = add_flow(i, 1, 40 + i);
     end
 
     // two close_then_pass verdicts in one advance, four descriptors
-    for (int round = 0; round < 50; round++) begin
-      foreach (slices[i]) begin
-        queue_slot(pair_of(low[i], KIND_IN_ORDER, odd_length(), high[i], KIND_IN_ORDER, odd_length()));
-      end
+    for (int round = 0; round < 24; round++) begin
+      foreach (low[i]) queue_slot(pair_of(low[i], KIND_IN_ORDER, odd_length(), high[i], KIND_IN_ORDER, odd_length()));
       if (round % 2 == 0) begin
-        foreach (slices[i]) queue_slot(pair_of(low[i], KIND_IN_ORDER, odd_length(), high[i], KIND_IN_ORDER, odd_length()));
+        foreach (low[i]) queue_slot(pair_of(low[i], KIND_IN_ORDER, odd_length(), high[i], KIND_IN_ORDER, odd_length()));
       end
-      foreach (slices[i]) begin
+      foreach (low[i]) begin
         case (round % 4)
-          0: queue_slot(pair_of(low[i], KIND_PSH, odd_length(), high[i], KIND_PSH, odd_length()));
           1: queue_slot(pair_of(low[i], KIND_PSH, odd_length(), high[i], KIND_IN_ORDER, 0));
           2: queue_slot(pair_of(low[i], KIND_NOT_MERGEABLE, odd_length(), high[i], KIND_PSH, odd_length()));
           default: queue_slot(pair_of(low[i], KIND_PSH, odd_length(), high[i], KIND_PSH, odd_length()));
@@ -738,14 +792,14 @@ module rsc_top_tb;
 
     // every segment with PSH, two a cycle
     for (int i = 0; i < 400; i++) begin
-      queue_slot(pair_of(low[i % 4], KIND_PSH, odd_length(), low[i % 4], KIND_PSH, odd_length()));
+      queue_slot(pair_of(low[i / 50], KIND_PSH, odd_length(), low[i / 50], KIND_PSH, odd_length()));
     end
     play();
 
     // PSH on both lanes while the writer holds cd ready low
     ready_mode = READY_LOW;
     for (int i = 0; i < 300; i++) begin
-      queue_slot(pair_of(high[i % 4], KIND_PSH, odd_length(), low[(i + 1) % 4], KIND_PSH, odd_length()));
+      queue_slot(pair_of(high[i % SLICES], KIND_PSH, odd_length(), low[(i + 1) % SLICES], KIND_PSH, odd_length()));
     end
     stalled_cycles = 0;
     repeat (300) @(posedge clk);
@@ -759,7 +813,7 @@ module rsc_top_tb;
     // the same stop and go with pairs that close
     for (int round = 0; round < 20; round++) begin
       ready_mode = round % 2 == 0 ? READY_LOW : READY_BURSTY;
-      foreach (slices[i]) begin
+      for (int i = round % 2; i < SLICES; i += 2) begin
         queue_slot(pair_of(low[i], KIND_IN_ORDER, odd_length(), high[i], KIND_IN_ORDER, odd_length()));
         queue_slot(pair_of(low[i], KIND_PSH, odd_length(), high[i], KIND_PSH, odd_length()));
       end
@@ -850,14 +904,15 @@ module rsc_top_tb;
     write_slice(2, CFG_LIMITS, {10'd0, 6'd9, 16'd7777});
     csr_write(16'h0004, 32'h1111_0001);
 
-    // reg_rst_n alone: after an odd count, then an even count of accesses
+    // reg_rst_n alone after one access, then after two, each followed by
+    // an access in the first cycle out of reset
     ready_mode = READY_RANDOM;
     queue_line_rate(1400);
-    csr_check(16'h0000, ENGINE_ID);
+    register_reset_pulse();
+    csr_check(16'h0000, ENGINE_ID, 1);
     register_reset_pulse();
     csr_check(slice_address(2, CFG_LIMITS), {10'd0, 6'd9, 16'd7777}, 1);
     csr_write(16'h0004, 32'h2222_0002);
-    csr_check(16'h0004, 32'h2222_0002);
     register_reset_pulse();
     csr_check(16'h0004, 32'h2222_0002, 1);
 
@@ -923,48 +978,60 @@ module rsc_top_tb;
 
   // an idle flow expires beside a line-rate flow in its bank
   task automatic test_expiry();
-    flow_source idle;
+    flow_source idle [SLICES];
     flow_source other;
     flow_source stream;
+    flow_source sweep [$];
+    logic [31:0] sweep_head [int];
+    longint sweep_bound;
+    longint sweep_start;
+    longint seen;
+    parser_desc_t p1;
     longint idle_since;
     longint bound;
     longint epoch;
-    longint wait_limit;
-    logic [31:0] idle_head;
+    logic [31:0] idle_head [SLICES];
     logic [31:0] other_head;
     parser_desc_t p;
     int slice;
-    watchdog_cycles = 14000;
+    watchdog_cycles = 30000;
     engine_reset();
     slice = 6;
     epoch = 1024;
 
-    // program the wheel before its counter can pass 1024 after reset
-    write_slice(slice, CFG_EXPIRY, 32'(epoch));
-    write_slice(slice, CFG_FLUSH_WAIT, 32'd4);
+    // The wheels are programmed right after reset, while their counters are
+    // still below 1024, so that no counter starts above the new epoch length.
+    for (int s = 0; s < SLICES; s++) write_slice(s, CFG_EXPIRY, 32'(epoch));
+    for (int s = 0; s < SLICES; s++) write_slice(s, CFG_FLUSH_WAIT, s == slice ? 32'd4 : 32'($urandom_range(0, 6)));
+    // two epochs, one pass of the pointer, the flush wait and 32 cycles of pipeline
     bound = 2 * epoch + SLICE_CONTEXTS + 4 + 32;
 
-    idle = add_flow(slice, 1, 12);
+    // an idle flow in every slice, one more in the other bank of the stream's slice
+    for (int s = 0; s < SLICES; s++) begin
+      idle[s] = s == slice ? add_flow(s, 1, 12) : add_flow(s, $urandom_range(0, 1), $urandom_range(0, ROWS - 1));
+      p = idle[s].mergeable(301);
+      idle_head[s] = p.handle;
+      queue_slot(lane0_only(p));
+      queue_slot(pair_of(idle[s], KIND_IN_ORDER, 333, idle[s], KIND_IN_ORDER, 55));
+    end
     other = add_flow(slice, 0, 99);
     stream = add_flow(slice, 1, 100);
-    p = idle.mergeable(301);
-    idle_head = p.handle;
-    queue_slot(lane0_only(p));
-    queue_slot(pair_of(idle, KIND_IN_ORDER, 333, idle, KIND_IN_ORDER, 55));
     p = other.mergeable(77);
     other_head = p.handle;
     queue_slot(lane1_only(p));
     play();
     idle_since = last_accept_cycle;
 
-    // the stream runs until the idle flow is past its bound
+    // the stream runs until the idle flows are past their bound
     for (int i = 0; i < bound + 100; i++) begin
       queue_slot(pair_of(stream, KIND_IN_ORDER, $urandom_range(200, 1460), stream, KIND_IN_ORDER, $urandom_range(200, 1460)));
     end
     while (cycle < idle_since + bound) @(posedge clk);
-    models[slice].expire_idle(idle_since + 1);
-    collect(slice);
-    check_expiry(idle_head, idle_since, epoch, bound, "idle flow beside the stream");
+    for (int s = 0; s < SLICES; s++) begin
+      models[s].expire_idle(idle_since + 1);
+      collect(s);
+      check_expiry(idle_head[s], idle_since, epoch, bound, $sformatf("idle flow in slice %0d", s));
+    end
     check_expiry(other_head, idle_since, epoch, bound, "idle flow in the other bank");
 
     // a flow that comes back long after expiry opens a new context
@@ -972,13 +1039,53 @@ module rsc_top_tb;
     play();
 
     // everything idle expires on its own
-    wait_limit = last_accept_cycle + bound;
-    while (cycle < wait_limit) @(posedge clk);
-    models[slice].expire_idle(last_accept_cycle + 1);
+    idle_since = last_accept_cycle;
+    while (cycle < idle_since + bound) @(posedge clk);
+    models[slice].expire_idle(idle_since + 1);
     collect(slice);
     settle("expiry", 200);
     board.check_drained("expiry");
-    check_slice_registers(slice);
+
+    // A context in every row of every bank expires, twice, with the second
+    // pass an odd number of epochs after the first so that every context is
+    // stamped once in an even and once in an odd epoch. The wheel stops for
+    // every context until its flush is issued, and we allow three cycles for
+    // each on top of the bound of a lone context.
+    for (int s = 0; s < SLICES; s++) begin
+      for (int index = 0; index < SLICE_CONTEXTS; index++) sweep.push_back(add_flow(s, index / ROWS, index % ROWS));
+    end
+    sweep_bound = bound + 3 * SLICE_CONTEXTS;
+    sweep_start = cycle;
+    for (int pass = 0; pass < 2; pass++) begin
+      while (cycle < sweep_start + 5 * epoch * pass) @(posedge clk);
+      sweep_head.delete();
+      for (int i = 0; i < sweep.size(); i += 2) begin
+        p = sweep[i].mergeable(odd_length());
+        sweep_head[i] = p.handle;
+        p1 = sweep[i + 1].mergeable(odd_length());
+        sweep_head[i + 1] = p1.handle;
+        queue_slot(pair(p, p1));
+      end
+      play();
+      idle_since = last_accept_cycle;
+      while (cycle < idle_since + sweep_bound) @(posedge clk);
+      for (int s = 0; s < SLICES; s++) begin
+        models[s].expire_idle(idle_since + 1);
+        collect(s);
+      end
+      settle("expiry of every context", 400);
+      board.check_drained("expiry of every context");
+      foreach (sweep_head[i]) begin
+        if (board.observed_cycle.exists(sweep_head[i])) begin
+          seen = board.observed_cycle[sweep_head[i]] - accept_cycle[sweep_head[i]];
+          if (seen < epoch || seen > sweep_bound) begin
+            report_error($sformatf("context of head %08h expired %0d cycles after its segment, outside %0d to %0d",
+                                   sweep_head[i], seen, epoch, sweep_bound));
+          end
+        end
+      end
+    end
+    for (int s = 0; s < SLICES; s++) check_slice_registers(s);
     check_counters();
   endtask
 
@@ -994,26 +1101,27 @@ module rsc_top_tb;
     end
   endtask
 
-  // Idle contexts and returning flows meet the timer at random, so only the
+  // Idle contexts and returning flows meet the timers at random, so only the
   // conservation check judges this run.
   task automatic test_expiry_race();
     flow_source race [$];
     flow_source f;
-    int slice;
-    int flows_in_race;
+    int per_slice;
     int pattern;
+    int total;
     longint epoch;
     longint waited;
     watchdog_cycles = 30000;
     engine_reset();
-    slice = 5;
     epoch = 1024;
-    write_slice(slice, CFG_EXPIRY, 32'(epoch));
-    write_slice(slice, CFG_FLUSH_WAIT, 32'd2);
+    for (int s = 0; s < SLICES; s++) write_slice(s, CFG_EXPIRY, 32'(epoch));
+    for (int s = 0; s < SLICES; s++) write_slice(s, CFG_FLUSH_WAIT, 32'($urandom_range(0, 3)));
 
-    // one flow per context index, in {bank, row} order
-    flows_in_race = 192;
-    for (int i = 0; i < flows_in_race; i++) race.push_back(add_flow(slice, i / ROWS, i % ROWS));
+    // flows in {bank, row} order in every slice; race[j * SLICES + s] is in slice s
+    per_slice = 24;
+    for (int j = 0; j < per_slice; j++) begin
+      for (int s = 0; s < SLICES; s++) race.push_back(add_flow(s, j % 2, j / 2));
+    end
     board.start_loose();
     foreach (race[i]) queue_slot(lane0_only(race[i].mergeable(odd_length())));
     play();
@@ -1021,14 +1129,15 @@ module rsc_top_tb;
     for (int round = 0; round < 4; round++) begin
       repeat ($urandom_range(1100, 1900)) @(posedge clk);
       pattern = $urandom_range(0, 2);
-      for (int i = 0; i < flows_in_race; i++) begin
-        f = race[i];
-        if (pattern == 0 && i + 1 < flows_in_race) begin
-          queue_slot(pair_of(f, KIND_IN_ORDER, odd_length(), race[i + 1], KIND_IN_ORDER, odd_length()));
-          i++;
-        end else begin
-          if (pattern == 2 && $urandom_range(0, 4) == 0) queue_slot(idle_slot());
-          queue_slot(lane0_only(f.mergeable(odd_length())));
+      for (int j = 0; j < per_slice; j += pattern == 0 ? 2 : 1) begin
+        for (int s = 0; s < SLICES; s++) begin
+          f = race[j * SLICES + s];
+          if (pattern == 0) begin
+            queue_slot(pair_of(f, KIND_IN_ORDER, odd_length(), race[(j + 1) * SLICES + s], KIND_IN_ORDER, odd_length()));
+          end else begin
+            if (pattern == 2 && $urandom_range(0, 4) == 0) queue_slot(idle_slot());
+            queue_slot(lane0_only(f.mergeable(odd_length())));
+          end
         end
       end
       play();
@@ -1041,17 +1150,42 @@ module rsc_top_tb;
       waited++;
     end
     repeat (100) @(posedge clk);
-    $display("race: %0d descriptors, %0d by expiry", board.loose_descriptors, board.loose_expiries);
+    total = 0;
+    foreach (board.loose_expiries[s]) total += int'(board.loose_expiries[s]);
+    $display("race: %0d contexts closed by expiry", total);
     board.finish_loose("expiry race");
-    models[slice].resume(board.loose_descriptors, board.loose_merges, board.loose_expiries);
-    check_slice_registers(slice);
+    for (int s = 0; s < SLICES; s++) begin
+      models[s].resume(board.loose_descriptors[s], board.loose_merges[s], board.loose_expiries[s]);
+      check_slice_registers(s);
+    end
 
     // the model follows the engine again
     for (int i = 0; i < 300; i++) begin
-      f = race[$urandom_range(0, 15)];
-      queue_slot(pair_of(f, KIND_IN_ORDER, odd_length(), race[$urandom_range(0, 15)], random_kind(), odd_length()));
+      f = race[$urandom_range(0, 31)];
+      queue_slot(pair_of(f, KIND_IN_ORDER, odd_length(), race[$urandom_range(0, 31)], random_kind(), odd_length()));
     end
     drain("after the race");
+    check_counters();
+  endtask
+
+  // a context in every row of every bank, opened, merged and closed
+  task automatic test_contexts();
+    flow_source sweep [$];
+    watchdog_cycles = 20000;
+    engine_reset();
+    ready_mode = READY_BURSTY;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int index = 0; index < SLICE_CONTEXTS; index++) sweep.push_back(add_flow(s, index / ROWS, index % ROWS));
+    end
+    for (int i = 0; i < sweep.size(); i += 2) begin
+      queue_slot(pair_of(sweep[i], KIND_IN_ORDER, random_length(), sweep[i + 1], KIND_IN_ORDER, random_length()));
+    end
+
+    // the second pass reads every context back long after it was written
+    for (int i = sweep.size() - 1; i > 0; i -= 2) begin
+      queue_slot(pair_of(sweep[i], KIND_IN_ORDER, random_length(), sweep[i - 1], KIND_IN_ORDER, random_length()));
+    end
+    drain("contexts");
     check_counters();
   endtask
 
@@ -1097,6 +1231,7 @@ module rsc_top_tb;
         slice = $urandom_range(0, SLICES - 1);
         write_slice(slice, CFG_LIMITS, {10'd0, 6'($urandom_range(2, 63)), 16'($urandom_range(1500, 65535))});
         if ($urandom_range(0, 3) == 0) write_slice(slice, CFG_CONTROL, 32'($urandom_range(0, 1)));
+        if ($urandom_range(0, 3) == 0) write_slice(slice, CFG_EXPIRY, 32'd0);
       end
     end
     ready_mode = READY_RANDOM;
@@ -1113,6 +1248,7 @@ module rsc_top_tb;
     case (test)
       "workload": test_workload();
       "pairs": test_pairs();
+      "contexts": test_contexts();
       "limits": test_limits();
       "psh": test_psh();
       "resets": test_resets();

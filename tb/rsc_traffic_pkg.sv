@@ -21,6 +21,7 @@ package rsc_traffic_pkg;
     KIND_OUT_OF_ORDER,
     KIND_STALE_ACK,
     KIND_TIMESTAMP_MISMATCH,
+    KIND_FAR_JUMP,
     KIND_LARGE
   } segment_kind_t;
 
@@ -54,7 +55,6 @@ package rsc_traffic_pkg;
     bit ts_present;
     logic [31:0] ts_val;
     logic [31:0] ts_ecr;
-    int segments;
 
     // The id goes into the source address, so two flows never share a key.
     function new(input int flow_id, input logic [31:0] flow_hash);
@@ -70,15 +70,6 @@ package rsc_traffic_pkg;
       ts_present = 1'($urandom_range(0, 1));
       ts_val = $urandom;
       ts_ecr = $urandom;
-      segments = 0;
-    endfunction
-
-    function int slice();
-      return int'(hash[2:0]);
-    endfunction
-
-    function int index();
-      return int'(hash[10:3]);
     endfunction
 
     // Next segment of the flow, in order, with the given length and flags.
@@ -104,7 +95,6 @@ package rsc_traffic_pkg;
       p.dst_ip = dst_ip;
       p.src_ip = src_ip;
       next_handle++;
-      segments++;
 
       seq = seq + 32'(length);
       ack = ack + 32'($urandom_range(0, 3000));
@@ -121,6 +111,7 @@ package rsc_traffic_pkg;
     // A segment of the given kind, for the random mix.
     function parser_desc_t of_kind(input segment_kind_t kind, input int length);
       parser_desc_t p;
+      logic [31:0] jump;
       case (kind)
         KIND_PSH: p = segment(length, FLAGS_PSH);
         KIND_NOT_MERGEABLE: begin
@@ -160,6 +151,18 @@ package rsc_traffic_pkg;
             p.ts_present = !p.ts_present;
           end
         end
+        KIND_FAR_JUMP: begin
+          // A jump just under half the sequence space still reads as newer,
+          // one of half the space or more reads as older.
+          if ($urandom_range(0, 1) == 0) jump = 32'h7FFF_FFFF - 32'($urandom_range(0, 32'h0FFF_FFFF));
+          else jump = 32'h8000_0000 + 32'($urandom_range(0, 32'h0FFF_FFFF));
+          case ($urandom_range(0, 2))
+            0: ack = ack + jump;
+            1: ts_val = ts_val + jump;
+            default: ts_ecr = ts_ecr + jump;
+          endcase
+          p = segment(length, FLAGS_ACK);
+        end
         KIND_LARGE: p = segment($urandom_range(9000, 40000), FLAGS_ACK);
         default: p = segment(length, FLAGS_ACK);
       endcase
@@ -175,7 +178,8 @@ package rsc_traffic_pkg;
     if (pick < 84) return KIND_NOT_MERGEABLE;
     if (pick < 89) return KIND_OUT_OF_ORDER;
     if (pick < 93) return KIND_STALE_ACK;
-    if (pick < 97) return KIND_TIMESTAMP_MISMATCH;
+    if (pick < 96) return KIND_TIMESTAMP_MISMATCH;
+    if (pick < 98) return KIND_FAR_JUMP;
     return KIND_LARGE;
   endfunction
 

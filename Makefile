@@ -1,0 +1,184 @@
+# Implementation flow of rsc_slice and rsc_top in ASAP7
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+export FLOW_HOME ?= /opt/orfs/flow
+export FLOW_THREADS := 8
+
+OPENROAD := openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
+YOSYS := yosys -q
+
+.PHONY: slice-synth slice-floorplan slice-place slice-views \
+        top-synth top-floorplan top-place \
+        ci-flow early-slice early-top check-selftest clean-slice clean-top FORCE
+
+# level targets
+slice-synth slice-floorplan slice-place slice-views:
+	$(MAKE) DESIGN=rsc_slice $(subst slice-,,$@)
+
+top-synth top-floorplan top-place:
+	$(MAKE) DESIGN=rsc_top $(subst top-,,$@)
+
+# continuous integration
+ci-flow:
+	$(MAKE) DESIGN=rsc_slice global_place
+	$(MAKE) DESIGN=rsc_top synth
+	$(MAKE) -k early-slice early-top
+
+early-slice:
+	signoff run signoff/rsc_slice.toml --early build/rsc_slice/global_place/6_global_place.odb
+
+early-top:
+	signoff run signoff/rsc_top.toml --early build/rsc_top/synth/1_synth.v
+
+check-selftest:
+	$(MAKE) DESIGN=rsc_slice selftest
+
+clean-slice:
+	rm -rf build/rsc_slice
+
+clean-top:
+	rm -rf build/rsc_top
+
+FORCE:
+
+ifdef DESIGN
+include flow/$(DESIGN).mk
+export
+
+OUT := build/$(DESIGN)
+RTL_FILES := $(shell jq -r '.files[]' $(DESIGN_JSON))
+SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) $(SDC_PARTS)
+BLOCK_VIEWS := $(foreach block,$(HARDENED_BLOCKS),build/$(block)/views/$(block).lef \
+  $(foreach corner,slow typical fast,build/$(block)/views/$(block)_$(corner).lib))
+SESSION := flow/common.tcl flow/platform.tcl scripts/checks.tcl $(BLOCK_VIEWS)
+
+SYNTH_V := $(OUT)/synth/1_synth.v
+SCAN_DB := $(OUT)/scan/2_scan.odb
+CONSTRAINTS_RPT := $(OUT)/constraints/constraints.rpt
+FLOORPLAN_DB := $(OUT)/floorplan/3_floorplan.odb
+GRID_DB := $(OUT)/grid/4_grid.odb
+TAPS_DB := $(OUT)/taps/5_taps.odb
+GLOBAL_PLACE_DB := $(OUT)/global_place/6_global_place.odb
+REPAIR_DB := $(OUT)/repair/7_repair.odb
+DETAIL_PLACE_DB := $(OUT)/detail_place/8_detail_place.odb
+FLOORPLAN_CHECK := $(OUT)/detail_place/check_floorplan.rpt
+VIEWS := $(OUT)/views/$(DESIGN).lef $(foreach corner,slow typical fast,$(OUT)/views/$(DESIGN)_$(corner).lib)
+
+.PHONY: synth scan constraints floorplan grid taps global_place repair detail_place place views selftest
+
+synth: $(SYNTH_V)
+scan: $(SCAN_DB)
+constraints: $(CONSTRAINTS_RPT)
+floorplan: $(FLOORPLAN_DB)
+grid: $(GRID_DB)
+taps: $(TAPS_DB)
+global_place: $(GLOBAL_PLACE_DB)
+repair: $(REPAIR_DB)
+detail_place: $(DETAIL_PLACE_DB)
+place: $(FLOORPLAN_CHECK)
+views: $(VIEWS)
+
+selftest: $(SCAN_DB) $(FLOORPLAN_DB) $(GLOBAL_PLACE_DB)
+	scripts/check_selftest.sh
+
+# Each stage has a stamp with its settings and the hashes of its inputs, rewritten only
+# when they change, so a stage runs again when the content of an input changes.
+stamp = @mkdir -p $(@D) && printf '%s\n' $(foreach name,$(1),'$(name)=$($(name))') | flow/stamp.sh $@
+
+# synthesis
+$(OUT)/synth/inputs.sha256: FORCE
+	$(call stamp,DESIGN_JSON SYNTH_FLAVOURS SYNTH_BLACKBOXES CLOCK_PERIOD) \
+	  flow/synth.tcl flow/abc.script flow/platform.tcl $(DESIGN_JSON) $(RTL_FILES)
+
+$(SYNTH_V): $(OUT)/synth/inputs.sha256
+	STAGE_DIR=$(@D) $(YOSYS) -l $(@D)/synth.log -c flow/synth.tcl >/dev/null
+	@grep -A3 "Chip area" $(@D)/synth.rpt | head -4
+
+# views of the hardened blocks
+ifneq ($(HARDENED_BLOCKS),)
+$(BLOCK_VIEWS) &: FORCE
+	$(MAKE) DESIGN=$(HARDENED_BLOCKS) DESIGN_JSON=designs/$(HARDENED_BLOCKS).json views
+endif
+
+# scan flop replacement
+$(OUT)/scan/inputs.sha256: $(SYNTH_V) $(BLOCK_VIEWS) FORCE
+	$(call stamp,) $(SYNTH_V) flow/scan.tcl $(SESSION)
+
+$(SCAN_DB): $(OUT)/scan/inputs.sha256
+	STAGE_DIR=$(@D) INPUT=$(SYNTH_V) OUTPUT=$@ $(OPENROAD) flow/scan.tcl 2>&1 | tee $(@D)/scan.log
+
+# constraints of both modes on the scan netlist
+$(OUT)/constraints/inputs.sha256: $(SCAN_DB) FORCE
+	$(call stamp,) $(SCAN_DB) $(SDC_FILES) flow/constraints.tcl $(SESSION)
+
+$(CONSTRAINTS_RPT): $(OUT)/constraints/inputs.sha256
+	for mode in func shift; do \
+	  STAGE_DIR=$(@D) INPUT=$(SCAN_DB) MODE=$$mode $(OPENROAD) flow/constraints.tcl 2>&1 | tee $(@D)/$$mode.log || exit 1; \
+	done
+	cat $(@D)/func.rpt $(@D)/shift.rpt > $@
+
+# floorplan
+$(OUT)/floorplan/inputs.sha256: $(SCAN_DB) FORCE
+	$(call stamp,CORE_UTILIZATION CORE_ASPECT CORE_MARGIN BAND_WEST BAND_EAST BAND_NORTH BAND_SOUTH \
+	  SLICE_CHANNEL MACRO_HALO PIN_CHANNEL PIN_LAYERS MACRO_ORIENTATIONS MACRO_GRID MIN_ROUTING_LAYER MAX_ROUTING_LAYER) \
+	  $(SCAN_DB) $(OUT)/scan/area.rpt flow/floorplan.tcl $(FLOORPLAN_SCRIPT) $(SESSION)
+
+$(FLOORPLAN_DB): $(OUT)/floorplan/inputs.sha256
+	STAGE_DIR=$(@D) INPUT=$(SCAN_DB) OUTPUT=$@ $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(@D)/floorplan.log
+
+# power grid
+$(OUT)/grid/inputs.sha256: $(FLOORPLAN_DB) FORCE
+	$(call stamp,SUPPLY_PIN_LAYER) $(FLOORPLAN_DB) flow/grid.tcl $(GRID_SCRIPT) $(SESSION)
+
+$(GRID_DB): $(OUT)/grid/inputs.sha256
+	STAGE_DIR=$(@D) INPUT=$(FLOORPLAN_DB) OUTPUT=$@ $(OPENROAD) flow/grid.tcl 2>&1 | tee $(@D)/grid.log
+
+# taps
+$(OUT)/taps/inputs.sha256: $(GRID_DB) FORCE
+	$(call stamp,) $(GRID_DB) flow/taps.tcl $(SESSION)
+
+$(TAPS_DB): $(OUT)/taps/inputs.sha256
+	STAGE_DIR=$(@D) INPUT=$(GRID_DB) OUTPUT=$@ $(OPENROAD) flow/taps.tcl 2>&1 | tee $(@D)/taps.log
+
+# global placement
+$(OUT)/global_place/inputs.sha256: $(TAPS_DB) $(CONSTRAINTS_RPT) FORCE
+	$(call stamp,PLACE_DENSITY) $(TAPS_DB) $(SDC_FILES) flow/global_place.tcl $(SESSION)
+
+$(GLOBAL_PLACE_DB): $(OUT)/global_place/inputs.sha256
+	STAGE_DIR=$(@D) INPUT=$(TAPS_DB) OUTPUT=$@ $(OPENROAD) flow/global_place.tcl 2>&1 | tee $(@D)/global_place.log
+
+# electrical and timing repair
+$(OUT)/repair/inputs.sha256: $(GLOBAL_PLACE_DB) FORCE
+	$(call stamp,) $(GLOBAL_PLACE_DB) $(SDC_FILES) flow/repair.tcl $(SESSION)
+
+$(REPAIR_DB): $(OUT)/repair/inputs.sha256
+	STAGE_DIR=$(@D) INPUT=$(GLOBAL_PLACE_DB) OUTPUT=$@ $(OPENROAD) flow/repair.tcl 2>&1 | tee $(@D)/repair.log
+
+# detailed placement
+$(OUT)/detail_place/inputs.sha256: $(REPAIR_DB) FORCE
+	$(call stamp,DETAIL_DISPLACEMENT) $(REPAIR_DB) $(SDC_FILES) flow/detail_place.tcl $(SESSION)
+
+$(DETAIL_PLACE_DB): $(OUT)/detail_place/inputs.sha256
+	STAGE_DIR=$(@D) INPUT=$(REPAIR_DB) OUTPUT=$@ $(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(@D)/detail_place.log
+
+# floorplan check of the placed block
+$(OUT)/detail_place/check.sha256: $(DETAIL_PLACE_DB) FORCE
+	$(call stamp,) $(DETAIL_PLACE_DB) scripts/check_floorplan scripts/check_floorplan.tcl flow/$(DESIGN).mk
+
+$(FLOORPLAN_CHECK): $(OUT)/detail_place/check.sha256
+	scripts/check_floorplan flow/$(DESIGN).mk $(DETAIL_PLACE_DB) | tee $@.new
+	@mv $@.new $@
+
+# abstract and timing views, one corner a session
+$(OUT)/views/inputs.sha256: $(DETAIL_PLACE_DB) FORCE
+	$(call stamp,) $(DETAIL_PLACE_DB) $(SDC_FILES) flow/views.tcl $(SESSION)
+
+$(VIEWS) &: $(OUT)/views/inputs.sha256
+	for corner in slow typical fast; do \
+	  STAGE_DIR=$(@D) INPUT=$(DETAIL_PLACE_DB) CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(@D)/$$corner.log || exit 1; \
+	done
+endif

@@ -1,0 +1,42 @@
+# rsc_top port budgets, both modes
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set register [at_mean_arrival reg_clk]
+
+# Parser side
+set_input_delay {*}$core -max 360 [get_ports {pd0_valid pd0_data[*] pd1_valid pd1_data[*]}]
+set_input_delay {*}$core -min 0 [get_ports {pd0_valid pd0_data[*] pd1_valid pd1_data[*]}]
+set_output_delay {*}$core -max 410 [get_ports {pd0_ready pd1_ready}]
+set_output_delay {*}$core -min 0 [get_ports {pd0_ready pd1_ready}]
+
+# Descriptor writer side
+set_input_delay {*}$core -max 360 [get_ports {cd0_ready cd1_ready}]
+set_input_delay {*}$core -min 0 [get_ports {cd0_ready cd1_ready}]
+set_output_delay {*}$core -max 410 [get_ports {cd0_valid cd0_data[*] cd1_valid cd1_data[*]}]
+set_output_delay {*}$core -min 0 [get_ports {cd0_valid cd0_data[*] cd1_valid cd1_data[*]}]
+
+# Register port
+set_input_delay {*}$register -max 2000 [get_ports {csr_req csr_we csr_addr[*] csr_wdata[*]}]
+set_input_delay {*}$register -min 0 [get_ports {csr_req csr_we csr_addr[*] csr_wdata[*]}]
+set_output_delay {*}$register -max 2000 [get_ports {csr_rdata[*] csr_ack}]
+set_output_delay {*}$register -min 0 [get_ports {csr_rdata[*] csr_ack}]
+
+# Scan
+# The scan ports take the parser side's budgets.
+set_input_delay {*}$core -max 360 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$core -max 410 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
+# Resets
+# Both resets are asynchronous and enter only the first stages of their synchronizers, so
+# they are bounded to one core cycle and have no hold check.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$register 0 [get_ports reg_rst_n]
+set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

@@ -1,0 +1,166 @@
+# Session set-up shared by the OpenROAD stages
+source flow/platform.tcl
+source scripts/checks.tcl
+
+set design $::env(DESIGN)
+set stage_dir $::env(STAGE_DIR)
+set flavours {L R SL}
+file mkdir $stage_dir
+set_thread_count $::env(FLOW_THREADS)
+suppress_message STA 1212
+
+# Views of one corner: SS, TT or FF
+proc load_liberty {corner} {
+  global flavours macro_liberty
+  foreach file [cell_liberty $corner $flavours] {
+    read_liberty $file
+  }
+  read_liberty $macro_liberty
+  foreach file [block_views liberty $corner] {
+    read_liberty $file
+  }
+}
+
+proc load_lefs {} {
+  global tech_lef flavours macro_lef
+  read_lef $tech_lef
+  foreach file [cell_lefs $flavours] {
+    read_lef $file
+  }
+  read_lef $macro_lef
+  foreach file [block_views lef] {
+    read_lef $file
+  }
+}
+
+# Views of the hardened blocks that the level instantiates
+proc block_views {kind {corner SS}} {
+  set names {SS slow TT typical FF fast}
+  set files {}
+  foreach block [env_list HARDENED_BLOCKS] {
+    if {$kind eq "lef"} {
+      lappend files build/$block/views/$block.lef
+    } else {
+      lappend files build/$block/views/${block}_[dict get $names $corner].lib
+    }
+  }
+  return $files
+}
+
+proc env_list {name} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return {}
+}
+
+proc load_stage {} {
+  load_liberty SS
+  read_db $::env(INPUT)
+  set_dont_use $::dont_use_cells
+}
+
+# Parasitics estimate
+# The platform's clock wire value (51 ohm/um) is far above M5's, where the tree is routed.
+proc set_parasitics {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
+
+proc read_mode {mode} {
+  read_sdc_checked $::env(SDC_[string toupper $mode])
+}
+
+# Figures of a stage: slack at the slow corner, area and threshold flavours
+proc report_stage {name} {
+  global stage_dir
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  set cell_area 0.0
+  set macro_area 0.0
+  set cells 0
+  set flops 0
+  array set flavour_count {L 0 R 0 SL 0}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+      continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    if {[$master getType] eq "CORE_WELLTAP"} {
+      continue
+    }
+    incr cells
+    set master_name [$master getName]
+    if {[regexp {^(DFF|SDF)} $master_name]} {
+      incr flops
+    }
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} $master_name -> flavour]} {
+      incr flavour_count($flavour)
+    }
+  }
+  set report [open $stage_dir/$name.rpt w]
+  foreach channel [list stdout $report] {
+    puts $channel "stage $name"
+    if {$core_area > 0} {
+      puts $channel [format "core area %.1f um2, utilization %.1f%% (cells and macros over core)" \
+        $core_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+    }
+    puts $channel [format "cells %d, flip-flops %d, cell area %.1f um2, macro area %.1f um2" \
+      $cells $flops $cell_area $macro_area]
+    puts $channel [format "flavours: LVT %d, RVT %d, SLVT %d (%.1f%% SLVT)" \
+      $flavour_count(L) $flavour_count(R) $flavour_count(SL) \
+      [expr {$cells ? 100.0 * $flavour_count(SL) / $cells : 0}]]
+    if {[llength [sta::all_clocks]]} {
+      puts $channel [format "setup WNS %.1f ps, TNS %.1f ps (slow corner, func)" \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+    }
+  }
+  close $report
+  if {[llength [sta::all_clocks]]} {
+    report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+      -fields {fanout capacitance slew} -digits 1 > $stage_dir/${name}_paths.rpt
+    report_path_groups $stage_dir/${name}_groups.rpt
+  }
+}
+
+# Failing setup paths grouped by register names without bit indices, worst first
+proc report_path_groups {file} {
+  set groups {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+    set start [get_full_name [[[$path_end path] start_path] pin]]
+    set end [get_full_name [$path_end pin]]
+    regsub -all {\\?\[[0-9]+\\?\]} $start {[*]} start
+    regsub -all {\\?\[[0-9]+\\?\]} $end {[*]} end
+    regsub {/[A-Z]+$} $start {} start
+    regsub {/[A-Z]+$} $end {} end
+    set key [list $start $end]
+    set slack [sta::time_sta_ui [$path_end slack]]
+    if {[dict exists $groups $key]} {
+      lassign [dict get $groups $key] worst count
+      dict set groups $key [list [expr {min($worst, $slack)}] [incr count]]
+    } else {
+      dict set groups $key [list $slack 1]
+    }
+  }
+  set rows {}
+  dict for {key value} $groups {
+    lappend rows [concat $value $key]
+  }
+  set report [open $file w]
+  puts $report [format "%9s %6s  %s" "slack ps" "ends" "from -> to"]
+  foreach row [lsort -real -index 0 $rows] {
+    lassign $row worst count start end
+    puts $report [format "%9.1f %6d  %s -> %s" $worst $count $start $end]
+  }
+  close $report
+}
+
+proc write_stage {} {
+  write_db $::env(OUTPUT)
+}

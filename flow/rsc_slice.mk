@@ -1,0 +1,41 @@
+# rsc_slice settings
+
+# synthesis
+DESIGN_JSON ?= designs/rsc_slice.json
+SYNTH_FLAVOURS = L R
+SYNTH_BLACKBOXES =
+HARDENED_BLOCKS =
+CLOCK_PERIOD = 909
+
+# constraints
+SDC_FUNC = constraints/rsc_slice_func.sdc
+SDC_SHIFT = constraints/rsc_slice_shift.sdc
+SDC_PARTS = constraints/rsc_slice_ports.sdc constraints/derates.sdc
+
+# floorplan
+CORE_UTILIZATION = 45
+CORE_ASPECT = 1.6
+CORE_MARGIN = 2.16
+MACRO_HALO = 1.5
+PIN_CHANNEL = 8
+PIN_LAYERS = M3 M5
+PIN_SIDES = *:N
+MACRO_ORIENTATIONS = R0 MY
+MACRO_GRID = 0.054 0.048
+FLOORPLAN_SCRIPT = flow/rsc_slice_floorplan.tcl
+
+# power grid
+GRID_SCRIPT = flow/rsc_slice_grid.tcl
+SUPPLY_PIN_LAYER = M6
+
+# placement
+DETAIL_DISPLACEMENT = 500 100
+PLACE_DENSITY = 0.62
+MIN_ROUTING_LAYER = M2
+MAX_ROUTING_LAYER = M6
+SLVT_LIMIT = 35
+UTILIZATION_LIMIT = 62
+
+# scan
+SCAN_CHAINS = 8
+SCAN_STITCHED = no

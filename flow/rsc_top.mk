@@ -1,0 +1,44 @@
+# rsc_top settings
+
+# synthesis
+DESIGN_JSON ?= designs/rsc_top.json
+SYNTH_FLAVOURS = L R
+SYNTH_BLACKBOXES = rsc_slice
+CLOCK_PERIOD = 909
+HARDENED_BLOCKS = rsc_slice
+
+# constraints
+SDC_FUNC = constraints/rsc_top_func.sdc
+SDC_SHIFT = constraints/rsc_top_shift.sdc
+SDC_PARTS = constraints/rsc_top_ports.sdc constraints/rsc_top_crossings.sdc constraints/derates.sdc
+
+# floorplan
+BAND_WEST = 30
+BAND_EAST = 30
+BAND_NORTH = 90
+BAND_SOUTH = 90
+SLICE_CHANNEL = 10
+CORE_MARGIN = 2.16
+MACRO_HALO = 2
+PIN_CHANNEL = 30
+PIN_LAYERS = M4 M5 M6 M7
+PIN_SIDES = pd*:W cd*:E *:N
+MACRO_ORIENTATIONS = R0 MX
+MACRO_GRID = 0.432 0.27
+FLOORPLAN_SCRIPT = flow/rsc_top_floorplan.tcl
+
+# power grid
+GRID_SCRIPT = flow/rsc_top_grid.tcl
+SUPPLY_PIN_LAYER = M7
+
+# placement
+DETAIL_DISPLACEMENT = 2500 800
+PLACE_DENSITY = 0.60
+MIN_ROUTING_LAYER = M2
+MAX_ROUTING_LAYER = M7
+SLVT_LIMIT = 35
+UTILIZATION_LIMIT = 70
+
+# scan
+SCAN_CHAINS = 4
+SCAN_STITCHED = no

@@ -1,0 +1,61 @@
+# rsc_top: eight slices in two rows inside a ring of top logic
+
+set slices [find_macros {^g_slice}]
+if {[llength $slices] != 8} {
+  error "floorplan: [llength $slices] slices found, 8 expected"
+}
+set slice_master [[lindex $slices 0] getMaster]
+set slice_width [microns [$slice_master getWidth]]
+set slice_height [microns [$slice_master getHeight]]
+set channel $::env(SLICE_CHANNEL)
+lassign $::env(MACRO_GRID) grid_x grid_y
+
+# Core from the slice array and the bands
+set core_width [snap_up [expr {$::env(BAND_WEST) + 4 * $slice_width + 3 * $channel + $::env(BAND_EAST)}] 0.432]
+set core_height [snap_up [expr {$::env(BAND_SOUTH) + 2 * $slice_height + $channel + $::env(BAND_NORTH)}] 2.16]
+set margin $::env(CORE_MARGIN)
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+puts [format "core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Slices
+# Slices 0 to 3 form the north row with their ports to the north band, slices 4 to 7 the
+# south row, mirrored so that their ports face the south band. Each band holds the merge
+# nodes of its row.
+set south_y [snap_up [expr {$margin + $::env(BAND_SOUTH)}] $grid_y]
+set north_y [snap_up [expr {$south_y + $slice_height + $channel}] $grid_y]
+foreach inst $slices {
+  regexp {g_slice\\?\[(\d+)\\?\]} [$inst getName] -> index
+  set column [expr {$index % 4}]
+  set x [snap_up [expr {$margin + $::env(BAND_WEST) + $column * ($slice_width + $channel)}] $grid_x]
+  if {$index < 4} {
+    place_macro -macro_name [$inst getName] -location [list $x $north_y] -orientation R0
+  } else {
+    place_macro -macro_name [$inst getName] -location [list $x $south_y] -orientation MX
+  }
+}
+
+# Pins
+# Parser lanes enter on the west edge and coalesced lanes leave on the east edge; clocks,
+# resets, the register port and scan are on the north edge with clk in the middle.
+set horizontal {}
+set vertical {}
+foreach layer $::env(PIN_LAYERS) {
+  if {[[[ord::get_db_tech] findLayer $layer] getDirection] eq "HORIZONTAL"} {
+    lappend horizontal $layer
+  } else {
+    lappend vertical $layer
+  }
+}
+set middle [snap [expr {$die_width / 2}] 0.048]
+set_io_pin_constraint -pin_names [port_names {pd0_* pd1_*}] -region left:*
+set_io_pin_constraint -pin_names [port_names {cd0_* cd1_*}] -region right:*
+set_io_pin_constraint -pin_names [port_names {reg_clk rst_n reg_rst_n csr_* scan_*}] -region top:*
+place_pin -pin_name clk -layer [lindex $vertical 0] -location [list $middle $die_height] -pin_size {0.024 0.240}
+place_pins -hor_layers $horizontal -ver_layers $vertical -min_distance 2 -min_distance_in_tracks \
+  -exclude bottom:* -exclude top:[format %.3f [expr {$middle - 1}]]-[format %.3f [expr {$middle + 1}]]

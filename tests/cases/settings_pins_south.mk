@@ -1,0 +1,3 @@
+# Ports expected on the south edge
+include flow/rsc_slice.mk
+PIN_SIDES = *:S

@@ -1,0 +1,3 @@
+# Chains expected stitched
+include flow/rsc_slice.mk
+SCAN_STITCHED = yes
