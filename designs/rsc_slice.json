@@ -10,6 +10,7 @@
     "rtl/merge_verdict.sv",
     "rtl/inflight_scoreboard.sv",
     "rtl/context_update.sv",
+    "rtl/slice_input.sv",
     "rtl/slice_ingress.sv",
     "rtl/timer_wheel.sv",
     "rtl/flush_arbiter.sv",

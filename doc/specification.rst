@@ -466,3 +466,45 @@ reset and the chains invert. Reset synchronizer flip-flops stay out of the
 chains. Clock gates are ``ICGx1`` behind the ``clock_gate`` wrapper with
 ``scan_en`` on the test enable. Each chain stays in one clock domain. A
 slice has eight chains and the top logic four.
+
+Floorplan
+=========
+
+Slice
+-----
+
+The slice is a rectangle of about 1:1.6 with its port edge on the north
+side. Bank 0 stands along the west edge and bank 1 along the east edge,
+each as two columns of four macros flush with the south edge of the core.
+The macros' pins lie on one long edge (M4), so the inner column of a bank
+turns its pins to the centre and the outer column to an 8 um pin channel
+along the core edge; the outer column's nets cross the inner macros on M5
+and M6. The centre between the banks holds the read-data registers, the
+compare, scoreboard and update logic. The strip above the banks holds the
+input register, the queue, the egress and the configuration, next to the
+pins. All signal pins are on the north edge on M3 and M5, in data-flow order
+from west to east (lane 0 and lane 1 of the broadcast, the two output lanes,
+configuration, scan), and ``clk`` is in the middle of that edge.
+
+Starting utilization is defined as (synthesized cell area + macro area) /
+core area, and is 45% at the floorplan. The outline is computed from the
+synthesized area by the floorplan script.
+
+Top
+---
+
+The slices stand in four columns and two rows with 10 um channels. The north
+row is placed R0 with its ports to the north band; the south row is mirrored
+(MX), so its ports face the south band. The top metal M7 runs vertically,
+so the top cannot carry horizontal buses over the slices: every slice faces
+a band with its port edge. The west band (30 um) holds the input pins and
+``top_ingress``, the north and south bands (90 um) carry the broadcast and
+the merge nodes of their row, and the east band (30 um) holds the root node,
+the output registers and the output pins. ``clk``, the resets, the register
+port and scan are on the north edge, ``clk`` in the middle.
+
+Sizes and margins
+=================
+
+The figures below come from the trial runs recorded in ``runs/``; each row
+names its run.

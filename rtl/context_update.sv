@@ -60,8 +60,6 @@ module context_update
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic coalesced_desc_t closed_descriptor(lane_record_t record, reason_t reason);
     coalesced_desc_t closed;
-    logic merged;
-    merged = is_merge(record.verdict);
     closed.reason = reason;
     closed.ce_seen = record.ctx.ce_seen;
     closed.ecn_head = record.ctx.ecn_head;
@@ -69,10 +67,10 @@ module context_update
     closed.seg_count = record.ctx.seg_count;
     closed.checksum = record.ctx.checksum + 16'(record.csum_carry);
     closed.length = record.ctx.length;
-    closed.window = merged ? record.segment.window : record.ctx.window;
-    closed.ack = merged ? record.segment.ack : record.ctx.ack;
+    closed.window = record.ctx.window;
+    closed.ack = record.ctx.ack;
     closed.seq_first = record.ctx.seq_first;
-    closed.tail_handle = merged ? record.segment.handle : record.ctx.tail_handle;
+    closed.tail_handle = record.ctx.tail_handle;
     closed.head_handle = record.ctx.head_handle;
     return closed;
   endfunction
@@ -192,10 +190,19 @@ module context_update
   logic s4_clk;
   lane_record_t [1:0] settling;
 
+  // A merged context closes with the segment's ack, window and tail handle;
+  // they are put in ctx here, where the state views take the segment's anyway.
   always_comb begin
     settling = s3;
     {settling[0].csum_carry, settling[0].ctx.checksum} = csum0;
     {settling[1].csum_carry, settling[1].ctx.checksum} = csum1;
+    for (int l = 0; l < 2; l++) begin
+      if (is_merge(s3[l].verdict)) begin
+        settling[l].ctx.ack = s3[l].segment.ack;
+        settling[l].ctx.window = s3[l].segment.window;
+        settling[l].ctx.tail_handle = s3[l].segment.handle;
+      end
+    end
   end
 
   clock_gate u_s4_gate (

@@ -39,12 +39,11 @@ module merge_verdict
 
   localparam int SETTLED = SCOREBOARD_DEPTH - 2;
 
-  // what one segment, or both segments of a pair, add to a context size
+  // length limits seen from one segment, or from both segments of a pair
   typedef struct packed {
-    logic [16:0]       first;          // payload length, or lane 0's
-    logic [16:0]       second;         // lane 1's for a pair
-    logic [16:0]       full_second;    // second with one more segment of lane 1's size
-    logic signed [6:0] count_room;     // segment_limit - added segments
+    logic signed [18:0] fit_room;      // length_limit - added length
+    logic signed [18:0] full_room;     // fit_room - one more segment of lane 1's size
+    logic signed [6:0]  count_room;    // segment_limit - added segments
   } room_t;
 
   // a context size as a sum, so that a limit compare needs no adder ahead
@@ -131,44 +130,48 @@ module merge_verdict
         && !segment.flags[FLAG_CWR];
   endfunction
 
-  function automatic room_t room(logic [15:0] first, logic [15:0] second,
-                                 logic [16:0] full_second, logic [5:0] count_limit,
-                                 logic [1:0] segments);
-    room_t added;
-    added.first = 17'(first);
-    added.second = 17'(second);
-    added.full_second = full_second;
-    added.count_room = $signed({1'b0, count_limit}) - $signed({5'b0, segments});
-    return added;
-  endfunction
-
   // carry-save adder: three operands to two
-  function automatic logic [41:0] compress(logic [20:0] a, logic [20:0] b, logic [20:0] c);
+  function automatic logic [39:0] compress(logic [19:0] a, logic [19:0] b, logic [19:0] c);
     return {a ^ b ^ c, ((a & b) | (a & c) | (b & c)) << 1};
   endfunction
 
-  // a + b + c + d > limit, through carry-save levels and one carry chain
-  function automatic logic above(logic [16:0] a, logic [16:0] b, logic [16:0] c,
-                                 logic [16:0] d, logic [15:0] limit);
-    logic [41:0] first;
-    logic [41:0] second;
-    logic [41:0] third;
-    logic [20:0] total;
-    first = compress(21'(a), 21'(b), 21'(c));
-    second = compress(first[41:21], first[20:0], 21'(d));
-    third = compress(second[41:21], second[20:0], ~21'(limit));
-    total = third[41:21] + third[20:0];
-    return !total[20];
+  // limit - a - b in one carry-save level and one carry chain
+  function automatic logic signed [18:0] less(logic [15:0] limit, logic [16:0] a,
+                                              logic [16:0] b);
+    logic [39:0] reduced;
+    logic [19:0] difference;
+    reduced = compress(20'(limit), ~20'(a), ~20'(b));
+    difference = reduced[39:20] + reduced[19:0] + 20'd2;
+    return difference[18:0];
   endfunction
 
-  function automatic logic fits(size_t size, room_t added, logic [15:0] limit);
-    return !above(17'(size.length), 17'(size.added), added.first, added.second, limit)
-        && $signed({1'b0, size.seg_count}) <= added.count_room;
+  function automatic room_t room(logic [15:0] limit, logic [5:0] count_limit,
+                                 logic [15:0] first, logic [15:0] second,
+                                 logic [16:0] full_second, logic [1:0] segments);
+    room_t rooms;
+    rooms.fit_room = less(limit, 17'(first), 17'(second));
+    rooms.full_room = less(limit, 17'(first), full_second);
+    rooms.count_room = $signed({1'b0, count_limit}) - $signed({5'b0, segments});
+    return rooms;
   endfunction
 
-  function automatic logic full_after(size_t size, room_t added, logic [15:0] limit);
-    return above(17'(size.length), 17'(size.added), added.first, added.full_second, limit)
-        || $signed({1'b0, size.seg_count}) == added.count_room;
+  // a + b > limit in one carry-save level and one carry chain
+  function automatic logic above(logic [15:0] a, logic [15:0] b, logic signed [18:0] limit);
+    logic [39:0] reduced;
+    logic [19:0] total;
+    reduced = compress(20'(a), 20'(b), ~{limit[18], limit});
+    total = reduced[39:20] + reduced[19:0];
+    return !total[19];
+  endfunction
+
+  function automatic logic fits(size_t size, room_t rooms);
+    return !above(size.length, size.added, rooms.fit_room)
+        && $signed({1'b0, size.seg_count}) <= rooms.count_room;
+  endfunction
+
+  function automatic logic full_after(size_t size, room_t rooms);
+    return above(size.length, size.added, rooms.full_room)
+        || $signed({1'b0, size.seg_count}) == rooms.count_room;
   endfunction
 
   // a + b == c without a carry chain: every bit's carry in must be the carry
@@ -640,9 +643,10 @@ module merge_verdict
   assign q1 = s1_op[1].desc;
 
   always_comb begin
-    limits[0] = room(q0.payload_len, '0, 17'(q0.payload_len), segment_limit, 2'd1);
-    limits[1] = room(q1.payload_len, '0, 17'(q1.payload_len), segment_limit, 2'd1);
-    limits[2] = room(q0.payload_len, q1.payload_len, {q1.payload_len, 1'b0}, segment_limit, 2'd2);
+    limits[0] = room(length_limit, segment_limit, q0.payload_len, '0, 17'(q0.payload_len), 2'd1);
+    limits[1] = room(length_limit, segment_limit, q1.payload_len, '0, 17'(q1.payload_len), 2'd1);
+    limits[2] = room(length_limit, segment_limit, q0.payload_len, q1.payload_len,
+                     {q1.payload_len, 1'b0}, 2'd2);
 
     for (int l = 0; l < 2; l++) begin
       slice_desc_t segment;
@@ -667,8 +671,8 @@ module merge_verdict
       early[l].base_next = early[l].base_valid && early[l].base_key_equal
                         && follows_state(segment, base[l].seq_next, base[l].ack,
                                          base[l].ts_present, base[l].ts_val, base[l].ts_ecr)
-                        && fits(base_size, limits[l], length_limit);
-      early[l].base_full = full_after(base_size, limits[l], length_limit);
+                        && fits(base_size, limits[l]);
+      early[l].base_full = full_after(base_size, limits[l]);
 
       // against the states that the advance ahead decides now
       for (int k = 0; k < 2; k++) begin
@@ -697,8 +701,8 @@ module merge_verdict
     // every size the advance ahead can leave, for lane 0, lane 1 and the pair
     for (int v = 0; v < 3; v++) begin
       for (int j = 0; j < LENGTH_SOURCES; j++) begin
-        early_fits[v][j] = fits(size_after[j], limits[v], length_limit);
-        early_full[v][j] = full_after(size_after[j], limits[v], length_limit);
+        early_fits[v][j] = fits(size_after[j], limits[v]);
+        early_full[v][j] = full_after(size_after[j], limits[v]);
       end
     end
 
@@ -707,14 +711,13 @@ module merge_verdict
     pair_early.keys_match = q1.key == q0.key;
     pair_early.follows = sum_equals(q0.seq, 32'(q0.payload_len), q1.seq)
                       && ordered_after(q1, q0.ack, q0.ts_present, q0.ts_val, q0.ts_ecr);
-    pair_early.open_fits = fits('{length: q0.payload_len, added: '0, seg_count: 6'd1}, limits[1],
-                                length_limit);
+    pair_early.open_fits = fits('{length: q0.payload_len, added: '0, seg_count: 6'd1}, limits[1]);
     pair_early.open_full = full_after('{length: q0.payload_len, added: '0, seg_count: 6'd1},
-                                      limits[1], length_limit);
+                                      limits[1]);
     pair_early.base_fits = fits('{length: base[0].length, added: '0, seg_count: base[0].seg_count},
-                                limits[2], length_limit);
+                                limits[2]);
     pair_early.base_full = full_after('{length: base[0].length, added: '0,
-                                        seg_count: base[0].seg_count}, limits[2], length_limit);
+                                        seg_count: base[0].seg_count}, limits[2]);
     pair_early.pair_length = q0.payload_len + q1.payload_len;
     pair_early.csum_pair = pair_csum;
   end

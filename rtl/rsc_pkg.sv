@@ -26,7 +26,7 @@ package rsc_pkg;
   localparam int WRITE_EDGE = 5;
   localparam int SCOREBOARD_ADVANCES = WRITE_EDGE - S3_EDGE + 2;
   localparam int SCOREBOARD_DEPTH = LANES * SCOREBOARD_ADVANCES;
-  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_DEPTH = 10;
   localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH + 1);
 
   // parser descriptor (pd*_data at the top)
@@ -242,9 +242,9 @@ package rsc_pkg;
   // S3 and S4 record of one lane. state holds the compare fields as the
   // operation leaves the context, state_length and state_seg_count its size.
   // ctx holds the context that the operation merged or closed, merged in
-  // length and seg_count only; merged_record adds the segment's flags and
-  // ce_seen. Lane 1 behind lane 0 takes the rest of its context from lane 0's
-  // record (lane1_resolved).
+  // length and seg_count; merged_record adds the segment's flags and ce_seen,
+  // and S4 its ack, window and tail_handle. Lane 1 behind lane 0 takes the
+  // rest of its context from lane 0's record (lane1_resolved).
   typedef struct packed {
     logic              flush;
     logic              flush_close;

@@ -114,15 +114,34 @@ module rsc_slice (
   logic [1:0]               s4_live;
   sb_entry_t [1:0]          s4_entry;
 
+  // input register
+  logic        lane0_valid;
+  slice_desc_t lane0_data;
+  logic        lane1_valid;
+  slice_desc_t lane1_data;
+
+  slice_input u_input (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .pd0_valid   (pd0_valid),
+    .pd0_data    (pd0_data),
+    .pd1_valid   (pd1_valid),
+    .pd1_data    (pd1_data),
+    .lane0_valid (lane0_valid),
+    .lane0_data  (lane0_data),
+    .lane1_valid (lane1_valid),
+    .lane1_data  (lane1_data)
+  );
+
   slice_ingress u_ingress (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .advance       (advance),
-    .pd0_valid     (pd0_valid),
-    .pd0_data      (slice_desc_t'(pd0_data)),
-    .pd1_valid     (pd1_valid),
-    .pd1_data      (slice_desc_t'(pd1_data)),
+    .pd0_valid     (lane0_valid),
+    .pd0_data      (lane0_data),
+    .pd1_valid     (lane1_valid),
+    .pd1_data      (lane1_data),
     .pd_credit     (pd_credit),
     .flush_pending (flush_pending),
     .flush_index   (flush_index),

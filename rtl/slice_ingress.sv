@@ -31,25 +31,30 @@ module slice_ingress
   output logic [1:0][ROW_BITS-1:0] read_row
 );
 
-  logic [2:0]             tail;
+  localparam int TAIL_BITS = $clog2(QUEUE_DEPTH);
+
+  logic [TAIL_BITS-1:0]   tail;
   logic [QUEUE_BITS-1:0]  count;
   logic [QUEUE_DEPTH-1:0] head;      // one-hot
   slice_desc_t [QUEUE_DEPTH-1:0] entry;
 
   // queue write
-  logic [2:0]             tail_next;
+  logic [TAIL_BITS-1:0]   tail_next;
+  logic [TAIL_BITS-1:0]   tail_after_two;
   logic [1:0]             arrivals;
   logic [QUEUE_DEPTH-1:0] entry_write;
   slice_desc_t            even_data;
   slice_desc_t            odd_data;
 
-  assign tail_next = tail + 3'd1;
+  // the queue is not a power of two deep, so the tail wraps by compare
+  assign tail_next = tail == TAIL_BITS'(QUEUE_DEPTH - 1) ? '0 : tail + TAIL_BITS'(1);
+  assign tail_after_two = tail_next == TAIL_BITS'(QUEUE_DEPTH - 1) ? '0 : tail_next + TAIL_BITS'(1);
   assign arrivals = 2'(pd0_valid) + 2'(pd1_valid);
 
   always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      entry_write[i] = (3'(i) == tail && arrivals != 2'd0)
-                    || (3'(i) == tail_next && arrivals == 2'd2);
+      entry_write[i] = (TAIL_BITS'(i) == tail && arrivals != 2'd0)
+                    || (TAIL_BITS'(i) == tail_next && arrivals == 2'd2);
     end
   end
 
@@ -207,7 +212,11 @@ module slice_ingress
         2'd2: head <= {head[QUEUE_DEPTH-3:0], head[QUEUE_DEPTH-1:QUEUE_DEPTH-2]};
         default: ;
       endcase
-      tail <= tail + 3'(arrivals);
+      case (arrivals)
+        2'd1: tail <= tail_next;
+        2'd2: tail <= tail_after_two;
+        default: ;
+      endcase
       count <= count + QUEUE_BITS'(arrivals) - QUEUE_BITS'(taken);
       pd_credit <= taken;
     end
