@@ -13,7 +13,8 @@ YOSYS := yosys -q
 
 .PHONY: slice-synth slice-floorplan slice-place slice-views \
         top-synth top-floorplan top-place \
-        ci-flow early-slice early-top check-selftest clean-slice clean-top FORCE
+        ci ci-slice ci-top ci-floorplan-check ci-flow early-slice early-top check-selftest \
+        clean-slice clean-top FORCE
 
 # level targets
 slice-synth slice-floorplan slice-place slice-views:
@@ -23,6 +24,19 @@ top-synth top-floorplan top-place:
 	$(MAKE) DESIGN=rsc_top $(subst top-,,$@)
 
 # continuous integration
+ci:
+	scripts/ci.sh
+
+ci-slice:
+	$(MAKE) DESIGN=rsc_slice global_place
+
+ci-top:
+	$(MAKE) DESIGN=rsc_top synth
+
+# The placed slice against its floorplan and scan targets, at global placement
+ci-floorplan-check: ci-slice
+	scripts/check_floorplan flow/rsc_slice.mk build/rsc_slice/global_place/6_global_place.odb
+
 ci-flow:
 	$(MAKE) DESIGN=rsc_slice global_place
 	$(MAKE) DESIGN=rsc_top synth
@@ -153,7 +167,7 @@ $(GLOBAL_PLACE_DB): $(OUT)/global_place/inputs.sha256
 
 # electrical and timing repair
 $(OUT)/repair/inputs.sha256: $(GLOBAL_PLACE_DB) FORCE
-	$(call stamp,) $(GLOBAL_PLACE_DB) $(SDC_FILES) flow/repair.tcl $(SESSION)
+	$(call stamp,REPAIR_TNS) $(GLOBAL_PLACE_DB) $(SDC_FILES) flow/repair.tcl $(SESSION)
 
 $(REPAIR_DB): $(OUT)/repair/inputs.sha256
 	STAGE_DIR=$(@D) INPUT=$(GLOBAL_PLACE_DB) OUTPUT=$@ $(OPENROAD) flow/repair.tcl 2>&1 | tee $(@D)/repair.log

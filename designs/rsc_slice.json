@@ -46,10 +46,12 @@
       "+test=pairs",
       "+test=contexts",
       "+test=limits",
+      "+test=limit_edges",
       "+test=psh",
       "+test=reset",
       "+test=expiry",
       "+test=expiry_race",
+      "+test=flush_wait",
       "+test=mix +seed=1",
       "+test=mix +seed=2"
     ],

@@ -22,7 +22,8 @@ module context_update
   output sb_entry_t [1:0]       s4_entry,
 
   output logic [CONTEXTS-1:0]   context_valid,
-  output logic [CONTEXTS-1:0][1:0] context_age,
+  output logic [CONTEXTS-1:0]   valid_next,
+  output logic [CONTEXTS-1:0][1:0] age_next,
 
   output logic [1:0]            write_enable,
   output logic [1:0][ROW_BITS-1:0] write_row,
@@ -279,25 +280,30 @@ module context_update
   assign valid_write = writes_back & {2{advance}};
   assign age_write = writes_macro & {2{advance}};
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      context_valid <= '0;
-    end else begin
-      for (int l = 0; l < 2; l++) begin
-        if (valid_write[l]) begin
-          context_valid[s4[l].index] <= s4[l].valid_after;
-        end
+  // The next valid bits and stamps are outputs too: the timer wheel looks
+  // its next index up in them a cycle ahead.
+  logic [CONTEXTS-1:0][1:0] context_age;
+
+  always_comb begin
+    valid_next = context_valid;
+    age_next = context_age;
+    for (int l = 0; l < 2; l++) begin
+      if (valid_write[l]) begin
+        valid_next[s4[l].index] = s4[l].valid_after;
       end
+      if (age_write[l]) begin
+        age_next[s4[l].index] = epoch;
+      end
+    end
+    if (!rst_n) begin
+      valid_next = '0;
     end
   end
 
   // stamps are read only beside a valid bit
   always_ff @(posedge clk) begin
-    for (int l = 0; l < 2; l++) begin
-      if (age_write[l]) begin
-        context_age[s4[l].index] <= epoch;
-      end
-    end
+    context_valid <= valid_next;
+    context_age <= age_next;
   end
 
   // one write per bank; S0 never pairs two rows of one bank

@@ -263,6 +263,46 @@ module merge_verdict
     s1_pick <= s0_pick;
   end
 
+  // Copies of the base picks steer the compared fields, each on its own
+  // clock gate so that synthesis keeps them as separate flip-flops: a select
+  // net then spans a third of the context, not all of it.
+  typedef struct packed {
+    logic [SETTLED-1:0] settled;
+    logic               reads;
+  } base_pick_t;
+
+  logic                  s1_key_clk;
+  logic                  s1_order_clk;
+  base_pick_t [1:0]      s0_base_pick;
+  base_pick_t [1:0]      s1_key_pick;     // key and seq_next
+  base_pick_t [1:0]      s1_order_pick;   // ack, timestamps, length and seg_count
+
+  for (genvar l = 0; l < 2; l++) begin : g_base_pick
+    assign s0_base_pick[l] = '{settled: s0_pick[l].settled, reads: s0_pick[l].reads};
+  end
+
+  clock_gate u_s1_key_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (s1_key_clk)
+  );
+
+  clock_gate u_s1_order_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (s1_order_clk)
+  );
+
+  always_ff @(posedge s1_key_clk) begin
+    s1_key_pick <= s0_base_pick;
+  end
+
+  always_ff @(posedge s1_order_clk) begin
+    s1_order_pick <= s0_base_pick;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s1_live <= '0;
@@ -306,6 +346,21 @@ module merge_verdict
     pair <= pair_early;
     pre_fits <= early_fits;
     pre_full <= early_full;
+  end
+
+  // a copy of the state picks for key and seq_next, as for the base picks
+  logic           s2_key_clk;
+  logic [1:0][4:0] key_state_pick;
+
+  clock_gate u_s2_key_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (s2_key_clk)
+  );
+
+  always_ff @(posedge s2_key_clk) begin
+    key_state_pick <= {early[1].state_pick, early[0].state_pick};
   end
 
   always_ff @(posedge clk) begin
@@ -416,13 +471,18 @@ module merge_verdict
 
   always_comb begin
     compare_fields_t [4:0] fields;
+    compare_fields_t       identity;
     for (int l = 0; l < 2; l++) begin
       fields = {opened_fields(p1, pre[1].seq_end), opened_fields(p0, pre[0].seq_end),
                 compare_fields(ahead[1]), compare_fields(ahead[0]), compare_fields(source[l][0])};
       state[l] = '0;
+      identity = '0;
       for (int k = 0; k < 5; k++) begin
         state[l] |= fields[k] & {$bits(compare_fields_t){pre[l].state_pick[k]}};
+        identity |= fields[k] & {$bits(compare_fields_t){key_state_pick[l][k]}};
       end
+      state[l].key = identity.key;
+      state[l].seq_next = identity.seq_next;
     end
   end
 
@@ -628,6 +688,15 @@ module merge_verdict
     assign settled[5-l] = written[l];
   end
 
+  function automatic context_t pick_base(base_pick_t pick, context_t read);
+    context_t chosen;
+    chosen = read & {CTX_WIDTH{pick.reads}};
+    for (int k = 0; k < SETTLED; k++) begin
+      chosen |= settled[k].ctx & {CTX_WIDTH{pick.settled[k]}};
+    end
+    return chosen;
+  endfunction
+
   // ---------------------------------------------------------------------
   // S2 compares
 
@@ -651,6 +720,11 @@ module merge_verdict
     for (int l = 0; l < 2; l++) begin
       slice_desc_t segment;
       size_t       base_size;
+      // each copy of the base steers only its own fields
+      /* verilator lint_off UNUSEDSIGNAL */
+      context_t    base_key;
+      context_t    base_order;
+      /* verilator lint_on UNUSEDSIGNAL */
 
       segment = s1_op[l].desc;
 
@@ -659,10 +733,20 @@ module merge_verdict
       early[l].base_folding = s1_pick[l].settled[1:0];
 
       // newest settled state, else the read data
-      base[l] = read_data[segment.bank] & {CTX_WIDTH{s1_pick[l].reads}};
+      base_key = pick_base(s1_key_pick[l], read_data[segment.bank]);
+      base_order = pick_base(s1_order_pick[l], read_data[segment.bank]);
+      base[l] = pick_base('{settled: s1_pick[l].settled, reads: s1_pick[l].reads},
+                          read_data[segment.bank]);
+      base[l].key = base_key.key;
+      base[l].seq_next = base_key.seq_next;
+      base[l].ack = base_order.ack;
+      base[l].ts_present = base_order.ts_present;
+      base[l].ts_val = base_order.ts_val;
+      base[l].ts_ecr = base_order.ts_ecr;
+      base[l].length = base_order.length;
+      base[l].seg_count = base_order.seg_count;
       early[l].base_valid = s1_pick[l].reads && context_valid[s1_index[l]];
       for (int k = 0; k < SETTLED; k++) begin
-        base[l] |= settled[k].ctx & {CTX_WIDTH{s1_pick[l].settled[k]}};
         early[l].base_valid |= s1_pick[l].settled[k] && settled[k].valid;
       end
 

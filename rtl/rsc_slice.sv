@@ -67,7 +67,8 @@ module rsc_slice (
 
   // expiry
   logic [CONTEXTS-1:0]      context_valid;
-  logic [CONTEXTS-1:0][1:0] context_age;
+  logic [CONTEXTS-1:0]      valid_next;
+  logic [CONTEXTS-1:0][1:0] age_next;
   logic [1:0]               epoch;
   logic                     expired;
   index_t                   expiry_pointer;
@@ -80,8 +81,8 @@ module rsc_slice (
     .clk           (clk),
     .rst_n         (rst_n),
     .epoch_cycles  (epoch_cycles),
-    .context_valid (context_valid),
-    .context_age   (context_age),
+    .valid_next    (valid_next),
+    .age_next      (age_next),
     .hold          (flush_pending),
     .epoch         (epoch),
     .expired       (expired),
@@ -233,7 +234,8 @@ module rsc_slice (
     .s4_live       (s4_live),
     .s4_entry      (s4_entry),
     .context_valid (context_valid),
-    .context_age   (context_age),
+    .valid_next    (valid_next),
+    .age_next      (age_next),
     .write_enable  (write_enable),
     .write_row     (write_row),
     .write_data    (write_data),

@@ -2,6 +2,8 @@
 // epoch every epoch_cycles cycles, and a pointer visits one context per
 // cycle. A valid context whose stamp lags the epoch by two or more is handed
 // to the flush arbiter, and the pointer waits until that flush has issued.
+// The valid bit and stamp at the pointer are looked up a cycle ahead, in the
+// next state of the arrays, so the wide lookup ends in a register.
 module timer_wheel
   import rsc_pkg::*;
 (
@@ -9,8 +11,8 @@ module timer_wheel
   input  logic                  rst_n,
 
   input  logic [23:0]           epoch_cycles,
-  input  logic [CONTEXTS-1:0]   context_valid,
-  input  logic [CONTEXTS-1:0][1:0] context_age,
+  input  logic [CONTEXTS-1:0]   valid_next,
+  input  logic [CONTEXTS-1:0][1:0] age_next,
   input  logic                  hold,
 
   output logic [1:0]            epoch,
@@ -44,15 +46,19 @@ module timer_wheel
   end
 
   // pointer visit
-  assign distance = epoch - context_age[pointer];
-  assign expired = enabled & context_valid[pointer] & distance >= 2'd2;
+  index_t     visit;
+  logic       visit_valid;
+  logic [1:0] visit_age;
+
+  assign visit = !rst_n ? '0 : (hold ? pointer : pointer + 8'd1);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pointer <= '0;
-    end else if (!hold) begin
-      pointer <= pointer + 8'd1;
-    end
+    pointer <= visit;
+    visit_valid <= valid_next[visit];
+    visit_age <= age_next[visit];
   end
+
+  assign distance = epoch - visit_age;
+  assign expired = enabled & visit_valid & distance >= 2'd2;
 
 endmodule

@@ -23,3 +23,28 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+# Port budgets of the slice, derived in the specification. The loosest
+# input budget stands under "*"; named entries hold the later ones.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.609]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "pd*"
+input_ns = [0.0, 0.70]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.40]

@@ -29,3 +29,28 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+# Budgets the locked file gives for the functional mode, held in the shift
+# mode as well, and the scan ports' budgets in both modes.
+[[timing.port]]
+name = "pd*"
+modes = ["shift"]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.41]
+
+[[timing.port]]
+name = "cd*"
+modes = ["shift"]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.41]
+
+[[timing.port]]
+name = "csr_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.41]
