@@ -51,7 +51,7 @@
       "+test=reset",
       "+test=expiry",
       "+test=expiry_race",
-      "+test=flush_wait",
+      "+test=expiry_edges",
       "+test=mix +seed=1",
       "+test=mix +seed=2"
     ],

@@ -58,6 +58,7 @@
       "+test=pairs",
       "+test=contexts",
       "+test=limits",
+      "+test=limit_edges",
       "+test=psh",
       "+test=resets",
       "+test=expiry",

@@ -28,14 +28,16 @@ plusargs (``test=NAME``) at the level given.
      - The index match moves into S3 with the select. Entries are
        allocated at S3 capture and freed two advances after the write, so
        ``SCOREBOARD_DEPTH`` = 2 x 4 = 8 by formula.
-     - slice and top ``test=two_banks`` and ``test=distance``
+     - slice and top ``test=pairs`` (two flows in two banks at two a
+       cycle; one flow at distances of 1 to 6 cycles)
    * - R2
      - high
      - One flow at two a cycle. Length, count and checksum were updated in
        S4 but forwarded at S3, so the next pair merged onto stale values.
      - Everything a later verdict needs is computed in S3; the checksum has
        its own S4-to-S4 forward.
-     - slice and top ``test=line_rate``
+     - slice and top ``test=limits`` (line-rate flow checked for length,
+       count and checksum; limits crossed inside a pair)
    * - R3
      - high
      - A slice puts out a closed context on lane 0 and the PSH segment on
@@ -44,7 +46,8 @@ plusargs (``test=NAME``) at the level given.
        cycle.
      - Seven two-lane merge nodes that never pass a younger descriptor of
        an input; ``cd1_ready`` is never high without ``cd0_ready``.
-     - top ``test=close_pass``
+     - top ``test=psh`` (close_then_pass pairs on several slices under
+       random ``cd*_ready``; PSH on every segment at two a cycle)
    * - R4
      - medium
      - Two PSH segments of two open flows in one cycle give four
@@ -52,7 +55,8 @@ plusargs (``test=NAME``) at the level given.
        no stall.
      - The pipeline advances or stalls as a whole; the egress takes four
        descriptors an advance and stalls the pipeline when full.
-     - slice and top ``test=close_pass``
+     - slice and top ``test=psh`` (PSH on both lanes with ``cd*_ready``
+       held low)
    * - R5
      - medium
      - One flow at two a cycle into one slice; a six-cycle credit loop with
@@ -60,8 +64,8 @@ plusargs (``test=NAME``) at the level given.
        entries cost 6,144 flip-flops.
      - Queue depth is twice the credit loop, only used fields are stored,
        and the band register is used only where placement needs it.
-     - top ``test=workload`` (``desc_per_kcycle``); trial synthesis cell
-       count in runs/
+     - slice and top ``test=workload`` (``desc_per_kcycle`` 2000); trial
+       synthesis cell count in ``runs/trial_synthesis.rst``
    * - R6
      - high
      - A register reset alone after an odd number of accesses leaves a
@@ -70,7 +74,8 @@ plusargs (``test=NAME``) at the level given.
      - Four-phase level handshake, each level reset by its own side; the
        register side waits for the acknowledge and the core-reset state to
        be low.
-     - top ``test=resets``
+     - top ``test=resets`` (each reset alone after odd and even access
+       counts, an access in the first cycle after release)
    * - R7
      - high
      - A line-rate flow takes its bank's read slot every cycle, so an
@@ -78,7 +83,8 @@ plusargs (``test=NAME``) at the level given.
      - A packet whose context is in flight gives up its read; a flush that
        has waited ``FLUSH_WAIT`` cycles takes lane 1 of the next advance;
        a flush writes no macro.
-     - slice and top ``test=expiry``
+     - slice and top ``test=expiry`` and ``test=flush_wait`` (expiry in
+       the bank of a line-rate flow, wait bounded above and below)
    * - R8
      - high
      - ``rst_n`` falls mid-cycle with both lanes valid; two transfers
@@ -86,7 +92,9 @@ plusargs (``test=NAME``) at the level given.
        reaches thousands of synchronous-reset inputs at any time.
      - Both reset edges are synchronized; handshake outputs clear one edge
        before the logic behind them.
-     - top ``test=resets``; four-state reset simulation
+     - top ``test=resets`` (reset dropped mid-cycle with both lanes
+       valid); slice ``test=reset``. The four-state reset simulation comes
+       with the first full pass and has not run yet.
    * - R9
      - medium
      - The north band carries about 1,640 horizontal nets on M4 and M6
@@ -94,16 +102,19 @@ plusargs (``test=NAME``) at the level given.
        pins.
      - Bands of 90 um; slice pins on M3 and M5. The broadcast is cut to
        the 332 bits that a slice uses.
-     - top global route overflow; slice pin placement
+     - slice pin placement (``check_floorplan``); top global route
+       overflow comes with the first routed run and has not run yet
    * - R10
      - medium
      - 45% of 110 x 176 um leaves 4,218 um2 for cells after the macros,
        while the planned registers alone are about 4,386 um2.
      - The slice outline is set from the trial synthesis.
-     - trial synthesis area and starting utilization in runs/
+     - ``runs/trial_synthesis.rst`` and the floorplan run
+       ``slice_place_3``
    * - R11
      - medium
      - The plan put a power mesh on M8 and M9 although the top is limited
        to M7, and the kit gives M8 and M9 no resistance.
      - The top grid ends at M7 with M7 straps as supply pins.
-     - sign-off routing and IR checks of ``rsc_top``
+     - the top grid script ends at M7 (``flow/rsc_top_grid.tcl``); the
+       sign-off routing and IR checks of ``rsc_top`` have not run yet

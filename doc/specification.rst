@@ -508,3 +508,80 @@ Sizes and margins
 
 The figures below come from the trial runs recorded in ``runs/``; each row
 names its run.
+
+=========================== ============ ================== ===============
+item                         plan         measured           run
+=========================== ============ ================== ===============
+slice cells at synthesis     27,000       51,866             slice_place_3
+slice flip-flops             about 12,000 13,260             slice_place_3
+slice cell area, synthesis   5,400 um2    7,690 um2          slice_place_3
+slice macro area             4,494 um2    4,494 um2          slice_place_3
+slice core                   118 x 188 um 130.5 x 209.5 um   slice_place_3
+top logic cells, synthesis   16,000       30,990             top_place_2
+=========================== ============ ================== ===============
+
+The slice has about twice the planned cells. The flip-flops are close to
+the plan (the input register and two more queue entries add 1,300); the
+rest is logic in the verdict's selects and compares, the queue and the
+egress, which carry full descriptors. ``SCOREBOARD_DEPTH`` cannot move the
+size, because the formula above fixes it at 8 (``runs/trial_synthesis.rst``).
+The planned size is therefore about 52,000 cells per slice and 31,000 in the
+top logic, about 446,000 cells with the eight slices. In the top, each of
+the seven merge nodes holds four descriptors, two registered output lanes
+and room for two arrivals, because its ready is registered; the nodes are
+about 18,500 cells of the top logic.
+
+The slice core follows from the synthesized cell area after scan (7,781
+um2) and the macros: (7,781 + 4,494) / 0.45 = 27,278 um2, snapped to
+130.464 x 209.520 um (1:1.61). The die adds 2.16 um on each side.
+
+The north edge offers 3,620 M3 tracks and 2,716 M5 tracks; with pins at
+least two tracks apart that is 3,168 slots for 1,160 signal pins.
+
+The top is four slice widths, three channels and the west and east bands
+wide, and two slice heights, one channel and the north and south bands
+high: 30 + 4 x 134.8 + 3 x 10 + 30 = 629 um by 90 + 2 x 213.8 + 10 + 90 =
+618 um, within 2% of square. At the east end of the north band about 1,230
+nets run horizontally: the broadcast (672), the merge stream of the row
+(2 x 198), configuration (77), credits (16) and scan (64). M4 and M6 give
+3,281 tracks across 90 um, so the band is used to about 75% after the
+global router's usual halving of the track supply.
+
+Timing budgets
+==============
+
+Port budgets count from the mean clock arrival at the registers, at the
+slow corner.
+
+================== ========== ==================================================
+slice port          budget     reason
+================== ========== ==================================================
+``pd*``             in 700 ps  up to 600 um of broadcast from the west band; the
+                               slice has 182 ps from the pin to its input register
+``cd*_ready``       in 250 ps  registered ready of a merge node beside the port edge
+``cfg_*``, ``rst_n`` in 400 ps registers in the top, up to 600 um away
+``scan_*``          in 400 ps  shift runs at 5 ns
+outputs             out 609 ps each output leaves a slice register 300 ps after
+                               the clock, which leaves the top 582 ps after
+                               uncertainty
+================== ========== ==================================================
+
+The top's ports follow the locked limits: ``pd*`` and ``cd*`` 360 ps in and
+410 ps out, ``csr_*`` 2.0 ns, against ``clk`` and ``reg_clk``.
+
+The clock insertion is split as 250 ps inside a slice and 300 ps in the top
+tree, within the 595 ps limit from the top port; skew is held to 80 ps
+within a slice and 100 ps across the levels. The verdict loop (S3) must end
+with at least 91 ps (10% of the period) of slack at sign-off, for the change
+orders.
+
+Power
+=====
+
+The static IR drop of 3% per rail is shared: 1.5% inside a slice and 1.5%
+in the top, since the drops add. Each register file counts 1.5 mW. The
+slice grid has M1 and M2 rails and M5 and M6 straps at 5.4 um, with the M6
+straps as its supply pins; the register files' M4 supply straps are met by
+the M5 straps above them. The top grid ends at M7, as the top is limited to
+M7: M7 straps over the slices join the slices' M6 pins, and the top's
+supply pins are its M7 straps.

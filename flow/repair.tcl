@@ -12,7 +12,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns $::env(REPAIR_TNS)
 global_connect
 
 report_stage repair

@@ -4,8 +4,8 @@
 DESIGN_JSON ?= designs/rsc_top.json
 SYNTH_FLAVOURS = L R
 SYNTH_BLACKBOXES = rsc_slice
-CLOCK_PERIOD = 909
 HARDENED_BLOCKS = rsc_slice
+CLOCK_PERIOD = 909
 
 # constraints
 SDC_FUNC = constraints/rsc_top_func.sdc
@@ -25,6 +25,8 @@ PIN_LAYERS = M4 M5 M6 M7
 PIN_SIDES = pd*:W cd*:E *:N
 MACRO_ORIENTATIONS = R0 MX
 MACRO_GRID = 0.432 0.27
+MIN_ROUTING_LAYER = M2
+MAX_ROUTING_LAYER = M7
 FLOORPLAN_SCRIPT = flow/rsc_top_floorplan.tcl
 
 # power grid
@@ -32,12 +34,13 @@ GRID_SCRIPT = flow/rsc_top_grid.tcl
 SUPPLY_PIN_LAYER = M7
 
 # placement
-DETAIL_DISPLACEMENT = 2500 800
 PLACE_DENSITY = 0.60
-MIN_ROUTING_LAYER = M2
-MAX_ROUTING_LAYER = M7
-SLVT_LIMIT = 35
+# The top's misses are led by the broadcast into the slices, which buffering does not
+# mend, so timing repair works on the worst fifth of the endpoints to bound its run time.
+REPAIR_TNS = 20
+DETAIL_DISPLACEMENT = 2500 800
 UTILIZATION_LIMIT = 70
+SLVT_LIMIT = 35
 
 # scan
 SCAN_CHAINS = 4

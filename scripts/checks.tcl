@@ -27,12 +27,33 @@ proc read_sdc_checked {file} {
 }
 
 # Unconstrained endpoints, unclocked registers and ports without a delay
+# Until the chains are stitched, scan outputs that a hardened block drives have no timed path;
+# they are counted in the log and left out of the verdict.
 proc check_constrained {mode {checks {}}} {
   utl::redirectStringBegin
   check_setup -verbose {*}$checks
   set log [string trim [utl::redirectStringEnd]]
-  if {$log ne ""} {
-    check_failed constrained "mode $mode:\n$log"
+  set blocks [regexp -all -inline {Warning:[^\n]*(?:\n  [^\n]*)*} $log]
+  if {[string length [join $blocks "\n"]] != [string length $log]} {
+    set blocks [list $log]
+  }
+  set kept {}
+  set waived {}
+  foreach block $blocks {
+    set lines [split $block "\n"]
+    set names [lmap line [lrange $lines 1 end] {string trim $line}]
+    if {$::env(SCAN_STITCHED) eq "no" && [string match "*unconstrained endpoints*" [lindex $lines 0]] &&
+        [llength $names] && [llength [lsearch -all -inline -not $names scan_out*]] == 0} {
+      lappend waived {*}$names
+      continue
+    }
+    lappend kept $block
+  }
+  if {[llength $waived]} {
+    puts "constrained: [llength $waived] scan outputs without a path until the chains are stitched"
+  }
+  if {[llength $kept]} {
+    check_failed constrained "mode $mode:\n[join $kept "\n"]"
   }
 }
 

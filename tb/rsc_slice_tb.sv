@@ -591,6 +591,71 @@ module rsc_slice_tb;
     drain("limits");
   endtask
 
+  function automatic void queue_edge_merges(input flow_source f, input edge_case_t c);
+    flow_source bystander;
+    parser_desc_t p;
+    if (c.sum_kind < 2 && $urandom_range(0, 2) == 0) begin
+      bystander = new(flows.size(), f.hash);
+      flows.push_back(bystander);
+      p = bystander.of_kind($urandom_range(0, 1) == 0 ? KIND_PSH : KIND_NOT_MERGEABLE, $urandom_range(1, 1500));
+      queue_slot(pair(p, f.mergeable(c.length0)));
+      queue_slot(lane0_only(f.mergeable(c.length1)));
+    end else if ($urandom_range(0, 3) == 0) begin
+      queue_slot(lane0_only(f.mergeable(c.length0)));
+      queue_slot(lane1_only(f.mergeable(c.length1)));
+    end else begin
+      queue_slot(pair_of(f, KIND_IN_ORDER, c.length0, f, KIND_IN_ORDER, c.length1));
+    end
+  endfunction
+
+  // merged lengths at, below and above length limits of very different bit patterns
+  task automatic test_limit_edges();
+    logic [15:0] limits [$];
+    edge_case_t cases [8];
+    flow_source group_flows [8];
+    int shift;
+    int index;
+    watchdog_cycles = 16000;
+    slice_reset(8);
+    limits = '{16'h0020, 16'h07E0, 16'h1F3F, 16'hFFFF, 16'h8000, 16'h5555, 16'hAAAA, 16'h0001,
+               16'($urandom_range(2, 65534)), 16'($urandom_range(2, 65534))};
+    index = 0;
+    foreach (limits[k]) begin
+      cfg_write(CFG_LIMITS, {10'd0, 6'd63, limits[k]});
+      cfg_wait();
+      ready_mode = k % 2 == 0 ? READY_HIGH : READY_RANDOM;
+
+      // A fresh flow per case replaces whatever the row held, so every case
+      // starts from a context of exactly context_length bytes. The merges of
+      // a case follow its open behind the opens of up to seven later cases,
+      // so they take the context from every forward path and from the read
+      // data. A case whose sum has no lane 1 term may instead open in lane 0
+      // and merge in lane 1 of one advance.
+      for (int group = 0; group < 15; group++) begin
+        shift = $urandom_range(0, 7);
+        for (int i = 0; i < 8; i++) begin
+          cases[i] = edge_case(int'(limits[k]));
+          group_flows[i] = add_flow(index % 2, (index / 2) % ROWS);
+          index++;
+        end
+        for (int t = 0; t < 8 + shift; t++) begin
+          if (t < 8 && cases[t].sum_kind < 2 && $urandom_range(0, 1) == 0) begin
+            queue_slot(pair_of(group_flows[t], KIND_IN_ORDER, cases[t].context_length,
+                               group_flows[t], KIND_IN_ORDER, cases[t].length0));
+            queue_slot(lane0_only(group_flows[t].mergeable(cases[t].length1)));
+            cases[t].sum_kind = -1;
+          end else if (t < 8) begin
+            queue_slot(lane0_only(group_flows[t].mergeable(cases[t].context_length)));
+          end
+          if (t >= shift && cases[t - shift].sum_kind >= 0) queue_edge_merges(group_flows[t - shift], cases[t - shift]);
+        end
+      end
+      settle($sformatf("length limit %04h", limits[k]), 3000);
+      check_registers();
+    end
+    drain("limit edges");
+  endtask
+
   // close_then_pass pairs, all-PSH traffic and backpressure
   task automatic test_psh();
     flow_source low [4];
@@ -810,6 +875,142 @@ module rsc_slice_tb;
     check_registers();
   endtask
 
+  // Flushes beside a line-rate flow that keeps lane 1 busy in every advance,
+  // so each of them is issued only when its wait has run out
+  task automatic test_flush_wait();
+    flow_source stream;
+    flow_source idle [8];
+    logic [31:0] idle_head [8];
+    longint issued [$];
+    longint released;
+    longint stream_end;
+    longint epoch;
+    longint wait_cycles;
+    longint earliest;
+    longint gap;
+    parser_desc_t p;
+    watchdog_cycles = 12000;
+    slice_reset(8);
+    released = cycle;
+    epoch = 1024;
+    wait_cycles = 200;
+
+    // The wait is programmed right after reset, so the first flush is also
+    // the first that the arbiter ever holds.
+    cfg_write(CFG_EXPIRY, 32'(epoch));
+    cfg_write(CFG_FLUSH_WAIT, 32'(wait_cycles));
+    cfg_wait();
+
+    // Idle contexts every 32 indices, written in the first epoch, all become
+    // due at the start of the third one. The wheel meets the first within
+    // 32 cycles and each later one within 32 cycles of the last issue.
+    stream = add_flow(0, 100);
+    foreach (idle[i]) begin
+      idle[i] = add_flow(i / 4, 32 * (i % 4) + 7);
+      p = idle[i].mergeable(odd_length());
+      idle_head[i] = p.handle;
+      queue_slot(lane0_only(p));
+    end
+    for (int i = 0; i < 2 * epoch + 8 * (wait_cycles + 40) + 300; i++) begin
+      queue_slot(pair_of(stream, KIND_IN_ORDER, $urandom_range(200, 1460), stream, KIND_IN_ORDER, $urandom_range(200, 1460)));
+    end
+    play();
+    stream_end = last_accept_cycle;
+    model.expire_idle(released + epoch);
+    collect();
+    settle("flush wait", 400);
+    board.check_drained("flush wait");
+
+    // Not one flush may leave before its wait, and none may wait longer.
+    earliest = released + 2 * epoch + wait_cycles;
+    foreach (idle_head[i]) begin
+      if (!board.observed_cycle.exists(idle_head[i])) begin
+        report_error($sformatf("idle context of head %08h was never flushed", idle_head[i]));
+      end else begin
+        issued.push_back(board.observed_cycle[idle_head[i]]);
+        if (board.observed_cycle[idle_head[i]] > stream_end) begin
+          report_error($sformatf("idle context of head %08h flushed after the stream had ended", idle_head[i]));
+        end
+        if (board.observed_cycle[idle_head[i]] < earliest) begin
+          report_error($sformatf("idle context of head %08h flushed at cycle %0d, before its wait ran out at %0d",
+                                 idle_head[i], board.observed_cycle[idle_head[i]], earliest));
+        end
+      end
+    end
+    issued.sort();
+    foreach (issued[i]) begin
+      if (i == 0) begin
+        gap = issued[i] - earliest;
+        $display("flush 0: %0d cycles after the earliest time", gap);
+      end else begin
+        gap = issued[i] - issued[i - 1];
+        $display("flush %0d: %0d cycles after the previous one", i, gap);
+      end
+      if (i == 0 && gap > 80) begin
+        report_error($sformatf("first flush came %0d cycles after its earliest time", gap));
+      end
+      if (i > 0 && (gap < wait_cycles || gap > wait_cycles + 48)) begin
+        report_error($sformatf("flush %0d came %0d cycles after the previous one, outside %0d to %0d",
+                               i, gap, wait_cycles, wait_cycles + 48));
+      end
+    end
+    check_registers();
+  endtask
+
+  // Expiry turned off just after every context became due, while the wheel
+  // is still on its way through them
+  task automatic test_expiry_off();
+    flow_source sweep [$];
+    longint released;
+    longint epoch;
+    int unsigned closed_while_on;
+    int waited;
+    watchdog_cycles = cycle + 4000;
+    slice_reset(8);
+    released = cycle;
+    epoch = 1024;
+    cfg_write(CFG_EXPIRY, 32'(epoch));
+    cfg_wait();
+
+    for (int index = 0; index < SLICE_CONTEXTS; index++) sweep.push_back(add_flow(index / ROWS, index % ROWS));
+    board.start_loose();
+    for (int i = 0; i < sweep.size(); i += 2) begin
+      queue_slot(pair(sweep[i].mergeable(odd_length()), sweep[i + 1].mergeable(odd_length())));
+    end
+    play();
+
+    // The third epoch starts about 2048 cycles after reset. The wheel takes
+    // a few cycles per context from then on, so 60 cycles later it has
+    // flushed some contexts and most are left.
+    while (cycle < released + 2 * epoch + 60) @(posedge clk);
+    cfg_write(CFG_EXPIRY, 32'd0);
+    cfg_wait();
+    repeat (16) @(posedge clk);
+    closed_while_on = board.loose_expiries[0];
+    repeat (2 * SLICE_CONTEXTS + 100) @(posedge clk);
+    $display("expiry off: %0d contexts closed by expiry before, %0d after", closed_while_on,
+             board.loose_expiries[0] - closed_while_on);
+    if (closed_while_on == 0 || closed_while_on > SLICE_CONTEXTS / 2) begin
+      report_error($sformatf("%0d contexts expired before expiry was turned off, expected some and at most half",
+                             closed_while_on));
+    end
+    if (board.loose_expiries[0] != closed_while_on) begin
+      report_error($sformatf("%0d contexts expired with expiry off", board.loose_expiries[0] - closed_while_on));
+    end
+
+    // the rest close at their next segment
+    foreach (sweep[i]) queue_slot(lane0_only(sweep[i].segment(0, FLAGS_FIN)));
+    settle("expiry off", 1000);
+    waited = 0;
+    while (board.delivered_segments != board.accepted_segments && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    board.finish_loose("expiry off");
+    model.resume(board.loose_descriptors[0], board.loose_merges[0], board.loose_expiries[0]);
+    check_registers();
+  endtask
+
   // Idle contexts and returning flows meet the timer at random, so only the
   // conservation check judges this run.
   task automatic test_expiry_race();
@@ -958,10 +1159,15 @@ module rsc_slice_tb;
       "pairs": test_pairs();
       "contexts": test_contexts();
       "limits": test_limits();
+      "limit_edges": test_limit_edges();
       "psh": test_psh();
       "reset": test_reset();
       "expiry": test_expiry();
       "expiry_race": test_expiry_race();
+      "expiry_edges": begin
+        test_flush_wait();
+        test_expiry_off();
+      end
       "mix": test_mix();
       default: report_error($sformatf("unknown test %s", test));
     endcase

@@ -754,6 +754,67 @@ module rsc_top_tb;
     check_counters();
   endtask
 
+  function automatic void queue_edge_merges(input flow_source f, input edge_case_t c);
+    flow_source bystander;
+    parser_desc_t p;
+    if (c.sum_kind < 2 && $urandom_range(0, 2) == 0) begin
+      bystander = new(flows.size(), f.hash);
+      flows.push_back(bystander);
+      p = bystander.of_kind($urandom_range(0, 1) == 0 ? KIND_PSH : KIND_NOT_MERGEABLE, $urandom_range(1, 1500));
+      queue_slot(pair(p, f.mergeable(c.length0)));
+      queue_slot(lane0_only(f.mergeable(c.length1)));
+    end else if ($urandom_range(0, 3) == 0) begin
+      queue_slot(lane0_only(f.mergeable(c.length0)));
+      queue_slot(lane1_only(f.mergeable(c.length1)));
+    end else begin
+      queue_slot(pair_of(f, KIND_IN_ORDER, c.length0, f, KIND_IN_ORDER, c.length1));
+    end
+  endfunction
+
+  // merged lengths at, below and above length limits of very different bit patterns, on every slice
+  task automatic test_limit_edges();
+    logic [15:0] limits [$];
+    edge_case_t cases [8];
+    flow_source group_flows [8];
+    int shift;
+    int index [SLICES];
+    int slice;
+    watchdog_cycles = 30000;
+    engine_reset();
+    limits = '{16'h0020, 16'h07E0, 16'h1F3F, 16'hFFFF, 16'hAAAA, 16'($urandom_range(2, 65534))};
+    foreach (index[s]) index[s] = 0;
+    foreach (limits[k]) begin
+      for (int s = 0; s < SLICES; s++) write_slice(s, CFG_LIMITS, {10'd0, 6'd63, limits[k]});
+      ready_mode = k % 2 == 0 ? READY_HIGH : READY_RANDOM;
+
+      // Cases are built as in the slice bench, eight at a time in one slice.
+      for (int group = 0; group < 3 * SLICES; group++) begin
+        slice = group % SLICES;
+        shift = $urandom_range(0, 7);
+        for (int i = 0; i < 8; i++) begin
+          cases[i] = edge_case(int'(limits[k]));
+          group_flows[i] = add_flow(slice, index[slice] % 2, (index[slice] / 2) % ROWS);
+          index[slice]++;
+        end
+        for (int t = 0; t < 8 + shift; t++) begin
+          if (t < 8 && cases[t].sum_kind < 2 && $urandom_range(0, 1) == 0) begin
+            queue_slot(pair_of(group_flows[t], KIND_IN_ORDER, cases[t].context_length,
+                               group_flows[t], KIND_IN_ORDER, cases[t].length0));
+            queue_slot(lane0_only(group_flows[t].mergeable(cases[t].length1)));
+            cases[t].sum_kind = -1;
+          end else if (t < 8) begin
+            queue_slot(lane0_only(group_flows[t].mergeable(cases[t].context_length)));
+          end
+          if (t >= shift && cases[t - shift].sum_kind >= 0) queue_edge_merges(group_flows[t - shift], cases[t - shift]);
+        end
+      end
+      settle($sformatf("length limit %04h", limits[k]), 4000);
+    end
+    for (int s = 0; s < SLICES; s++) check_slice_registers(s);
+    drain("limit edges");
+    check_counters();
+  endtask
+
   task automatic require_pair(input verdict_t lane0, input verdict_t lane1, input string what);
     bit seen;
     seen = same_flow_pairs.exists(8 * int'(lane0) + int'(lane1));
@@ -929,6 +990,30 @@ module rsc_top_tb;
     end
     csr_write(16'h0004, 32'h4444_0004);
     csr_check(16'h0004, 32'h4444_0004);
+
+    // a request raised inside a register reset is answered only after it
+    @(posedge reg_clk);
+    #(REG_DRIVE_NS);
+    reg_rst_n = 1'b0;
+    repeat (5) @(posedge reg_clk);
+    #(REG_DRIVE_NS);
+    csr_req = 1'b1;
+    csr_we = 1'b0;
+    csr_addr = 16'h0004;
+    repeat (40) @(posedge reg_clk);
+    #(REG_DRIVE_NS);
+    reg_rst_n = 1'b1;
+    acked = 0;
+    for (int waited = 0; waited < CSR_TIMEOUT && !acked; waited++) begin
+      @(posedge reg_clk);
+      if (csr_ack === 1'b1) begin
+        acked = 1;
+        check_value("SCRATCH read held through a register reset", csr_rdata, 32'h4444_0004);
+      end
+    end
+    if (!acked) report_error("read held through a register reset was never acknowledged");
+    #(REG_DRIVE_NS);
+    csr_req = 1'b0;
     play();
     drain("register resets");
     check_counters();
@@ -1250,6 +1335,7 @@ module rsc_top_tb;
       "pairs": test_pairs();
       "contexts": test_contexts();
       "limits": test_limits();
+      "limit_edges": test_limit_edges();
       "psh": test_psh();
       "resets": test_resets();
       "expiry": test_expiry();

@@ -191,6 +191,66 @@ package rsc_traffic_pkg;
     endcase
   endfunction
 
+  // Lengths of one case at the edge of a length limit
+  typedef struct {
+    int sum_kind;
+    int context_length;
+    int length0;
+    int length1;
+  } edge_case_t;
+
+  // Distance of a sum from the limit: mostly at the edge itself, otherwise
+  // near a power of two, so that a wrong carry into any bit of the sum
+  // moves the verdict.
+  function automatic int edge_offset();
+    int step;
+    step = 1 << $urandom_range(0, 16);
+    case ($urandom_range(0, 9))
+      0, 1, 2, 3: return $urandom_range(0, 4) - 2;
+      4, 5: return step + $urandom_range(0, 2) - 1;
+      6, 7: return -step + $urandom_range(0, 2) - 1;
+      default: return $urandom_range(0, 2 * step) - step;
+    endcase
+  endfunction
+
+  // Splits limit + offset into a context length and two segment lengths so
+  // that one of four sums meets it: C + P0 and C + 2 P0 judge lane 0, C +
+  // P0 + P1 and C + P0 + 2 P1 judge lane 1 behind a merge of lane 0, which
+  // is kept inside the limit where the split allows it.
+  function automatic edge_case_t edge_case(input int limit);
+    edge_case_t c;
+    int target;
+    int weight;
+    int rest;
+    int low;
+    int high;
+    c.sum_kind = $urandom_range(0, 3);
+    weight = c.sum_kind == 0 ? 2 : c.sum_kind == 3 ? 4 : 3;
+    target = limit + edge_offset();
+    if (target < weight) target = weight;
+    if (target > 2 * 65535) target = 2 * 65535;
+    case (c.sum_kind)
+      0, 1: begin
+        low = (target - 65535 + c.sum_kind) / (c.sum_kind + 1);
+        high = (target - 1) / (c.sum_kind + 1);
+        c.length0 = $urandom_range(low > 1 ? low : 1, high < 65535 ? high : 65535);
+        c.context_length = target - (c.sum_kind + 1) * c.length0;
+        c.length1 = $urandom_range(1, 1500);
+      end
+      default: begin
+        high = (target - 2) / (c.sum_kind - 1);
+        c.length1 = $urandom_range(1, high < 65535 ? high : 65535);
+        rest = target - (c.sum_kind - 1) * c.length1;
+        low = rest - 65535 > 1 ? rest - 65535 : 1;
+        high = rest - 1 < 65535 ? rest - 1 : 65535;
+        if (limit - rest >= low && limit - rest < high) high = limit - rest;
+        c.length0 = $urandom_range(low, high);
+        c.context_length = rest - c.length0;
+      end
+    endcase
+    return c;
+  endfunction
+
   function automatic slot_t pair(input parser_desc_t d0, input parser_desc_t d1);
     slot_t s;
     s.valid0 = 1;
