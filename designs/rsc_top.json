@@ -52,7 +52,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 13,
+    "seconds": 15,
     "plusargs": [
       "+test=workload",
       "+test=pairs",

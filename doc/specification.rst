@@ -517,7 +517,7 @@ slice flip-flops             about 12,000 13,260             slice_place_3
 slice cell area, synthesis   5,400 um2    7,690 um2          slice_place_3
 slice macro area             4,494 um2    4,494 um2          slice_place_3
 slice core                   118 x 188 um 130.5 x 209.5 um   slice_place_3
-top logic cells, synthesis   16,000       30,990             top_place_2
+top logic cells, synthesis   16,000       31,136             top_place_2
 =========================== ============ ================== ===============
 
 The slice has about twice the planned cells. The flip-flops are close to

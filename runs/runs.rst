@@ -1,0 +1,99 @@
+=========
+Run table
+=========
+
+Each row is one run of the flow that decided something. Timing is setup at
+the slow corner (SS, 0.63 V, 100 C) in the functional mode, with ideal
+clocks before the clock tree, 5% OCV on cells and nets, 10% on the
+typical-only register files and 27 ps of setup uncertainty. Wire parasitics
+are the flow's estimates from placement. Figures that rest on the
+typical-only register-file view are estimates. Hold, overflow and DRC are
+not measured before the clock tree and routing, which come later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - cell area (um2)
+     - record
+   * - slice_synth_1
+     - rsc_slice
+     - 03f5640
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 58,687
+     - 7,946
+     - trial_synthesis.rst
+   * - slice_place_1
+     - rsc_slice
+     - 03f5640 with the first verdict rework
+     - repair
+     - -791
+     - -1,542
+     - not run
+     - not run
+     - not run
+     - 72,389
+     - 9,991
+     - slice_placement.rst
+   * - slice_place_2
+     - rsc_slice
+     - 8f358b7
+     - detailed placement
+     - -248
+     - -566
+     - not run
+     - not run
+     - not run
+     - 67,239
+     - 9,638
+     - slice_placement.rst
+   * - slice_place_3
+     - rsc_slice
+     - 133e27d
+     - detailed placement
+     - -170
+     - -1.8
+     - not run
+     - not run
+     - not run
+     - 70,586
+     - 10,342
+     - slice_placement.rst
+   * - top_place_1
+     - rsc_top
+     - 03f5640
+     - repair
+     - -1,342
+     - -4,778
+     - not run
+     - not run
+     - not run
+     - 52,343
+     - 9,707
+     - top_placement.rst
+   * - top_place_2
+     - rsc_top
+     - 133e27d
+     - global placement; timing repair stopped
+     - -2,148
+     - -1,056
+     - not run
+     - not run
+     - not run
+     - 41,265
+     - 6,868
+     - top_placement.rst

@@ -1,0 +1,79 @@
+======================
+Slice placement runs
+======================
+
+The slice is placed at 0.909 ns by ``make slice-place``: floorplan from the
+synthesized area at 45% starting utilization, power grid, taps, timing-driven
+global placement, ``repair_design`` and ``repair_timing``, detailed
+placement. Timing is taken at the slow corner with ideal clocks (no clock
+tree yet), scan flip-flops in place, clock gates, 5% OCV and 27 ps of setup
+uncertainty.
+
+slice_place_1: the first verdict
+================================
+
+The first placed run of the reworked verdict, before the ingress, egress and
+configuration changes, ended repair at WNS -791 ps and TNS -1,542 ns
+(``repair.rpt``)::
+
+    setup WNS -791.0 ps, TNS -1541824.8 ps (slow corner, func)
+
+The worst groups ran from the S1 operation registers into the S2
+precompute registers of ``merge_verdict``, from ``pd0_valid`` into the queue
+entries (2,644 endpoints), and from ``cd1_ready`` into the egress output
+registers. The ports drove wide selects straight from the pins at a 550 ps
+budget.
+
+slice_place_2: precompute in S2, flags in S3
+============================================
+
+S2 now compares each lane with the settled sources (scoreboard ages 2 to 4
+and the read data) and with every state the advance ahead can leave, S3
+picks flags and decides, the queue has one data select per even and odd
+entry, and the egress computes its next state for each number of
+descriptors taken. Detailed placement reached WNS -248 ps::
+
+    setup WNS -248.3 ps, TNS -565707.2 ps (slow corner, func)
+
+The remaining groups were the input port paths (``pd0_valid`` into 2,076
+queue entries at -275 ps, ``cd1_ready`` into the egress at -327 ps in the run
+before) and the S1 to S2 precompute at -250 ps to -300 ps.
+
+slice_place_3: input register and budgets by interface
+======================================================
+
+The broadcast now enters an input register at the port edge (one more
+cycle, a verdict leaves at edge 9, the queue grows to ten entries), and the
+port budgets are set per interface from where each signal comes from in the
+top (broadcast 700 ps, egress ready 250 ps, configuration and reset 400 ps).
+
+Synthesis gave 51,866 cells and 13,260 flip-flops; the floorplan made a
+core of 130.464 x 209.520 um. Detailed placement reached WNS -170 ps with
+TNS down to -1.8 ns (``detail_place.rpt``, ``detail_place_groups.rpt``)::
+
+    cells 70586, flip-flops 13260, cell area 10342.1 um2, macro area 4494.3 um2
+    flavours: LVT 67529, RVT 1656, SLVT 1401 (2.0% SLVT)
+    setup WNS -169.8 ps, TNS -1808.4 ps (slow corner, func)
+
+     slack ps   ends  from -> to
+       -169.8      2  rst_n -> u_timer.visit_age[*]$_DFF_P_
+       -164.0      1  rst_n -> u_timer.visit_valid$_DFF_P_
+       -128.2      1  u_verdict.s1_key_pick[*]$_DFF_P_ -> u_verdict.pre[*]$_DFF_P_
+        -60.3     32  pd0_data[*] -> u_input.lane0_data[*]$_DFF_P_
+        -59.9     15  pd1_data[*] -> u_input.lane1_data[*]$_DFF_P_
+        -51.4      1  g_bank[*].u_bank.g_macro[*].u_sram.u_macro/rdata_out[*] -> u_verdict.pre[*]$_DFF_P_
+
+Every other path group is within 5 ps. The port paths are gone apart from
+the broadcast into the input register, whose flip-flops are not yet held
+next to the pins. The timer's next-index lookup takes the reset straight
+into a 256-to-1 select, the key select of S1 into the S2 precompute is
+still one level too deep, and the read data of the macros reaches the S2
+registers across the core. ``check_floorplan`` passed on this database
+(utilization 54.3%, SLVT 2.0%, 16 macros in R0 and MY facing their
+channels, 1,160 pins on the north edge on M3 and M5, signals M2 to M6,
+13,260 scan flip-flops).
+
+Open after this run: WNS is 125 ps short of the target of about -45 ps, and
+the verdict loop has not yet shown its 91 ps of margin. The next changes are
+a local reset register for the timer's lookup, input flip-flops held at the
+pins, and one more S1 to S2 split of the key select.

@@ -1,0 +1,98 @@
+# Arnstadt-RSC
+
+Arnstadt-RSC is the receive segment coalescing engine of an 800 Gb/s NIC. It
+takes two parsed TCP/IPv4 packet descriptors per cycle from the packet parser,
+merges in-order segments of one flow into one coalesced host descriptor, and
+hands two descriptors per cycle to the host descriptor writer. It is built in
+ASAP7 for 1.1 GHz as eight hardened `rsc_slice` blocks (256 flow contexts in
+16 register-file macros each) under `rsc_top`, which holds the ingress, the
+egress merge tree, the register bridge and the configuration fan-out.
+
+![placed slice](doc/images/rsc_slice_placed.png)
+
+The function, pipeline, floorplan and budgets are in
+[doc/specification.rst](doc/specification.rst), the ports and registers in
+[doc/interface.rst](doc/interface.rst), and the findings of the plan's review
+with the run that covers each in
+[doc/design_review.rst](doc/design_review.rst). `runs/` keeps the table of
+runs and a record of each run that decided something.
+
+## Targets and results
+
+Timing figures are setup at the slow corner (SS, 0.63 V, 100 C) with ideal
+clocks after placement; the register files have only a typical view, so
+every figure that rests on them is an estimate. Runs are described in
+[runs/runs.rst](runs/runs.rst).
+
+| target | limit | measured | run |
+|---|---|---|---|
+| core clock, slice | 0.909 ns; trial target WNS about -45 ps at placement | WNS -170 ps, TNS -1.8 ns | slice_place_3 |
+| core clock, top logic | 0.909 ns; trial target WNS about -45 ps at placement | global placement only: WNS -2,148 ps after `repair_design` (broadcast into the farthest slice); timing repair did not finish | top_place_2 |
+| throughput, one flow on both lanes | `desc_per_kcycle` at least 2000 | 2000 (slice and top benches) | bench `test=workload` |
+| verdict latency without contention | `verdict_latency_cycles` at most 9 | 9 | top bench `test=workload` |
+| slice size | 27,000 cells planned, 54,000 ceiling | 51,866 cells at synthesis, 70,586 placed (about 13,000 of them scan tie cells until stitching) | slice_place_3 |
+| top logic size | 16,000 cells planned, 32,000 ceiling | 31,136 cells at synthesis, 41,265 at global placement | top_place_2 |
+| SLVT share | at most 35% of cells | slice 2.0%, top 0.0% at global placement | slice_place_3, top_place_2 |
+| slice floorplan | near 1.6:1, 45% starting utilization, M1 to M6 | 130.5 x 209.5 um (1.61), 45% at the floorplan, 54.3% placed, signals M2 to M6 | slice_place_3 |
+| top floorplan | near square, routing to M7, channels at most 12 um | 633.7 x 622.1 um die, routing set to M7, 10 um channels | top_place_2 |
+| bench mutants | 26 of 30 and 14 of 20 caught | slice 27 of 30 and 20 of 20; top 25 of 30 (open) and 19 of 20 | CI `signoff run --only mutants` |
+| clock insertion, skew, hold, IR drop, DRC, LVS | requirements' limits | not run: clock trees, routing and GDS come with the first full pass | |
+
+
+## Closed and open
+
+Closed in this trial netlist: the specification, the interface and the
+review table; the reference model and the benches of both levels, which
+pass every run in CI; the full RTL of both levels at full size (eight slices
+of sixteen register files each); the constraints of both levels and modes;
+the flow from synthesis to detailed placement (the top to global
+placement) with its own checks; CI.
+
+Open:
+
+- The top reached global placement only: timing repair of the broadcast
+  into the slices did not finish (`runs/top_placement.rst`).
+- Placed timing misses the trial target of about -45 ps. The slice's worst
+  paths are the reset into the timer's index lookup, the S1 key select into
+  the S2 precompute, the broadcast into the input register and the register
+  files' read data into S2 (`runs/slice_placement.rst`). The verdict loop
+  has not yet shown the 91 ps of margin that the change orders need.
+- The slice has about twice the planned cells and the top logic about twice
+  the planned top cells; the specification gives the measured sizes and why.
+- Top mutants: 25 of 30 caught against 26 (listed in `signoff/pending`).
+  Three survivors sit in the verdict's precomputed full-after sum, which no
+  traffic has yet shown to reach an output and may be redundant logic.
+- Not run yet: scan stitching, clock trees, routing, GDS, the hand-off views
+  and every sign-off check after placement. Nothing is signed off: the last
+  `signoff` verdicts are SIGNOFF PARTIAL for `--only` and `--early` runs.
+
+## Tools and test command
+
+The project needs these tools on the PATH, as the machine image provides
+them: the sign-off command `signoff` (only its SIGNOFF PASS counts as signed
+off), Yosys with `read_slang`, OpenROAD with OpenSTA, Verilator, Icarus
+Verilog, KLayout, GNU make, jq and Python 3, and the ASAP7 platform of
+OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
+
+The test command, which `.ci/run` calls:
+
+    make ci
+
+It runs the benches and mutants of both levels through `signoff`, the flow of
+`rsc_slice` through global placement with the flow's own checks, the
+synthesis of `rsc_top`, `signoff run --early` on both levels, the floorplan
+and scan check on the placed slice, and the self-test of the flow's checks on
+their bad inputs in `tests/cases/`.
+
+## Building
+
+| target | what it does |
+|---|---|
+| `make slice-place` | `rsc_slice` from RTL to detailed placement, one database per stage under `build/rsc_slice/` |
+| `make slice-views` | the slice's abstract LEF and timing views for the top |
+| `make top-place` | `rsc_top` with the placed slice abstract, to detailed placement |
+| `make check-selftest` | each of the flow's own checks on its bad input |
+| `make ci` | the continuous-integration sequence |
+
+`build/` may be a link to a cache folder; every stage reruns when the
+content of its inputs changes.
