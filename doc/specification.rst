@@ -486,6 +486,13 @@ pins. All signal pins are on the north edge on M3 and M5, in data-flow order
 from west to east (lane 0 and lane 1 of the broadcast, the two output lanes,
 configuration, scan), and ``clk`` is in the middle of that edge.
 
+The flip-flops that take a port straight into their D input, and those that
+drive an output port through at most an inverter and a buffer, are fixed on
+the rows nearest their pins before global placement (about 1,090 in a slice,
+at most about 10 um from the pin). The broadcast then loads one flip-flop
+and a port buffer at each slice pin, and the 182 ps left inside the slice
+cover only that buffer and a few microns of wire.
+
 Starting utilization is defined as (synthesized cell area + macro area) /
 core area, and is 45% at the floorplan. The outline is computed from the
 synthesized area by the floorplan script.

@@ -4,6 +4,7 @@ source flow/common.tcl
 load_stage
 read_mode func
 set_parasitics
+source flow/port_registers.tcl
 
 # Port buffers
 # buffer_ports leaves out inputs under case analysis, so scan_en gets its buffer by hand.

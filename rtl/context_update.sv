@@ -18,12 +18,16 @@ module context_update
 
   output logic [1:0]            s3_live,
   output lane_record_t [1:0]    s3_record,
+  output logic [1:0][15:0]      s3_length,
   output logic [1:0]            s4_live,
   output sb_entry_t [1:0]       s4_entry,
 
   output logic [CONTEXTS-1:0]   context_valid,
-  output logic [CONTEXTS-1:0]   valid_next,
-  output logic [CONTEXTS-1:0][1:0] age_next,
+  output logic [CONTEXTS-1:0][1:0] context_age,
+  output logic [1:0]            valid_write,
+  output logic [1:0]            age_write,
+  output index_t [1:0]          write_index,
+  output logic [1:0]            write_valid,
 
   output logic [1:0]            write_enable,
   output logic [1:0][ROW_BITS-1:0] write_row,
@@ -108,6 +112,22 @@ module context_update
 
   always_ff @(posedge s3_clk) begin
     s3_record <= result;
+  end
+
+  // A copy of the state lengths feeds the next advance's length sums, on its
+  // own clock gate so that it stays a separate flip-flop and the S3 loop's
+  // adders do not share the load of the records' views.
+  logic s3_length_clk;
+
+  clock_gate u_s3_length_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (s3_length_clk)
+  );
+
+  always_ff @(posedge s3_length_clk) begin
+    s3_length <= {result[1].state_length, result[0].state_length};
   end
 
   always_ff @(posedge clk) begin
@@ -273,37 +293,35 @@ module context_update
   // write-back at the S5 edge
 
   // The advance is folded into the two lane enables before the index decode,
-  // so the widely loaded advance net sees two gates here.
-  logic [1:0] valid_write;
-  logic [1:0] age_write;
-
+  // so the widely loaded advance net sees two gates here. The writes go to the
+  // timer wheel as well, which looks its next index up a cycle ahead.
   assign valid_write = writes_back & {2{advance}};
   assign age_write = writes_macro & {2{advance}};
 
-  // The next valid bits and stamps are outputs too: the timer wheel looks
-  // its next index up in them a cycle ahead.
-  logic [CONTEXTS-1:0][1:0] context_age;
+  for (genvar l = 0; l < 2; l++) begin : g_write
+    assign write_index[l] = s4[l].index;
+    assign write_valid[l] = s4[l].valid_after;
+  end
 
-  always_comb begin
-    valid_next = context_valid;
-    age_next = context_age;
-    for (int l = 0; l < 2; l++) begin
-      if (valid_write[l]) begin
-        valid_next[s4[l].index] = s4[l].valid_after;
-      end
-      if (age_write[l]) begin
-        age_next[s4[l].index] = epoch;
-      end
-    end
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid_next = '0;
+      context_valid <= '0;
+    end else begin
+      for (int l = 0; l < 2; l++) begin
+        if (valid_write[l]) begin
+          context_valid[s4[l].index] <= s4[l].valid_after;
+        end
+      end
     end
   end
 
   // stamps are read only beside a valid bit
   always_ff @(posedge clk) begin
-    context_valid <= valid_next;
-    context_age <= age_next;
+    for (int l = 0; l < 2; l++) begin
+      if (age_write[l]) begin
+        context_age[s4[l].index] <= epoch;
+      end
+    end
   end
 
   // one write per bank; S0 never pairs two rows of one bank

@@ -25,6 +25,7 @@ module merge_verdict
 
   // operations ahead, and the matches of the S0 operations against them
   input  lane_record_t [1:0]       s3_record,
+  input  logic [1:0][15:0]         s3_length,
   input  sb_entry_t [1:0]          s4_entry,
   input  sb_entry_t [1:0]          written,
   input  logic [1:0][SCOREBOARD_DEPTH-1:0] s0_match,
@@ -251,34 +252,24 @@ module merge_verdict
     end
   end
 
-  clock_gate u_s1_gate (
-    .clk         (clk),
-    .enable      (advance),
-    .test_enable (scan_en),
-    .gated_clk   (s1_clk)
-  );
-
-  always_ff @(posedge s1_clk) begin
-    s1_op <= s0_op;
-    s1_pick <= s0_pick;
-  end
-
   // Copies of the base picks steer the compared fields, each on its own
   // clock gate so that synthesis keeps them as separate flip-flops: a select
   // net then spans a third of the context, not all of it.
   typedef struct packed {
     logic [SETTLED-1:0] settled;
-    logic               reads;
+    logic [1:0]         reads;        // read data of bank 1 or bank 0
   } base_pick_t;
 
   logic                  s1_key_clk;
   logic                  s1_order_clk;
   base_pick_t [1:0]      s0_base_pick;
+  base_pick_t [1:0]      s1_base_pick;    // the remaining fields
   base_pick_t [1:0]      s1_key_pick;     // key and seq_next
   base_pick_t [1:0]      s1_order_pick;   // ack, timestamps, length and seg_count
 
   for (genvar l = 0; l < 2; l++) begin : g_base_pick
-    assign s0_base_pick[l] = '{settled: s0_pick[l].settled, reads: s0_pick[l].reads};
+    assign s0_base_pick[l].settled = s0_pick[l].settled;
+    assign s0_base_pick[l].reads = s0_pick[l].reads ? (s0_op[l].desc.bank ? 2'b10 : 2'b01) : 2'b00;
   end
 
   clock_gate u_s1_key_gate (
@@ -302,6 +293,20 @@ module merge_verdict
   always_ff @(posedge s1_order_clk) begin
     s1_order_pick <= s0_base_pick;
   end
+
+  clock_gate u_s1_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (s1_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
+    s1_op <= s0_op;
+    s1_pick <= s0_pick;
+    s1_base_pick <= s0_base_pick;
+  end
+
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -533,10 +538,44 @@ module merge_verdict
     size_after[5] = '{length: c0.length, added: p0.payload_len, seg_count: c0.seg_count + 6'd1};
     size_after[6] = '{length: own1.length, added: '0, seg_count: own1.seg_count};
     size_after[7] = '{length: c0.length, added: '0, seg_count: c0.seg_count};
+  end
+
+  // The merged lengths add at every source and are picked after, so the
+  // pick of a source ahead does not lead into a carry chain.
+  always_comb begin
+    logic [2:0][15:0] with_first;    // + P0, for lane 0
+    logic [2:0][15:0] with_pair;     // + both lengths, for lane 0
+    logic [2:0][15:0] with_second;   // + P1, for lane 1
+    logic [1:0][2:0][15:0] length;
+    length[0] = {s3_length[1], s3_length[0], source[0][0].length};
+    length[1] = {s3_length[1], s3_length[0], source[1][0].length};
+    for (int k = 0; k < 3; k++) begin
+      with_first[k] = length[0][k] + p0.payload_len;
+      with_pair[k] = length[0][k] + pair.pair_length;
+      with_second[k] = length[1][k] + p1.payload_len;
+    end
     for (int j = 0; j < LENGTH_SOURCES; j++) begin
-      length_after[j] = size_after[j].length + size_after[j].added;
+      length_after[j] = size_after[j].length;
+    end
+    length_after[2] = '0;
+    length_after[3] = '0;
+    length_after[5] = '0;
+    for (int k = 0; k < 3; k++) begin
+      length_after[2] |= with_pair[k] & {16{pre[0].pick[k]}};
+      length_after[3] |= with_second[k] & {16{pre[1].pick[k]}};
+      length_after[5] |= with_first[k] & {16{pre[0].pick[k]}};
     end
   end
+
+  // the size that a one-hot choice of length sources names
+  function automatic logic [21:0] pick_size(logic [LENGTH_SOURCES-1:0] choice);
+    logic [21:0] chosen;
+    chosen = '0;
+    for (int j = 0; j < LENGTH_SOURCES; j++) begin
+      chosen |= {length_after[j], size_after[j].seg_count} & {22{choice[j]}};
+    end
+    return chosen;
+  endfunction
 
   // ---------------------------------------------------------------------
   // S3 lane 1, once for each way lane 0 leaves a shared context
@@ -549,10 +588,7 @@ module merge_verdict
     logic [LENGTH_SOURCES-1:0] length_source;
     logic                      odd;
     logic [1:0]                csum_ahead;
-    logic [15:0]               length;
-    logic [5:0]                seg_count;
-    logic [15:0]               state_length;
-    logic [5:0]                state_seg_count;
+    logic [LENGTH_SOURCES-1:0] kept_source;   // size of the context kept or closed
   } outcome_t;
 
   // lane 1's sizes follow this order in size_after
@@ -598,10 +634,7 @@ module merge_verdict
       outcome1[c].length_source = opens ? LENGTH_SOURCES'(1) : LENGTH_SOURCES'(1) << size;
       outcome1[c].odd = base_odd[c];
       outcome1[c].csum_ahead = c == OWN || c == AFTER_CLOSE ? pre[1].pick[2:1] : 2'b00;
-      outcome1[c].length = length_after[size];
-      outcome1[c].seg_count = size_after[size].seg_count;
-      outcome1[c].state_length = opens ? p1.payload_len : length_after[size];
-      outcome1[c].state_seg_count = opens ? 6'd1 : size_after[size].seg_count;
+      outcome1[c].kept_source = LENGTH_SOURCES'(1) << size;
     end
 
     follows[AFTER_OPEN] = pair.same_index && open0;
@@ -635,12 +668,9 @@ module merge_verdict
     result[0].state = state[0];
     result[0].segment = segment_fields(p0);
     result[0].ctx = kept_fields(c0);
-    if (merge0) begin
-      result[0].ctx.seg_count = size_after[5].seg_count;
-      result[0].ctx.length = length_after[5];
-    end
-    result[0].state_length = open0 ? p0.payload_len : result[0].ctx.length;
-    result[0].state_seg_count = open0 ? 6'd1 : result[0].ctx.seg_count;
+    {result[0].ctx.length, result[0].ctx.seg_count} =
+      pick_size(merge0 ? LENGTH_SOURCES'(1) << 5 : LENGTH_SOURCES'(1) << 7);
+    {result[0].state_length, result[0].state_seg_count} = pick_size(result[0].length_source);
 
     // Lane 1 sharing lane 0's context picked the same state as lane 0, so
     // only its outcome depends on lane 0's verdict; the fields it takes
@@ -667,10 +697,8 @@ module merge_verdict
     result[1].state = state[1];
     result[1].segment = segment_fields(p1);
     result[1].ctx = kept_fields(own1);
-    result[1].ctx.length = chosen.length;
-    result[1].ctx.seg_count = chosen.seg_count;
-    result[1].state_length = chosen.state_length;
-    result[1].state_seg_count = chosen.state_seg_count;
+    {result[1].ctx.length, result[1].ctx.seg_count} = pick_size(chosen.kept_source);
+    {result[1].state_length, result[1].state_seg_count} = pick_size(chosen.length_source);
   end
 
   // ---------------------------------------------------------------------
@@ -688,9 +716,10 @@ module merge_verdict
     assign settled[5-l] = written[l];
   end
 
-  function automatic context_t pick_base(base_pick_t pick, context_t read);
+  function automatic context_t pick_base(base_pick_t pick);
     context_t chosen;
-    chosen = read & {CTX_WIDTH{pick.reads}};
+    chosen = (read_data[0] & {CTX_WIDTH{pick.reads[0]}})
+           | (read_data[1] & {CTX_WIDTH{pick.reads[1]}});
     for (int k = 0; k < SETTLED; k++) begin
       chosen |= settled[k].ctx & {CTX_WIDTH{pick.settled[k]}};
     end
@@ -733,10 +762,9 @@ module merge_verdict
       early[l].base_folding = s1_pick[l].settled[1:0];
 
       // newest settled state, else the read data
-      base_key = pick_base(s1_key_pick[l], read_data[segment.bank]);
-      base_order = pick_base(s1_order_pick[l], read_data[segment.bank]);
-      base[l] = pick_base('{settled: s1_pick[l].settled, reads: s1_pick[l].reads},
-                          read_data[segment.bank]);
+      base_key = pick_base(s1_key_pick[l]);
+      base_order = pick_base(s1_order_pick[l]);
+      base[l] = pick_base(s1_base_pick[l]);
       base[l].key = base_key.key;
       base[l].seq_next = base_key.seq_next;
       base[l].ack = base_order.ack;

@@ -67,8 +67,11 @@ module rsc_slice (
 
   // expiry
   logic [CONTEXTS-1:0]      context_valid;
-  logic [CONTEXTS-1:0]      valid_next;
-  logic [CONTEXTS-1:0][1:0] age_next;
+  logic [CONTEXTS-1:0][1:0] context_age;
+  logic [1:0]               valid_write;
+  logic [1:0]               age_write;
+  index_t [1:0]             write_index;
+  logic [1:0]               write_valid;
   logic [1:0]               epoch;
   logic                     expired;
   index_t                   expiry_pointer;
@@ -81,8 +84,12 @@ module rsc_slice (
     .clk           (clk),
     .rst_n         (rst_n),
     .epoch_cycles  (epoch_cycles),
-    .valid_next    (valid_next),
-    .age_next      (age_next),
+    .context_valid (context_valid),
+    .context_age   (context_age),
+    .valid_write   (valid_write),
+    .age_write     (age_write),
+    .write_index   (write_index),
+    .write_valid   (write_valid),
     .hold          (flush_pending),
     .epoch         (epoch),
     .expired       (expired),
@@ -112,6 +119,7 @@ module rsc_slice (
   index_t [1:0]             s2_index;
   logic [1:0]               s3_live;
   lane_record_t [1:0]       s3_record;
+  logic [1:0][15:0]         s3_length;
   logic [1:0]               s4_live;
   sb_entry_t [1:0]          s4_entry;
 
@@ -190,6 +198,7 @@ module rsc_slice (
     .context_valid (context_valid),
     .read_data     (read_data),
     .s3_record     (s3_record),
+    .s3_length     (s3_length),
     .s4_entry      (s4_entry),
     .written       (written),
     .s0_match      (s0_match),
@@ -231,11 +240,15 @@ module rsc_slice (
     .epoch         (epoch),
     .s3_live       (s3_live),
     .s3_record     (s3_record),
+    .s3_length     (s3_length),
     .s4_live       (s4_live),
     .s4_entry      (s4_entry),
     .context_valid (context_valid),
-    .valid_next    (valid_next),
-    .age_next      (age_next),
+    .context_age   (context_age),
+    .valid_write   (valid_write),
+    .age_write     (age_write),
+    .write_index   (write_index),
+    .write_valid   (write_valid),
     .write_enable  (write_enable),
     .write_row     (write_row),
     .write_data    (write_data),

@@ -148,15 +148,18 @@ module slice_config
   // the low address bits steer the value, the rest of the request gates it
   assign read_value = cfg_addr[2:0] == 3'd7 ? '0 : value[cfg_addr[2:0]];
 
-  // answer one cycle after the request
+  // answer one cycle after the request; the reset enters the read gate,
+  // not every data bit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_ack <= 1'b0;
-      cfg_rdata <= '0;
     end else begin
       cfg_ack <= cfg_req;
-      cfg_rdata <= read_value & {32{in_page && !cfg_we}};
     end
+  end
+
+  always_ff @(posedge clk) begin
+    cfg_rdata <= read_value & {32{rst_n && in_page && !cfg_we}};
   end
 
 endmodule

@@ -1,11 +1,10 @@
-// Output side of the slice. Each advance hands over up to four descriptors
-// in fixed places (lane 0 closed and passed, lane 1 closed and passed). The
-// cd0 and cd1 registers take up to two a cycle, in order, from the oldest
-// stored row or straight from the advance; what is left waits in one of two
-// rows. The pipeline advances only while a row will be free for the advance
-// after the current one. The next state is worked out for each number of
-// descriptors the writer can leave in cd0 and cd1, and picked once cd*_ready
-// is known, since those inputs arrive late in the cycle.
+// Each advance hands the output side of the slice up to four descriptors in
+// fixed places (lane 0 closed and passed, lane 1 closed and passed). The cd0
+// and cd1 registers take up to two a cycle, in order, from the oldest stored
+// row or straight from the advance, and what is left waits in one of two rows;
+// the pipeline advances only while a row will be free for the next advance.
+// The next state is prepared for each number of descriptors the writer can
+// leave in cd0 and cd1, and the late cd*_ready inputs only pick one.
 module slice_egress
   import rsc_pkg::*;
 (

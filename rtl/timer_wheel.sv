@@ -2,8 +2,9 @@
 // epoch every epoch_cycles cycles, and a pointer visits one context per
 // cycle. A valid context whose stamp lags the epoch by two or more is handed
 // to the flush arbiter, and the pointer waits until that flush has issued.
-// The valid bit and stamp at the pointer are looked up a cycle ahead, in the
-// next state of the arrays, so the wide lookup ends in a register.
+// The valid bit and stamp at the pointer are looked up a cycle ahead and
+// corrected for the write-back of that edge, so the wide lookup ends in a
+// register.
 module timer_wheel
   import rsc_pkg::*;
 (
@@ -11,8 +12,12 @@ module timer_wheel
   input  logic                  rst_n,
 
   input  logic [23:0]           epoch_cycles,
-  input  logic [CONTEXTS-1:0]   valid_next,
-  input  logic [CONTEXTS-1:0][1:0] age_next,
+  input  logic [CONTEXTS-1:0]   context_valid,
+  input  logic [CONTEXTS-1:0][1:0] context_age,
+  input  logic [1:0]            valid_write,
+  input  logic [1:0]            age_write,
+  input  index_t [1:0]          write_index,
+  input  logic [1:0]            write_valid,
   input  logic                  hold,
 
   output logic [1:0]            epoch,
@@ -50,12 +55,24 @@ module timer_wheel
   logic       visit_valid;
   logic [1:0] visit_age;
 
-  assign visit = !rst_n ? '0 : (hold ? pointer : pointer + 8'd1);
+  assign visit = hold ? pointer : pointer + 8'd1;
 
   always_ff @(posedge clk) begin
-    pointer <= visit;
-    visit_valid <= valid_next[visit];
-    visit_age <= age_next[visit];
+    logic       valid;
+    logic [1:0] age;
+    valid = context_valid[visit];
+    age = context_age[visit];
+    for (int l = 0; l < 2; l++) begin
+      if (valid_write[l] && write_index[l] == visit) begin
+        valid = write_valid[l];
+      end
+      if (age_write[l] && write_index[l] == visit) begin
+        age = epoch;
+      end
+    end
+    pointer <= rst_n ? visit : '0;
+    visit_valid <= rst_n && valid;
+    visit_age <= age;
   end
 
   assign distance = epoch - visit_age;

@@ -73,6 +73,18 @@ not measured before the clock tree and routing, which come later.
      - 70,586
      - 10,342
      - slice_placement.rst
+   * - slice_place_4
+     - rsc_slice
+     - this commit
+     - detailed placement
+     - -4.7
+     - -0.021
+     - not run
+     - not run
+     - not run
+     - 70,657
+     - 10,365
+     - slice_placement.rst
    * - top_place_1
      - rsc_top
      - 03f5640

@@ -77,3 +77,51 @@ Open after this run: WNS is 125 ps short of the target of about -45 ps, and
 the verdict loop has not yet shown its 91 ps of margin. The next changes are
 a local reset register for the timer's lookup, input flip-flops held at the
 pins, and one more S1 to S2 split of the key select.
+
+slice_place_4: port registers at the pins and the loop margin in repair
+=======================================================================
+
+The RTL was reworked along the three paths above. The timer now keeps its
+own copies of the context valid bits and stamps and looks its next index up
+a cycle ahead from the write-back, so the reset no longer enters the
+256-to-1 select. The S1 picks are split by bank, so the key select into the
+S2 precompute is one level shallower, and the merged lengths are added at
+every source and picked after, which takes the pick out of the carry chain
+of the verdict loop. The flow got two changes. The flip-flops on port nets
+are fixed on the rows under their pins before global placement
+(``flow/port_registers.tcl``), and repair sees the verdict loop against the
+period less 91 ps (``flow/loop.tcl``), a limit that lives only in the
+placement and repair sessions.
+
+Synthesis gave 51,672 cells and 13,300 flip-flops. Global placement fixed
+1,093 port registers, at most 10.1 um from their pins. Repair ended at
+WNS -0.6 ps with the loop at +3.7 ps against its shorter limit. Detailed
+placement first stopped on overlaps (DPL-0005, 760 cells): repair had
+resized fixed port registers into their neighbours and into tap cells. The
+detailed placement stage now hands them back to the legalizer, which moved
+them by at most 20.5 um. After that (``detail_place.rpt``)::
+
+    cells 70657, flip-flops 13300, cell area 10364.8 um2, macro area 4494.3 um2
+    flavours: LVT 68124, RVT 1637, SLVT 896 (1.3% SLVT)
+    setup WNS -4.7 ps, TNS -20.9 ps (slow corner, func)
+    verdict loop slack 92.7 ps against the period, 91 ps wanted
+
+     slack ps   ends  from -> to
+         -4.7      4  u_update.lane1_writes[*]$_DFF_P_ -> g_bank[*].u_bank.g_macro[*].u_sram.u_macro/wdata_in[*]
+         -4.3      1  u_verdict.s1_op[*]$_DFF_P_ -> u_verdict.pre[*]$_DFF_P_
+         -2.0      1  u_ingress.g_entry[*].stored[*]$_DFF_P_ -> u_flush.waited[*]$_DFF_P_
+
+``check_floorplan`` passed (utilization 54.2%, SLVT 1.3%).
+
+============================  ==============  ==============
+figure                        slice_place_3   slice_place_4
+============================  ==============  ==============
+WNS                           -169.8 ps       -4.7 ps
+TNS                           -1,808 ps       -20.9 ps
+verdict loop slack            not reported    92.7 ps
+cells placed                  70,586          70,657
+SLVT share                    2.0%            1.3%
+============================  ==============  ==============
+
+Not measured here: hold, clock insertion and anything after the clock tree.
+The register files' view is typical only, so these figures are estimates.
