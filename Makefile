@@ -115,8 +115,12 @@ $(SYNTH_V): $(OUT)/synth/inputs.sha256
 
 # views of the hardened blocks
 ifneq ($(HARDENED_BLOCKS),)
+# The level's settings are exported, so they are cleared for the block's own make, whose
+# stamps would otherwise see them and rebuild the block.
+LEVEL_SETTINGS := $(shell sed -n 's/^\([A-Z_]*\) *?*=.*/\1/p' flow/rsc_slice.mk flow/rsc_top.mk | sort -u)
+
 $(BLOCK_VIEWS) &: FORCE
-	$(MAKE) DESIGN=$(HARDENED_BLOCKS) DESIGN_JSON=designs/$(HARDENED_BLOCKS).json views
+	env $(addprefix -u ,$(LEVEL_SETTINGS)) $(MAKE) DESIGN=$(HARDENED_BLOCKS) views
 endif
 
 # scan flop replacement
@@ -139,7 +143,7 @@ $(CONSTRAINTS_RPT): $(OUT)/constraints/inputs.sha256
 # floorplan
 $(OUT)/floorplan/inputs.sha256: $(SCAN_DB) FORCE
 	$(call stamp,CORE_UTILIZATION CORE_ASPECT CORE_MARGIN BAND_WEST BAND_EAST BAND_NORTH BAND_SOUTH \
-	  SLICE_CHANNEL MACRO_HALO PIN_CHANNEL PIN_LAYERS MACRO_ORIENTATIONS MACRO_GRID MIN_ROUTING_LAYER MAX_ROUTING_LAYER) \
+	  SLICE_CHANNEL MACRO_HALO PIN_CHANNEL PIN_LAYERS LANE_PIN_SPAN MACRO_ORIENTATIONS MACRO_GRID MIN_ROUTING_LAYER MAX_ROUTING_LAYER) \
 	  $(SCAN_DB) $(OUT)/scan/area.rpt flow/floorplan.tcl $(FLOORPLAN_SCRIPT) $(SESSION)
 
 $(FLOORPLAN_DB): $(OUT)/floorplan/inputs.sha256

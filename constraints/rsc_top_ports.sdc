@@ -4,6 +4,10 @@
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# The slices' timing views carry no transition limit on their pins, so the cells' own limit
+# is set on the whole design. Without it the broadcast into the slices is left unbuffered.
+set_max_transition 320 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set register [at_mean_arrival reg_clk]

@@ -72,7 +72,11 @@ Register port
 The master raises ``csr_req`` with ``csr_we``, ``csr_addr`` and
 ``csr_wdata`` and holds all four until ``csr_ack``, which is high for one
 ``reg_clk`` cycle. Read data is valid in that cycle. ``csr_req`` falls in the
-cycle after ``csr_ack`` and may rise again one cycle later.
+cycle after ``csr_ack`` and may rise again one cycle later. ``csr_ack`` rises
+only at an edge where ``csr_req`` is high, so a request that falls before
+its answer is never answered. Only a register reset may drop a request
+early, and a master that is reset with ``reg_rst_n`` drops ``csr_req``
+while ``reg_rst_n`` is low.
 
 ``csr_addr[15:12]`` selects the top registers (0) or slice 0 to 7 (1 to 8).
 For a slice, ``csr_addr[11:2]`` is the register's word address. Codes 9 to
@@ -137,11 +141,11 @@ Resets
 ``reg_rst_n`` alone
   Resets the register side of the bridge. Traffic keeps running and the
   configuration keeps its values. An access in progress is abandoned on
-  the register side; if the core side had already started it, the core
-  side finishes it, and its answer is discarded. After the reset the bridge
-  waits for the core side to be idle before it takes the next request, so
-  an access in the first cycle after the reset is acknowledged with its own
-  data.
+  the register side. If the core side had already started it, the core
+  side finishes it (a write takes effect) and its answer is discarded.
+  After the reset the bridge waits for the core side to be idle before it
+  takes the next request, so an access in the first cycle after the reset
+  is acknowledged with its own data.
 
 Reset timing
 ------------
@@ -152,11 +156,16 @@ samples ``rst_n`` low (edge 1), the second stage has it at edge 2, the
 handshake outputs ``pd0_ready``, ``pd1_ready``, ``cd0_valid`` and
 ``cd1_valid`` are low after edge 3, and the logic behind them is reset at
 edge 4. A transfer on edge 3 or earlier still completes, and a descriptor
-taken then is lost in the reset. No transfer completes from edge 4 on. On
-release the same count applies: the logic leaves reset after edge 3 and
-``pd*_ready`` may rise after edge 3, so the first transfer is taken by
-running logic at edge 4 at the earliest. ``csr_ack`` follows the same rule in
-``reg_clk`` for ``reg_rst_n``.
+taken then is lost in the reset. No transfer completes from edge 4 on.
+
+A reset must be low for at least two cycles of its own clock, so that the
+first stage is sure to sample it. A pulse that the first stage samples at a
+single edge still resets everything behind it, because the synchronizer
+holds it for two edges. On release, counted from the first edge that
+samples ``rst_n`` high (edge 1), the logic leaves reset after edge 4 and
+``pd*_ready`` may rise after edge 4, so the first transfer is taken by
+running logic at edge 5 at the earliest. The slices leave reset one edge
+later. ``csr_ack`` follows the same rule in ``reg_clk`` for ``reg_rst_n``.
 
 Slice ports
 ===========
@@ -213,11 +222,16 @@ Two flows in one context row
   own, unless the newer segment is not mergeable or carries PSH.
 
 Expiry against arrival
-  A segment in flight when the flush reaches S3 wins: the flush is dropped
-  and the segment merges as usual. A segment still in the slice queue at
-  that point finds the context closed, with reason ``expiry``, and opens a
-  new one. Which of the two happens to a segment that arrives near the
-  expiry time is free. In both cases every segment is put out exactly once.
+  A segment in flight ahead of the flush that writes the context (any
+  verdict but ``pass``) wins when the flush reaches S3. The flush is
+  dropped and the segment merges, opens or closes as usual. A
+  segment behind the flush, in the pipeline or in the slice queue, finds
+  the context closed with reason ``expiry`` and opens a new one. Which of
+  the two happens to a segment that arrives near the expiry time is free,
+  and every segment is put out exactly once. Segments of other flows in
+  the same row that pass alone never cancel the flush, so an idle context
+  is closed within the bound that the engine specification gives under
+  Expiry, however much such traffic its row carries.
 
 A configuration write in mid-traffic
   A write takes effect at the edge that sends ``cfg_ack`` to the top

@@ -270,12 +270,15 @@ out with reason ``expiry``.
 
 The timer wheel counts core cycles up to ``EXPIRY.epoch_cycles`` and then
 advances a 2-bit epoch. Every context has a 2-bit age stamp, which takes the
-current epoch whenever an operation writes the context back. A pointer
-visits one context index per cycle, all 256 in turn. A valid context whose
-epoch distance (epoch - stamp, modulo 4) is 2 or more is expired, and the
-wheel hands its index to the flush arbiter and stops until the arbiter has
-issued it. A context is therefore closed between one and two epochs after
-its last segment, plus at most one pass of the pointer and the flush wait.
+current epoch whenever an operation writes the context back. Every verdict
+but ``pass`` writes the context. A ``pass`` leaves the context and its stamp
+as they were, so segments of other flows that pass alone in the same row
+never keep a context alive. A pointer visits one context index per cycle,
+all 256 in turn. A valid context whose epoch distance (epoch - stamp, modulo
+4) is 2 or more is expired, and the wheel hands its index to the flush
+arbiter and stops until the arbiter has issued it. An idle context is
+therefore closed between one and two epochs after the last operation that
+wrote it, plus at most one pass of the pointer and the flush wait.
 ``epoch_cycles`` must be at least 1024, so that the pointer passes every
 context at least once per epoch and the 2-bit distance cannot wrap. Zero
 turns expiry off.
@@ -288,11 +291,21 @@ flush's bank. So no expiry waits without bound, and a line-rate flow loses
 one segment slot per expiry.
 
 At S3 a flush is dropped when its context is no longer valid, or when an
-operation with the same context index is in flight: lane 0 of the same
-advance, the scoreboard, or S1 and S2. A segment in flight re-arms the
-context, so this case is not an expiry. Otherwise the flush puts out the
-context with reason ``expiry`` and clears its valid bit. It needs no write
-to the macros.
+operation ahead of it with the same index wrote the context and is still in
+flight, in lane 0 of the same advance or in the scoreboard. Such an
+operation has re-armed the context or closed it, so this is not an expiry.
+Otherwise the flush puts out the context with reason ``expiry`` and clears
+its valid bit. It needs no write to the macros. An operation behind the
+flush, from S0 to S2 or still in the queue, finds the context closed and
+opens a new one. Each flush is issued once. A dropped flush leaves the
+context with a new stamp or closed, so the wheel has nothing left to retry.
+
+For example, take flow A with merged segments open in a row and idle, and
+flow B with the same row hash sending a PSH segment every cycle. B's
+segments pass alone and never write the context, so A's flush closes it
+even with B's segments on both sides of it in the pipeline, and A is put
+out within the bound above. A segment of A in flight ahead of the flush
+would have merged and re-armed the context, and the flush would be dropped.
 
 Slice pipeline
 ==============
@@ -440,10 +453,25 @@ Register bridge and fan-out
 handshake. The request and acknowledge levels are each reset by their own
 side's reset. The register side raises its request only while the
 synchronized acknowledge and the synchronized core-reset state are both
-low, and after its own reset it waits for the acknowledge to fall before it
-starts. The core side finishes any access that it has started before it
-answers. ``config_fanout`` registers the configuration bus on its way to the
-slices and returns the addressed slice's answer.
+low, and after its own reset it waits two more cycles and for the
+acknowledge to fall before it starts. The core side finishes any access
+that it has started, and answers it only if the request stayed high for the
+whole access. ``config_fanout`` registers the configuration bus on its way
+to the slices and returns the addressed slice's answer.
+
+An access takes four core cycles from its capture in the bridge to the
+answer for a slice register (bridge, fan-out, slice and fan-out registers)
+and three for a top register. A register reset drops the request, and the
+register side then holds it low for at least four ``reg_clk`` cycles (16
+ns, 17 core cycles). The core side sees the fall at most three core cycles
+after it, so an access that is still running then is always marked
+abandoned and left unanswered, and an answer given just before the fall has
+dropped again long before the request can rise. The register side passes an
+answer on to ``csr_ack`` only while ``csr_req`` is still high. A master that
+is reset with ``reg_rst_n`` drops its request at once, but the bridge sees
+the reset two ``reg_clk`` edges later, and an answer to the abandoned access
+that arrives in those edges must not be taken for the answer to the
+master's next request.
 
 Clocks, reset and scan
 ======================
@@ -459,6 +487,17 @@ behind them takes its reset from one more flip-flop, so they go low one edge
 before that logic is reset and no handshake completes while it is in reset.
 A slice receives the core reset through one further register
 (``interface.rst`` gives the edges).
+
+Each stage also leaves reset one edge before the stage behind it, and a
+register that is already running then loads from logic that is still held
+in reset. That logic is in its reset state only if the later stage has held
+it for at least two edges. A reset pulse that the synchronizer samples at a
+single edge would break this. The root merge node would then take a
+descriptor from the tree in the edge at which the tree is reset and put it
+out after the reset, and ``csr_ack`` would answer an access whose request
+logic is being reset. We therefore AND the synchronizer output with a copy
+of it one edge later, which stretches such a pulse to two edges and
+releases every reset one edge later.
 
 Scan uses mux-D flip-flops. ASAP7 scan flip-flops have no asynchronous
 reset and only an inverted output, so every register uses a synchronous

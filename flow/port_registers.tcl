@@ -92,7 +92,9 @@ foreach bterm [$block getBTerms] {
     }
   }
 
-  if {[llength $registers] == 1 && [[lindex $registers 0] getPlacementStatus] ne "FIRM"} {
+  # A register on two ports, such as a ready shared by both lanes, takes the first pin
+  if {[llength $registers] == 1 && ![info exists collected([lindex $registers 0])]} {
+    set collected([lindex $registers 0]) 1
     set box [$bterm getBBox]
     lappend port_registers [list [lindex $registers 0] [expr {([$box xMin] + [$box xMax]) / 2}] \
       [expr {([$box yMin] + [$box yMax]) / 2}]]

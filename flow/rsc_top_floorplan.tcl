@@ -53,8 +53,12 @@ foreach layer $::env(PIN_LAYERS) {
   }
 }
 set middle [snap [expr {$die_width / 2}] 0.048]
-set_io_pin_constraint -pin_names [port_names {pd0_* pd1_*}] -region left:*
-set_io_pin_constraint -pin_names [port_names {cd0_* cd1_*}] -region right:*
+# The lanes keep to the middle of their edges, so the ingress and the root node stand
+# halfway between the north and south bands that they serve.
+set centre [expr {$die_height / 2}]
+set lanes_in [format %.3f-%.3f [expr {$centre - $::env(LANE_PIN_SPAN) / 2}] [expr {$centre + $::env(LANE_PIN_SPAN) / 2}]]
+set_io_pin_constraint -pin_names [port_names {pd0_* pd1_*}] -region left:$lanes_in
+set_io_pin_constraint -pin_names [port_names {cd0_* cd1_*}] -region right:$lanes_in
 set_io_pin_constraint -pin_names [port_names {reg_clk rst_n reg_rst_n csr_* scan_*}] -region top:*
 place_pin -pin_name clk -layer [lindex $vertical 0] -location [list $middle $die_height] -pin_size {0.024 0.240}
 place_pins -hor_layers $horizontal -ver_layers $vertical -min_distance 2 -min_distance_in_tracks \

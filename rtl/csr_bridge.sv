@@ -87,13 +87,21 @@ module csr_bridge (
     end
   end
 
+  // The answer goes out only while the master still holds its request. A
+  // master that is reset with reg_rst_n drops the request at once, while the
+  // reset reaches this side two edges later, so an answer to the abandoned
+  // access that arrives in between must not meet the master's next request.
+  logic answer;
+
+  assign answer = request_finish && csr_req;
+
   always_ff @(posedge reg_clk) begin
     if (!reg_early_rst_n) begin
       csr_ack <= 1'b0;
       csr_rdata <= '0;
     end else begin
-      csr_ack <= request_finish;
-      csr_rdata <= request_finish ? response_data : '0;
+      csr_ack <= answer;
+      csr_rdata <= answer ? response_data : '0;
     end
   end
 

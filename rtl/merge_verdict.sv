@@ -57,7 +57,6 @@ module merge_verdict
   // S2 results for one lane
   typedef struct packed {
     logic [2:0]        pick;           // lane 1 ahead, lane 0 ahead, base
-    logic              in_flight;      // some scoreboard entry holds the index
     logic [1:0]        base_folding;   // base from S3 lane 1 or lane 0, folding now
     logic              base_valid;
     logic              base_next;      // base hit, in order, ordered and fits
@@ -226,7 +225,6 @@ module merge_verdict
   // where each operation will find its context at S3, newest first
   typedef struct packed {
     logic [2:0]         pick;          // lane 1 ahead, lane 0 ahead, base
-    logic               in_flight;     // some scoreboard entry holds the index
     logic [SETTLED-1:0] settled;       // base from this age
     logic               reads;         // base from the read data
   } match_t;
@@ -235,6 +233,7 @@ module merge_verdict
   slice_op_t [1:0] s1_op;
   match_t [1:0] s1_pick;
   match_t [1:0] s0_pick;
+  logic [SCOREBOARD_DEPTH-1:0] s1_flush_match;   // lane 1 against each operation ahead
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
@@ -242,7 +241,6 @@ module merge_verdict
       s0_pick[l].pick[2] = s0_match[l][0];
       s0_pick[l].pick[1] = s0_match[l][1] && !s0_match[l][0];
       s0_pick[l].pick[0] = !s0_match[l][0] && !s0_match[l][1];
-      s0_pick[l].in_flight = s0_match[l] != '0;
       any_settled = 1'b0;
       for (int k = 0; k < SETTLED; k++) begin
         s0_pick[l].settled[k] = s0_match[l][k+2] && !any_settled;
@@ -305,8 +303,8 @@ module merge_verdict
     s1_op <= s0_op;
     s1_pick <= s0_pick;
     s1_base_pick <= s0_base_pick;
+    s1_flush_match <= s0_match[1];
   end
-
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -378,6 +376,36 @@ module merge_verdict
 
   for (genvar l = 0; l < 2; l++) begin : g_s2_index
     assign s2_index[l] = {s2_op[l].desc.bank, s2_op[l].desc.row};
+  end
+
+  // operations ahead of a flush that wrote its context
+
+  // Every verdict but pass writes the context, and so does a flush that
+  // closes it. Only such a write ahead of a flush cancels it, so a stream of
+  // other flows' segments in its row never holds an expired context. The
+  // ages two to four advances ahead are settled at S2; the record just ahead
+  // is added at S3.
+  logic [1:0] ahead_wrote;      // S3 records, by lane
+  logic [1:0] s4_wrote;
+  logic [1:0] written_wrote;
+  logic       early_flush_wrote;
+  logic       flush_wrote;
+  logic [1:0] flush_ahead;      // the flush matches S3 lane 1 or lane 0
+
+  for (genvar l = 0; l < 2; l++) begin : g_ahead_wrote
+    assign ahead_wrote[l] = s3_record[l].flush ? s3_record[l].flush_close
+                                               : s3_record[l].verdict != VERDICT_PASS;
+  end
+
+  assign early_flush_wrote = (s1_flush_match[SCOREBOARD_DEPTH-1:2]
+                              & {written_wrote[0], written_wrote[1], s4_wrote[0], s4_wrote[1],
+                                 ahead_wrote[0], ahead_wrote[1]}) != '0;
+
+  always_ff @(posedge s2_clk) begin
+    s4_wrote <= ahead_wrote;
+    written_wrote <= s4_wrote;
+    flush_wrote <= early_flush_wrote;
+    flush_ahead <= s1_flush_match[1:0];
   end
 
   // ---------------------------------------------------------------------
@@ -506,22 +534,16 @@ module merge_verdict
   assign merge_only0 = merge0 && !full[0];
   assign close0 = (keep[0] && hit[0]) || (merge0 && full[0]);
 
-  // A flush is dropped when its context is gone or an operation with its
-  // index is in flight, from S1 to the scoreboard.
+  // A flush is dropped when its context is gone or was written by an
+  // operation ahead of it in the scoreboard. Lane 0 of the same advance is
+  // taken per outcome below, and operations behind the flush find the
+  // context closed.
   logic flush1;
   logic flush_drop;
 
   assign flush1 = s2_op[1].flush;
-
-  always_comb begin
-    logic younger;
-    younger = 1'b0;
-    for (int l = 0; l < 2; l++) begin
-      younger |= s0_live[l] && {s0_op[l].desc.bank, s0_op[l].desc.row} == s2_index[1];
-      younger |= s1_live[l] && s1_index[l] == s2_index[1];
-    end
-    flush_drop = pair.same_index || !valid[1] || pre[1].in_flight || younger;
-  end
+  assign flush_drop = !valid[1] || flush_wrote
+                      || (flush_ahead & {ahead_wrote[0], ahead_wrote[1]}) != '0;
 
   // ---------------------------------------------------------------------
   // S3 sizes that these records can leave, for the next advance's S2
@@ -589,6 +611,7 @@ module merge_verdict
     logic                      odd;
     logic [1:0]                csum_ahead;
     logic [LENGTH_SOURCES-1:0] kept_source;   // size of the context kept or closed
+    logic                      flush_close;
   } outcome_t;
 
   // lane 1's sizes follow this order in size_after
@@ -618,10 +641,14 @@ module merge_verdict
       logic opens;
       logic merges;
       logic keeps;
+      logic flush_kept;
       int   size;
       opens = !keep[1] && !case_next[c];
       merges = !keep[1] && case_next[c];
-      keeps = flush1 ? flush_drop : keep[1] && !case_hit[c];
+      // behind lane 0's open, merge or close of the same context a flush is
+      // dropped, because lane 0 wrote that context
+      flush_kept = c != OWN || flush_drop;
+      keeps = flush1 ? flush_kept : keep[1] && !case_hit[c];
       outcome1[c].verdict = flush1 ? VERDICT_PASS
                                    : decide(keep[1], case_valid[c], case_hit[c], case_next[c],
                                             case_full[c]);
@@ -635,6 +662,7 @@ module merge_verdict
       outcome1[c].odd = base_odd[c];
       outcome1[c].csum_ahead = c == OWN || c == AFTER_CLOSE ? pre[1].pick[2:1] : 2'b00;
       outcome1[c].kept_source = LENGTH_SOURCES'(1) << size;
+      outcome1[c].flush_close = flush1 && !flush_kept;
     end
 
     follows[AFTER_OPEN] = pair.same_index && open0;
@@ -680,7 +708,7 @@ module merge_verdict
       chosen |= outcome1[c] & {$bits(outcome_t){follows[c]}};
     end
     result[1].flush = flush1;
-    result[1].flush_close = flush1 && !flush_drop;
+    result[1].flush_close = chosen.flush_close;
     result[1].verdict = chosen.verdict;
     result[1].rebuild = chosen.rebuild;
     result[1].takes_segment = !keep[1];
@@ -758,7 +786,6 @@ module merge_verdict
       segment = s1_op[l].desc;
 
       early[l].pick = s1_pick[l].pick;
-      early[l].in_flight = s1_pick[l].in_flight;
       early[l].base_folding = s1_pick[l].settled[1:0];
 
       // newest settled state, else the read data

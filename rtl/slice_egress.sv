@@ -243,4 +243,13 @@ module slice_egress
     end
   end
 
+`ifndef SYNTHESIS
+  // egress overflow: an advance that is let through always finds a free row
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (step.rows <= 2'(EGRESS_ROWS));
+    end
+  end
+`endif
+
 endmodule

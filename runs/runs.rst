@@ -75,7 +75,7 @@ not measured before the clock tree and routing, which come later.
      - slice_placement.rst
    * - slice_place_4
      - rsc_slice
-     - this commit
+     - 38ec7f7
      - detailed placement
      - -4.7
      - -0.021
