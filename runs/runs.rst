@@ -109,3 +109,15 @@ not measured before the clock tree and routing, which come later.
      - 41,265
      - 6,868
      - top_placement.rst
+   * - top_place_3
+     - rsc_top
+     - 38ec7f7
+     - detailed placement
+     - -481
+     - -834
+     - not run
+     - not run
+     - not run
+     - 55,592
+     - 10,979
+     - top_placement.rst

@@ -52,3 +52,60 @@ flip-flops are not held at the pins, so one broadcast register drives about
 280 fF of pins plus 600 um of wire. The next run holds the slice's input
 register at its pins, duplicates the broadcast register for each band, and
 reads the paths again at global placement before repairing.
+
+top_place_3: transition limit on the slice pins, lane pins in the middle
+========================================================================
+
+The slice views of ``slice_place_4`` hold the input register at the pins,
+so each ``pd*_data`` pin now loads one flip-flop and a port buffer. The top
+logic of commit ``38ec7f7`` was placed with them. A first repair still left
+the broadcast and the configuration nets into the slices unbuffered, with
+one inverter driving eight slice pins through 600 um of wire
+(``repair_paths.rpt``)::
+
+     8  281.3   58.8   34.7   98.7 ^ _35134_/Y (INVx8_ASAP7_75t_SL)
+              5692.0 1900.7 1999.4 ^ g_slice[3].u_slice/pd1_data[127] (rsc_slice)
+
+The slice views carry no transition limit on their pins, so ``repair_design``
+saw no violation on these nets. The top constraints now set the cells' own
+320 ps limit on the whole design. The lane pins also keep to the middle
+200 um of the west and east edges, so the ingress and the root node stand
+halfway between the two bands they serve, and the port registers (1,106)
+are fixed beside their pins as in the slice.
+
+After repair and detailed placement (``detail_place.rpt``)::
+
+    cells 55592, flip-flops 8729, cell area 10979.4 um2, macro area 231316.7 um2
+    flavours: LVT 41372, RVT 13053, SLVT 1167 (2.1% SLVT)
+    setup WNS -481.1 ps, TNS -834402.6 ps (slow corner, func)
+
+     slack ps   ends  from -> to
+       -481.1   1504  u_egress.g_middle[*].u_node.held[*]$_DFF_P_ -> u_egress.g_middle[*].u_node.g_entry[*].stored[*]$_DFF_P_
+       -479.0     20  u_ingress.arrived[*]$_DFF_P_ -> u_fanout.accepted_total[*]$_DFF_P_
+       -463.7      7  u_ingress.queued[*]$_DFF_P_ -> u_ingress.slice_valid0[*]$_DFF_P_
+       -416.3      5  u_reset_sync.slice_rst_n$_DFF_P_ -> g_slice[*].u_slice/rst_n
+       -406.1     37  u_fanout.cfg_addr[*]$_DFF_P_ -> g_slice[*].u_slice/cfg_addr[*]
+       -337.3    796  cd0_ready -> u_egress.u_root.g_entry[*].stored[*]$_DFF_P_
+
+The broadcast into the slices now ends within 15 ps of its budget. What is
+left is in the top's own logic: the merge nodes' queue control drives 199-bit
+selects on four entries through several levels, the ingress's arrival flags
+feed the accepted count and the credit arithmetic of all eight slices in one
+cycle, and one register drives the configuration and the reset of all eight
+slices. These need RTL changes, not repair. ``check_floorplan`` passed
+(utilization 62.1%, SLVT 2.1%, 8 slices in R0 and MX, 1,768 pins on their
+sides, signals M2 to M7).
+
+============================  ==============  ==============
+figure                        top_place_2     top_place_3
+============================  ==============  ==============
+stage reached                 global place    detailed place
+WNS after repair              -2,148 ps       -417 ps
+WNS at detailed placement     not reached     -481 ps
+cells placed                  41,265 (GP)     55,592
+SLVT share                    0.0%            2.1%
+============================  ==============  ==============
+
+Not measured here: hold, clock insertion, routing. The slice views are
+from a placed slice without a clock tree, and the register files have only
+a typical view, so these figures are estimates.

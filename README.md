@@ -9,6 +9,7 @@ ASAP7 for 1.1 GHz as eight hardened `rsc_slice` blocks (256 flow contexts in
 egress merge tree, the register bridge and the configuration fan-out.
 
 ![placed slice](doc/images/rsc_slice_placed.png)
+![placed top](doc/images/rsc_top_placed.png)
 
 The function, pipeline, floorplan and budgets are in
 [doc/specification.rst](doc/specification.rst), the ports and registers in
@@ -26,15 +27,16 @@ every figure that rests on them is an estimate. Runs are described in
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slice | 0.909 ns; trial target WNS about -45 ps at placement | WNS -170 ps, TNS -1.8 ns | slice_place_3 |
-| core clock, top logic | 0.909 ns; trial target WNS about -45 ps at placement | global placement only: WNS -2,148 ps after `repair_design` (broadcast into the farthest slice); timing repair did not finish | top_place_2 |
+| core clock, slice | 0.909 ns; trial target WNS about -45 ps at placement | WNS -4.7 ps, TNS -21 ps | slice_place_4 |
+| verdict loop margin, slice | at least 91 ps (10% of the period) | 92.7 ps at detailed placement | slice_place_4 |
+| core clock, top logic | 0.909 ns; trial target WNS about -45 ps at placement | WNS -481 ps, TNS -834 ns at detailed placement (merge-node queue control, ingress credit arithmetic, configuration and reset fan-out to the slices) | top_place_3 |
 | throughput, one flow on both lanes | `desc_per_kcycle` at least 2000 | 2000 (slice and top benches) | bench `test=workload` |
 | verdict latency without contention | `verdict_latency_cycles` at most 9 | 9 | top bench `test=workload` |
-| slice size | 27,000 cells planned, 54,000 ceiling | 51,866 cells at synthesis, 70,586 placed (about 13,000 of them scan tie cells until stitching) | slice_place_3 |
-| top logic size | 16,000 cells planned, 32,000 ceiling | 31,136 cells at synthesis, 41,265 at global placement | top_place_2 |
-| SLVT share | at most 35% of cells | slice 2.0%, top 0.0% at global placement | slice_place_3, top_place_2 |
-| slice floorplan | near 1.6:1, 45% starting utilization, M1 to M6 | 130.5 x 209.5 um (1.61), 45% at the floorplan, 54.3% placed, signals M2 to M6 | slice_place_3 |
-| top floorplan | near square, routing to M7, channels at most 12 um | 633.7 x 622.1 um die, routing set to M7, 10 um channels | top_place_2 |
+| slice size | 27,000 cells planned, 54,000 ceiling | 51,672 cells at synthesis, 70,657 placed (about 13,000 of them scan tie cells until stitching) | slice_place_4 |
+| top logic size | 16,000 cells planned, 32,000 ceiling | 31,144 cells at synthesis, 55,592 at detailed placement | top_place_3 |
+| SLVT share | at most 35% of cells | slice 1.3%, top 2.1% at detailed placement | slice_place_4, top_place_3 |
+| slice floorplan | near 1.6:1, 45% starting utilization, M1 to M6 | 130.5 x 209.5 um (1.61), 45% at the floorplan, 54.2% placed, signals M2 to M6 | slice_place_4 |
+| top floorplan | near square, routing to M7, channels at most 12 um | 633.7 x 622.1 um die, routing set to M7, 10 um channels, 62.1% placed | top_place_3 |
 | bench mutants | 26 of 30 and 14 of 20 caught | slice 27 of 30 and 20 of 20; top 25 of 30 (open) and 19 of 20 | CI `signoff run --only mutants` |
 | clock insertion, skew, hold, IR drop, DRC, LVS | requirements' limits | not run: clock trees, routing and GDS come with the first full pass | |
 
@@ -50,13 +52,12 @@ placement) with its own checks; CI.
 
 Open:
 
-- The top reached global placement only: timing repair of the broadcast
-  into the slices did not finish (`runs/top_placement.rst`).
-- Placed timing misses the trial target of about -45 ps. The slice's worst
-  paths are the reset into the timer's index lookup, the S1 key select into
-  the S2 precompute, the broadcast into the input register and the register
-  files' read data into S2 (`runs/slice_placement.rst`). The verdict loop
-  has not yet shown the 91 ps of margin that the change orders need.
+- The top reaches detailed placement at WNS -481 ps, against the trial
+  target of about -45 ps. The misses are in the top's own logic: the merge
+  nodes' queue control, the ingress's credit arithmetic and the single
+  registers that drive configuration and reset into all eight slices
+  (`runs/top_placement.rst`). The slice is within 5 ps, with 92.7 ps of
+  margin on the verdict loop (`runs/slice_placement.rst`).
 - The slice has about twice the planned cells and the top logic about twice
   the planned top cells; the specification gives the measured sizes and why.
 - Top mutants: 25 of 30 caught against 26 (listed in `signoff/pending`).
