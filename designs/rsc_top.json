@@ -52,7 +52,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 15,
+    "seconds": 22,
     "plusargs": [
       "+test=workload",
       "+test=pairs",

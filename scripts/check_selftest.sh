@@ -62,6 +62,10 @@ for pair in pins_south:pins utilization:utilization orientation:orientation chan
   expect_failure settings_${pair%%:*} "FAIL  ${pair#*:}" scripts/check_floorplan $cases/settings_${pair%%:*}.mk $placed_db
 done
 
+# Reset stages of the top's handshake outputs
+expect_failure reset_sync_first_stage "FAIL  pd0_ready" \
+  scripts/check_reset_stages --swap rtl/reset_sync.sv $cases/reset_sync_first_stage.sv designs/rsc_top.json
+
 if [ $failures -ne 0 ]; then
   echo "check_selftest: $failures checks did not fail as they should"
   exit 1

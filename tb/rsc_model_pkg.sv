@@ -352,6 +352,9 @@ package rsc_model_pkg;
       if (flow_of_handle.exists(handle)) begin
         report_error($sformatf("bench reused handle %08h", handle));
       end
+      if (flow < 0 || flow >= MAX_FLOWS) begin
+        report_error($sformatf("bench flow %0d outside the %0d flows that the scoreboard keeps", flow, MAX_FLOWS));
+      end
       flow_of_handle[handle] = flow;
     endfunction
 

@@ -8,14 +8,8 @@ module rsc_slice_tb;
   timeprecision 1ps;
 
   localparam longint PIPELINE_EMPTY_CYCLES = 30;
-  localparam logic [31:0] LIMITS_RESET = {10'd0, SEGMENT_LIMIT_RESET, LENGTH_LIMIT_RESET};
 
-  typedef enum int {
-    READY_HIGH,
-    READY_RANDOM,
-    READY_BURSTY,
-    READY_LOW
-  } ready_mode_t;
+  `include "rsc_bench_common.svh"
 
   typedef struct {
     bit write;
@@ -23,26 +17,6 @@ module rsc_slice_tb;
     logic [31:0] data;
     logic [31:0] expected;
   } cfg_request_t;
-
-  // clock
-  real period_ns = 0.909;
-  real clk_high_ns = 0.454;
-  real clk_low_ns = 0.455;
-  real drive_ns = 0.227;
-  logic clk = 1'b0;
-
-  initial begin : core_clock
-    int period_ps;
-    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.909;
-    period_ps = int'(period_ns * 1000.0);
-    clk_high_ns = (period_ps / 2) / 1000.0;
-    clk_low_ns = (period_ps - period_ps / 2) / 1000.0;
-    drive_ns = (period_ps / 4) / 1000.0;
-    forever begin
-      #(clk_low_ns) clk = 1'b1;
-      #(clk_high_ns) clk = 1'b0;
-    end
-  end
 
   // ports
   logic rst_n = 1'b0;
@@ -92,20 +66,13 @@ module rsc_slice_tb;
     .scan_out  (scan_out)
   );
 
-  // model, scoreboard and traffic
+  // model and the slice's own traffic state
   slice_model model;
-  descriptor_scoreboard board;
-  flow_source flows [$];
-  slot_t pending [$];
-  slot_t presented;
-  bit presenting = 0;
   bit hold_traffic = 0;
   parser_desc_t sent_lane0;
   parser_desc_t sent_lane1;
   bit send_lane0 = 0;
   bit send_lane1 = 0;
-  ready_mode_t ready_mode = READY_HIGH;
-  int burst_left = 0;
   int credits = QUEUE_DEPTH;
 
   cfg_request_t cfg_queue [$];
@@ -113,26 +80,10 @@ module rsc_slice_tb;
   cfg_request_t cfg_answer;
   bit cfg_answer_due = 0;
 
-  longint cycle = 0;
-  longint watchdog_cycles = 40000;
-  longint last_accept_cycle = 0;
-  longint accept_cycle [logic [31:0]];
-  int measure_cycles_left = 0;
-  int measured_transfers = 0;
   int starved_cycles = 0;
-  int same_flow_pairs [int];
 
   logic [2:0] reset_seen = '0;
   bit judged = 0;
-
-  function automatic void finish_run();
-    if (error_count == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL: %0d errors", error_count);
-    end
-    $finish;
-  endfunction
 
   function automatic void collect();
     coalesced_desc_t d;
@@ -296,30 +247,7 @@ module rsc_slice_tb;
       cfg_wdata = $urandom;
     end
 
-    case (ready_mode)
-      READY_HIGH: begin
-        cd0_ready = 1'b1;
-        cd1_ready = 1'b1;
-      end
-      READY_LOW: begin
-        cd0_ready = 1'b0;
-        cd1_ready = 1'b0;
-      end
-      READY_BURSTY: begin
-        if (burst_left > 0) begin
-          burst_left--;
-          cd0_ready = 1'b0;
-        end else begin
-          if ($urandom_range(0, 199) == 0) burst_left = $urandom_range(10, 60);
-          cd0_ready = $urandom_range(0, 7) != 0;
-        end
-        cd1_ready = cd0_ready && $urandom_range(0, 3) != 0;
-      end
-      default: begin
-        cd0_ready = $urandom_range(0, 3) != 0;
-        cd1_ready = cd0_ready && $urandom_range(0, 2) != 0;
-      end
-    endcase
+    writer_ready(cd0_ready, cd1_ready);
   end
 
   // configuration bus; the model follows each write as it is queued
@@ -357,43 +285,10 @@ module rsc_slice_tb;
     return flow;
   endfunction
 
-  function automatic void queue_slot(input slot_t s);
-    if (s.valid0) board.add_segment(s.d0.handle, flow_id_of(s.d0));
-    if (s.valid1) board.add_segment(s.d1.handle, flow_id_of(s.d1));
-    pending.push_back(s);
-  endfunction
-
-  function automatic int odd_length();
-    return 2 * $urandom_range(0, 729) + 1;
-  endfunction
-
-  task automatic play();
-    while (pending.size() > 0 || presenting) @(posedge clk);
-  endtask
-
-  // Waits until every expected descriptor has left and the pipeline is empty.
-  task automatic settle(input string when, input int timeout);
-    int waited;
-    waited = 0;
-    while ((pending.size() > 0 || presenting || board.outstanding() > 0
-            || cycle - last_accept_cycle < PIPELINE_EMPTY_CYCLES) && waited < timeout) begin
-      @(posedge clk);
-      waited++;
-    end
-    if (waited >= timeout) begin
-      report_error($sformatf("%s: not settled after %0d cycles (%0d slots waiting)", when, timeout, pending.size()));
-      board.report_outstanding(when);
-    end
-    repeat (16) @(posedge clk);
-  endtask
-
-  // A segment that cannot merge closes the context of its flow and passes alone.
+  // Every flow closes, and every credit is back.
   task automatic drain(input string when);
     if (ready_mode == READY_LOW) ready_mode = READY_RANDOM;
-    for (int i = 0; i < flows.size(); i += 2) begin
-      if (i + 1 < flows.size()) queue_slot(pair_of(flows[i], KIND_IN_ORDER, 0, flows[i + 1], KIND_NOT_MERGEABLE, 0));
-      else queue_slot(lane0_only(flows[i].segment(0, FLAGS_FIN)));
-    end
+    queue_closing_segments();
     settle(when, 4000 + 3 * flows.size());
     board.check_drained(when);
     if (credits != QUEUE_DEPTH) report_error($sformatf("%s: %0d credits back of %0d", when, credits, QUEUE_DEPTH));
@@ -407,12 +302,6 @@ module rsc_slice_tb;
     repeat (cycles) @(posedge clk);
     #(drive_ns * 0.5);
     rst_n = 1'b1;
-  endtask
-
-  task automatic require_pair(input verdict_t lane0, input verdict_t lane1, input string what);
-    if (!same_flow_pairs.exists(8 * int'(lane0) + int'(lane1))) begin
-      report_error($sformatf("the stimulus never reached: %s", what));
-    end
   endtask
 
   // one flow on both lanes, every cycle the credits allow
@@ -465,26 +354,7 @@ module rsc_slice_tb;
     fillers.push_back(add_flow(1, 91));
     fillers.push_back(add_flow(0, 90));
     fillers.push_back(add_flow(0, 5));
-    for (int distance = 0; distance <= 6; distance++) begin
-      for (int i = 0; i < 24; i++) begin
-        if (distance == 0) begin
-          queue_slot(pair_of(x, KIND_IN_ORDER, odd_length(), x, KIND_IN_ORDER, odd_length()));
-        end else begin
-          filler = fillers[$urandom_range(0, fillers.size() - 1)];
-          if ($urandom_range(0, 1) == 0) queue_slot(lane0_only(x.mergeable(odd_length())));
-          else queue_slot(pair_of(filler, KIND_IN_ORDER, odd_length(), x, KIND_IN_ORDER, odd_length()));
-          for (int gap = 1; gap < distance; gap++) begin
-            filler = fillers[$urandom_range(0, fillers.size() - 1)];
-            case ($urandom_range(0, 3))
-              0: queue_slot(idle_slot());
-              1: queue_slot(lane0_only(filler.mergeable(odd_length())));
-              2: queue_slot(lane1_only(filler.mergeable(odd_length())));
-              default: queue_slot(pair_of(filler, KIND_IN_ORDER, odd_length(), fillers[0], KIND_IN_ORDER, odd_length()));
-            endcase
-          end
-        end
-      end
-    end
+    queue_distances(x, fillers, 24);
     play();
 
     // random distances under random cd ready
@@ -513,14 +383,7 @@ module rsc_slice_tb;
     cfg_write(CFG_LIMITS, {10'd0, 6'd63, 16'd6000});
     cfg_wait();
     f = add_flow(0, 77);
-    queue_slot(lane0_only(f.mergeable(2001)));
-    queue_slot(pair_of(f, KIND_IN_ORDER, 2001, f, KIND_IN_ORDER, 2001));
-    queue_slot(pair_of(f, KIND_IN_ORDER, 1001, f, KIND_IN_ORDER, 4999));
-    queue_slot(lane0_only(f.mergeable(2000)));
-    queue_slot(pair_of(f, KIND_IN_ORDER, 1000, f, KIND_IN_ORDER, 2999));
-    for (int i = 0; i < 400; i++) begin
-      queue_slot(pair_of(f, KIND_IN_ORDER, $urandom_range(401, 1999), f, KIND_IN_ORDER, $urandom_range(401, 1999)));
-    end
+    queue_length_crossing(f, 400);
     settle("length limit", 3000);
     require_pair(VERDICT_MERGE_AND_CLOSE, VERDICT_OPEN, "limit reached on lane 0");
     require_pair(VERDICT_MERGE, VERDICT_MERGE_AND_CLOSE, "limit reached on lane 1");
@@ -531,14 +394,7 @@ module rsc_slice_tb;
     cfg_write(CFG_LIMITS, {10'd0, 6'd3, 16'd65000});
     cfg_wait();
     f = add_flow(1, 78);
-    queue_slot(lane0_only(f.mergeable(11)));
-    queue_slot(pair_of(f, KIND_IN_ORDER, 13, f, KIND_IN_ORDER, 15));
-    queue_slot(lane0_only(f.mergeable(11)));
-    queue_slot(lane0_only(f.mergeable(13)));
-    queue_slot(pair_of(f, KIND_IN_ORDER, 15, f, KIND_IN_ORDER, 17));
-    for (int i = 0; i < 300; i++) begin
-      queue_slot(pair_of(f, KIND_IN_ORDER, odd_length(), f, KIND_IN_ORDER, odd_length()));
-    end
+    queue_segment_crossing(f, 300);
     settle("segment limit", 3000);
     require_pair(VERDICT_MERGE, VERDICT_MERGE_AND_CLOSE, "segment limit reached on lane 1");
     require_pair(VERDICT_MERGE_AND_CLOSE, VERDICT_OPEN, "segment limit reached on lane 0");
@@ -547,11 +403,7 @@ module rsc_slice_tb;
     cfg_write(CFG_LIMITS, {10'd0, 6'd63, 16'd65535});
     cfg_wait();
     f = add_flow(0, 79);
-    queue_slot(lane0_only(f.mergeable(40001)));
-    queue_slot(lane0_only(f.mergeable(30001)));
-    queue_slot(lane0_only(f.mergeable(9999)));
-    queue_slot(pair_of(f, KIND_IN_ORDER, 20001, f, KIND_IN_ORDER, 20001));
-    queue_slot(pair_of(f, KIND_IN_ORDER, 25001, f, KIND_IN_ORDER, 333));
+    queue_wide_sums(f);
     settle("wide sums", 1000);
     cfg_write(CFG_LIMITS, {10'd0, 6'd1, 16'd1000});
     cfg_wait();
@@ -591,23 +443,6 @@ module rsc_slice_tb;
     drain("limits");
   endtask
 
-  function automatic void queue_edge_merges(input flow_source f, input edge_case_t c);
-    flow_source bystander;
-    parser_desc_t p;
-    if (c.sum_kind < 2 && $urandom_range(0, 2) == 0) begin
-      bystander = new(flows.size(), f.hash);
-      flows.push_back(bystander);
-      p = bystander.of_kind($urandom_range(0, 1) == 0 ? KIND_PSH : KIND_NOT_MERGEABLE, $urandom_range(1, 1500));
-      queue_slot(pair(p, f.mergeable(c.length0)));
-      queue_slot(lane0_only(f.mergeable(c.length1)));
-    end else if ($urandom_range(0, 3) == 0) begin
-      queue_slot(lane0_only(f.mergeable(c.length0)));
-      queue_slot(lane1_only(f.mergeable(c.length1)));
-    end else begin
-      queue_slot(pair_of(f, KIND_IN_ORDER, c.length0, f, KIND_IN_ORDER, c.length1));
-    end
-  endfunction
-
   // merged lengths at, below and above length limits of very different bit patterns
   task automatic test_limit_edges();
     logic [15:0] limits [$];
@@ -625,12 +460,6 @@ module rsc_slice_tb;
       cfg_wait();
       ready_mode = k % 2 == 0 ? READY_HIGH : READY_RANDOM;
 
-      // A fresh flow per case replaces whatever the row held, so every case
-      // starts from a context of exactly context_length bytes. The merges of
-      // a case follow its open behind the opens of up to seven later cases,
-      // so they take the context from every forward path and from the read
-      // data. A case whose sum has no lane 1 term may instead open in lane 0
-      // and merge in lane 1 of one advance.
       for (int group = 0; group < 15; group++) begin
         shift = $urandom_range(0, 7);
         for (int i = 0; i < 8; i++) begin
@@ -638,17 +467,7 @@ module rsc_slice_tb;
           group_flows[i] = add_flow(index % 2, (index / 2) % ROWS);
           index++;
         end
-        for (int t = 0; t < 8 + shift; t++) begin
-          if (t < 8 && cases[t].sum_kind < 2 && $urandom_range(0, 1) == 0) begin
-            queue_slot(pair_of(group_flows[t], KIND_IN_ORDER, cases[t].context_length,
-                               group_flows[t], KIND_IN_ORDER, cases[t].length0));
-            queue_slot(lane0_only(group_flows[t].mergeable(cases[t].length1)));
-            cases[t].sum_kind = -1;
-          end else if (t < 8) begin
-            queue_slot(lane0_only(group_flows[t].mergeable(cases[t].context_length)));
-          end
-          if (t >= shift && cases[t - shift].sum_kind >= 0) queue_edge_merges(group_flows[t - shift], cases[t - shift]);
-        end
+        queue_edge_group(group_flows, cases, shift);
       end
       settle($sformatf("length limit %04h", limits[k]), 3000);
       check_registers();
@@ -658,31 +477,19 @@ module rsc_slice_tb;
 
   // close_then_pass pairs, all-PSH traffic and backpressure
   task automatic test_psh();
-    flow_source low [4];
-    flow_source high [4];
+    flow_source low [$];
+    flow_source high [$];
     int starved;
     watchdog_cycles = 12000;
     slice_reset(8);
     ready_mode = READY_RANDOM;
-    foreach (low[i]) begin
-      low[i] = add_flow(0, 10 + i);
-      high[i] = add_flow(1, 40 + i);
+    for (int i = 0; i < 4; i++) begin
+      low.push_back(add_flow(0, 10 + i));
+      high.push_back(add_flow(1, 40 + i));
     end
 
     // two close_then_pass verdicts in one advance, four descriptors
-    for (int round = 0; round < 50; round++) begin
-      foreach (low[i]) queue_slot(pair_of(low[i], KIND_IN_ORDER, odd_length(), high[i], KIND_IN_ORDER, odd_length()));
-      if (round % 2 == 0) begin
-        foreach (low[i]) queue_slot(pair_of(low[i], KIND_IN_ORDER, odd_length(), high[i], KIND_IN_ORDER, odd_length()));
-      end
-      foreach (low[i]) begin
-        case (round % 4)
-          1: queue_slot(pair_of(low[i], KIND_PSH, odd_length(), high[i], KIND_IN_ORDER, 0));
-          2: queue_slot(pair_of(low[i], KIND_NOT_MERGEABLE, odd_length(), high[i], KIND_PSH, odd_length()));
-          default: queue_slot(pair_of(low[i], KIND_PSH, odd_length(), high[i], KIND_PSH, odd_length()));
-        endcase
-      end
-    end
+    for (int round = 0; round < 50; round++) queue_close_pass_round(low, high, round);
     play();
 
     // every segment with PSH, two a cycle
@@ -957,6 +764,217 @@ module rsc_slice_tb;
     check_registers();
   endtask
 
+  // Idle contexts in both banks fall due while flow A (bank 0) and flow B
+  // (bank 1) send a merge pair and a PSH pair over and over. Both flows stay
+  // in flight, so neither needs a read, and each PSH pair closes two contexts
+  // and passes two segments, four descriptors in one advance. The writer
+  // holds cd ready low in bursts so that the egress is full while flushes
+  // wait, and every descriptor must still arrive.
+  task automatic test_flush_beside_pairs();
+    flow_source a;
+    flow_source b;
+    flow_source idle [16];
+    logic [31:0] idle_head [16];
+    longint released;
+    longint epoch;
+    longint stream_start;
+    longint stream_end;
+    int flushed;
+    int flushed_in_stream;
+    int starved;
+    parser_desc_t p;
+    parser_desc_t p1;
+    watchdog_cycles = cycle + 9000;
+    slice_reset(8);
+    released = cycle;
+    epoch = 1024;
+    cfg_write(CFG_EXPIRY, 32'(epoch));
+    cfg_write(CFG_FLUSH_WAIT, 32'($urandom_range(0, 6)));
+    cfg_wait();
+
+    // contexts C in bank 0 and D in bank 1, written in the first epoch
+    a = add_flow(0, 60);
+    b = add_flow(1, 60);
+    for (int i = 0; i < 16; i += 2) begin
+      idle[i] = add_flow(0, 8 * i + 3);
+      idle[i + 1] = add_flow(1, 8 * i + 3);
+      p = idle[i].mergeable(odd_length());
+      p1 = idle[i + 1].mergeable(odd_length());
+      idle_head[i] = p.handle;
+      idle_head[i + 1] = p1.handle;
+      queue_slot(pair(p, p1));
+    end
+    play();
+
+    // The contexts are due about two epochs after reset; the pairs start
+    // a little earlier and run until every flush has left.
+    while (cycle < released + 2 * epoch - 150) @(posedge clk);
+    stream_start = cycle;
+    starved_cycles = 0;
+    flushed = 0;
+    while (flushed < 16 && cycle < released + 2 * epoch + 3000) begin
+      for (int i = 0; i < 6; i++) begin
+        queue_slot(pair_of(a, KIND_IN_ORDER, odd_length(), b, KIND_IN_ORDER, odd_length()));
+        queue_slot(pair_of(a, KIND_PSH, odd_length(), b, KIND_PSH, odd_length()));
+      end
+      ready_mode = READY_LOW;
+      repeat ($urandom_range(8, 30)) @(posedge clk);
+      ready_mode = $urandom_range(0, 1) == 0 ? READY_RANDOM : READY_BURSTY;
+      play();
+      flushed = 0;
+      foreach (idle_head[i]) flushed += int'(board.observed_cycle.exists(idle_head[i]));
+    end
+    stream_end = cycle;
+    starved = starved_cycles;
+    ready_mode = READY_RANDOM;
+    model.expire_idle(stream_start);
+    collect();
+    settle("flushes beside PSH pairs", 600);
+    board.check_drained("flushes beside PSH pairs");
+
+    // the stimulus reached the case: flushes left while the pairs ran into a full egress
+    flushed_in_stream = 0;
+    foreach (idle_head[i]) begin
+      if (board.observed_cycle.exists(idle_head[i]) && board.observed_cycle[idle_head[i]] > stream_start
+          && board.observed_cycle[idle_head[i]] <= stream_end) begin
+        flushed_in_stream++;
+      end
+    end
+    $display("flushes beside PSH pairs: %0d of 16 flushed while the pairs ran (cycles %0d to %0d), %0d cycles without credit",
+             flushed_in_stream, stream_start, stream_end, starved);
+    if (flushed_in_stream < 12 || starved < 50) begin
+      report_error($sformatf("the stimulus never reached: flushes beside PSH pairs into a full egress (%0d flushes, %0d cycles without credit)",
+                             flushed_in_stream, starved));
+    end
+    check_registers();
+  endtask
+
+  // Flow A has a merged context open and goes idle while flow B, which
+  // hashes to the same bank and row and has no context of its own, sends PSH
+  // segments there. B's segments pass and leave A's context as it is, so A
+  // must still be closed by expiry within the bound of a lone context: two
+  // epochs, one pass of the pointer, the flush wait and the pipeline. First
+  // with one B segment for each context, sent at a sweep of moments around
+  // its expiry, then with B at every cycle for longer than the bound.
+  task automatic test_expiry_beside_pass();
+    flow_source idle [64];
+    flow_source bystander [64];
+    logic [31:0] idle_head [64];
+    flow_source held;
+    flow_source stream;
+    logic [31:0] held_head;
+    longint released;
+    longint epoch;
+    longint wait_cycles;
+    longint bound;
+    longint idle_since;
+    longint due;
+    longint seen;
+    longint worst;
+    int late;
+    int passes;
+    parser_desc_t p;
+    watchdog_cycles = cycle + 14000;
+    slice_reset(8);
+    released = cycle;
+    epoch = 1024;
+    wait_cycles = 4;
+    cfg_write(CFG_EXPIRY, 32'(epoch));
+    cfg_write(CFG_FLUSH_WAIT, 32'(wait_cycles));
+    cfg_wait();
+
+    // Sixty-four contexts in the even rows of bank 1 are written just after
+    // the first epoch starts, so that they are due at the start of the third
+    // and the bound leaves little more than one pass. The wheel stops for each
+    // of them, three cycles apiece as in the sweep of test_expiry.
+    bound = 2 * epoch + SLICE_CONTEXTS + wait_cycles + 24 + 3 * 64;
+    foreach (idle[k]) begin
+      idle[k] = add_flow(1, 2 * k);
+      bystander[k] = new(flows.size(), idle[k].hash);
+      flows.push_back(bystander[k]);
+    end
+    while (cycle < released + epoch + 8) @(posedge clk);
+    foreach (idle[k]) begin
+      p = idle[k].mergeable(odd_length());
+      idle_head[k] = p.handle;
+      queue_slot(pair(p, idle[k].mergeable(odd_length())));
+    end
+    play();
+    repeat (2) @(posedge clk);
+    idle_since = last_accept_cycle;
+
+    // One B segment a context, seven cycles apart. The pointer meets the
+    // contexts about three cycles apart (one index and the stop for the
+    // flush), so each B meets it four cycles later relative to its own
+    // context than the one before, round the whole pass.
+    due = released + 3 * epoch;
+    foreach (bystander[k]) begin
+      while (cycle < due + 7 * k) @(posedge clk);
+      queue_slot(lane0_only(bystander[k].segment(odd_length(), FLAGS_PSH)));
+    end
+    while (cycle < idle_since + bound) @(posedge clk);
+    model.expire_idle(idle_since + 1);
+    collect();
+    late = 0;
+    foreach (idle_head[k]) begin
+      if (!board.observed_cycle.exists(idle_head[k])) begin
+        late++;
+        report_error($sformatf("context of head %08h beside one passing B segment: no expiry descriptor within %0d cycles",
+                               idle_head[k], bound));
+      end
+    end
+    settle("expiry beside one passing segment", 1200);
+
+    // delays of all contexts, for the record
+    worst = 0;
+    passes = 0;
+    foreach (idle_head[k]) begin
+      if (board.observed_cycle.exists(idle_head[k])) begin
+        seen = board.observed_cycle[idle_head[k]] - idle_since;
+        if (seen > worst) worst = seen;
+        if (k > 0 && board.observed_cycle.exists(idle_head[k - 1])
+            && board.observed_cycle[idle_head[k]] > board.observed_cycle[idle_head[k - 1]] + 128) begin
+          passes++;
+        end
+      end
+    end
+    $display("expiry beside one passing segment: %0d of 64 contexts over the bound of %0d cycles, %0d a pass or more after the context before, latest after %0d",
+             late, bound, passes, worst);
+    board.check_drained("expiry beside one passing segment");
+
+    // A steady stream of B's PSH segments into A's row, on lane 0 so that
+    // lane 1 is free for the flush
+    bound = 2 * epoch + SLICE_CONTEXTS + wait_cycles + 24;
+    held = add_flow(0, 70);
+    stream = new(flows.size(), held.hash);
+    flows.push_back(stream);
+    p = held.mergeable(odd_length());
+    held_head = p.handle;
+    queue_slot(pair(p, held.mergeable(odd_length())));
+    play();
+    repeat (2) @(posedge clk);
+    idle_since = last_accept_cycle;
+    for (int i = 0; i < bound + 300; i++) queue_slot(lane0_only(stream.segment(odd_length(), FLAGS_PSH)));
+    while (cycle < idle_since + bound) @(posedge clk);
+    if (!board.observed_cycle.exists(held_head)) begin
+      report_error($sformatf("context of head %08h beside a stream of passing B segments: no expiry descriptor within %0d cycles",
+                             held_head, bound));
+    end
+    play();
+
+    // Once the stream ends the context must still expire.
+    while (!board.observed_cycle.exists(held_head) && cycle < last_accept_cycle + 2 * SLICE_CONTEXTS + 100) @(posedge clk);
+    if (board.observed_cycle.exists(held_head)) begin
+      $display("expiry beside a stream of passing segments: closed %0d cycles after its last segment, the stream ran until %0d",
+               board.observed_cycle[held_head] - idle_since, last_accept_cycle - idle_since);
+    end
+    model.expire_idle(idle_since + 1);
+    collect();
+    settle("expiry beside a stream of passing segments", 600);
+    board.check_drained("expiry beside a stream of passing segments");
+    check_registers();
+  endtask
+
   // Expiry turned off just after every context became due, while the wheel
   // is still on its way through them
   task automatic test_expiry_off();
@@ -1128,14 +1146,7 @@ module rsc_slice_tb;
       ready_mode = ready_mode_t'($urandom_range(READY_HIGH, READY_BURSTY));
       for (int i = 0; i < 1000; i++) begin
         f = $urandom_range(0, 1) == 0 ? hot[$urandom_range(0, hot.size() - 1)] : flows[$urandom_range(0, flows.size() - 1)];
-        case ($urandom_range(0, 9))
-          0, 1: queue_slot(idle_slot());
-          2: queue_slot(lane0_only(f.of_kind(random_kind(), random_length())));
-          3: queue_slot(lane1_only(f.of_kind(random_kind(), random_length())));
-          4, 5, 6: queue_slot(pair_of(f, random_kind(), random_length(), f, random_kind(), random_length()));
-          default: queue_slot(pair_of(f, random_kind(), random_length(),
-                                      flows[$urandom_range(0, flows.size() - 1)], random_kind(), random_length()));
-        endcase
+        queue_mix_slot(f);
       end
       settle($sformatf("mix phase %0d", phase), 8000);
 
@@ -1167,6 +1178,8 @@ module rsc_slice_tb;
       "expiry_edges": begin
         test_flush_wait();
         test_expiry_off();
+        test_flush_beside_pairs();
+        test_expiry_beside_pass();
       end
       "mix": test_mix();
       default: report_error($sformatf("unknown test %s", test));

@@ -12,40 +12,26 @@ module rsc_top_tb;
   localparam int CSR_TIMEOUT = 300;
   localparam int TOP_EGRESS_STAGES = 3;
   localparam longint PIPELINE_EMPTY_CYCLES = 40;
-  localparam logic [31:0] LIMITS_RESET = {10'd0, SEGMENT_LIMIT_RESET, LENGTH_LIMIT_RESET};
 
-  typedef enum int {
-    READY_HIGH,
-    READY_RANDOM,
-    READY_BURSTY,
-    READY_LOW
-  } ready_mode_t;
+  `include "rsc_bench_common.svh"
 
-  // clocks
-  real period_ns = 0.909;
-  real clk_high_ns = 0.454;
-  real clk_low_ns = 0.455;
-  real drive_ns = 0.227;
-  logic clk = 1'b0;
   logic reg_clk = 1'b0;
 
-  initial begin : core_clock
-    int period_ps;
-    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.909;
-    period_ps = int'(period_ns * 1000.0);
-    clk_high_ns = (period_ps / 2) / 1000.0;
-    clk_low_ns = (period_ps - period_ps / 2) / 1000.0;
-    drive_ns = (period_ps / 4) / 1000.0;
-    forever begin
-      #(clk_low_ns) clk = 1'b1;
-      #(clk_high_ns) clk = 1'b0;
-    end
-  end
+  // reg_clk starts off the core edges, as the two clocks are unrelated. A
+  // stretch set between accesses lengthens one low phase, which moves reg_clk
+  // against clk.
+  realtime reg_stretch_ns = 0.0;
 
-  // reg_clk starts off the core edges, as the two clocks are unrelated
   initial begin : register_clock
     #1.3;
-    forever #(REG_PERIOD_NS / 2) reg_clk = !reg_clk;
+    forever begin
+      #(REG_PERIOD_NS / 2) reg_clk = 1'b1;
+      #(REG_PERIOD_NS / 2) reg_clk = 1'b0;
+      if (reg_stretch_ns > 0.0) begin
+        #(reg_stretch_ns);
+        reg_stretch_ns = 0.0;
+      end
+    end
   end
 
   // ports
@@ -101,27 +87,12 @@ module rsc_top_tb;
     .scan_out  (scan_out)
   );
 
-  // model, scoreboard and traffic
+  // models and the top's own traffic state
   slice_model models [SLICES];
-  descriptor_scoreboard board;
-  flow_source flows [$];
-  slot_t pending [$];
-  slot_t presented;
-  bit presenting = 0;
-  ready_mode_t ready_mode = READY_HIGH;
   bit scramble_while_stalled = 0;
-  int burst_left = 0;
-
-  longint cycle = 0;
-  longint watchdog_cycles = 40000;
-  longint last_accept_cycle = 0;
-  longint accept_cycle [logic [31:0]];
   logic [31:0] accepted_count = '0;
   logic [31:0] delivered_count = '0;
-  int measure_cycles_left = 0;
-  int measured_transfers = 0;
   int stalled_cycles = 0;
-  int same_flow_pairs [int];
 
   // core side state of the checks
   logic [4:0] core_reset_seen = '0;
@@ -135,19 +106,10 @@ module rsc_top_tb;
   logic [CD_WIDTH-1:0] previous_cd1_data = '0;
 
   // register side state
-  logic [2:0] reg_reset_seen = '0;
+  logic [3:0] reg_reset_seen = '0;
   bit reg_judged = 0;
   bit csr_abandon = 0;
   realtime last_csr_ack_time = 0.0;
-
-  function automatic void finish_run();
-    if (error_count == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL: %0d errors", error_count);
-    end
-    $finish;
-  endfunction
 
   function automatic wide_desc_t widen(input coalesced_desc_t d, input int slice);
     return {{(CD_WIDTH-SCD_WIDTH-3){1'b0}}, 3'(slice), d};
@@ -313,42 +275,21 @@ module rsc_top_tb;
       if (pd1_valid) pd1_data = {16{$urandom}};
     end
 
-    case (ready_mode)
-      READY_HIGH: begin
-        cd0_ready = 1'b1;
-        cd1_ready = 1'b1;
-      end
-      READY_LOW: begin
-        cd0_ready = 1'b0;
-        cd1_ready = 1'b0;
-      end
-      READY_BURSTY: begin
-        if (burst_left > 0) begin
-          burst_left--;
-          cd0_ready = 1'b0;
-        end else begin
-          if ($urandom_range(0, 199) == 0) burst_left = $urandom_range(10, 60);
-          cd0_ready = $urandom_range(0, 7) != 0;
-        end
-        cd1_ready = cd0_ready && $urandom_range(0, 3) != 0;
-      end
-      default: begin
-        cd0_ready = $urandom_range(0, 3) != 0;
-        cd1_ready = cd0_ready && $urandom_range(0, 2) != 0;
-      end
-    endcase
+    writer_ready(cd0_ready, cd1_ready);
   end
 
   // register edge: acknowledge rules
   always @(posedge reg_clk) begin : register_edge
-    reg_reset_seen = {reg_reset_seen[1:0], !reg_rst_n};
-    if (reg_reset_seen[2]) reg_judged = 1;
-    if (reg_judged && reg_reset_seen[2] && csr_ack !== 1'b0) begin
+    // As on the core side, csr_ack is cleared at the third edge that sees
+    // the reset and judged from the fourth on.
+    reg_reset_seen = {reg_reset_seen[2:0], !reg_rst_n};
+    if (reg_reset_seen[3]) reg_judged = 1;
+    if (reg_judged && reg_reset_seen[3] && csr_ack !== 1'b0) begin
       report_error("csr_ack during register reset");
     end
     // The master drops its request when reg_rst_n falls, so an answer that
     // was already on its way may still appear before the reset acts.
-    if (reg_judged && reg_reset_seen == 3'b000 && csr_ack === 1'b1 && !csr_req) begin
+    if (reg_judged && reg_reset_seen == 4'b0000 && csr_ack === 1'b1 && !csr_req) begin
       report_error("csr_ack without a request");
     end
   end
@@ -438,50 +379,23 @@ module rsc_top_tb;
     return flow;
   endfunction
 
-  function automatic void queue_slot(input slot_t s);
-    if (s.valid0) board.add_segment(s.d0.handle, flow_id_of(s.d0));
-    if (s.valid1) board.add_segment(s.d1.handle, flow_id_of(s.d1));
-    pending.push_back(s);
-  endfunction
-
-  task automatic play();
-    while (pending.size() > 0 || presenting) @(posedge clk);
-  endtask
-
-  // Waits until every expected descriptor has left and the pipeline is empty.
-  task automatic settle(input string when, input int timeout);
-    int waited;
-    waited = 0;
-    while ((pending.size() > 0 || presenting || board.outstanding() > 0
-            || cycle - last_accept_cycle < PIPELINE_EMPTY_CYCLES) && waited < timeout) begin
-      @(posedge clk);
-      waited++;
-    end
-    if (waited >= timeout) begin
-      report_error($sformatf("%s: not settled after %0d cycles (%0d slots waiting)", when, timeout, pending.size()));
-      board.report_outstanding(when);
-    end
-    repeat (16) @(posedge clk);
-  endtask
-
-  // A segment that cannot merge closes the context of its flow and passes alone.
+  // Every flow closes; the writer's ready mode is kept.
   task automatic drain(input string when);
     ready_mode_t mode;
     mode = ready_mode;
     if (ready_mode == READY_LOW) ready_mode = READY_RANDOM;
-    for (int i = 0; i < flows.size(); i += 2) begin
-      if (i + 1 < flows.size()) queue_slot(pair_of(flows[i], KIND_IN_ORDER, 0, flows[i + 1], KIND_NOT_MERGEABLE, 0));
-      else queue_slot(lane0_only(flows[i].segment(0, FLAGS_FIN)));
-    end
+    queue_closing_segments();
     settle(when, 4000 + 3 * flows.size());
     board.check_drained(when);
     ready_mode = mode;
   endtask
 
+  // Flow numbers start again after a reset, as no context is left open.
   task automatic engine_reset();
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     csr_req = 1'b0;
+    flows.delete();
     repeat (24) @(posedge clk);
     #(drive_ns * 1.5);
     rst_n = 1'b1;
@@ -556,9 +470,69 @@ module rsc_top_tb;
     check_counters();
   endtask
 
-  function automatic int odd_length();
-    return 2 * $urandom_range(0, 729) + 1;
-  endfunction
+  // Two flows in two banks at line rate on each slice in turn, beside closed
+  // contexts whose index differs from theirs in one bit and whose stamps are
+  // two or three epochs old. Nothing is due, so no flush may take a slot from
+  // the stream: a stamp is judged only with its own index's valid bit, also
+  // when another index is written back in the same cycle.
+  task automatic test_stale_stamps();
+    flow_source a [SLICES];
+    flow_source b [SLICES];
+    flow_source partner [2];
+    longint released;
+    int window;
+    watchdog_cycles = cycle + 9000;
+    engine_reset();
+    released = cycle;
+    for (int s = 0; s < SLICES; s++) write_slice(s, CFG_EXPIRY, 32'd1024);
+    for (int s = 0; s < SLICES; s++) write_slice(s, CFG_FLUSH_WAIT, 32'd4);
+
+    // The partners of rows 0 of both banks are written in the first epoch
+    // for slices 0 to 3 and in the second for slices 4 to 7, so that each
+    // half is two or three epochs old while its streams run.
+    for (int s = 0; s < SLICES; s++) begin
+      a[s] = add_flow(s, 0, 0);
+      b[s] = add_flow(s, 1, 0);
+    end
+    for (int half = 0; half < 2; half++) begin
+      while (cycle < released + 600 + 600 * half) @(posedge clk);
+      for (int s = 4 * half; s < 4 * half + 4; s++) begin
+        for (int bit_number = 0; bit_number < ROW_BITS; bit_number++) begin
+          partner[0] = add_flow(s, 0, 1 << bit_number);
+          partner[1] = add_flow(s, 1, 1 << bit_number);
+          queue_slot(pair(partner[0].mergeable(odd_length()), partner[1].mergeable(odd_length())));
+          queue_slot(pair(partner[0].segment(0, FLAGS_FIN), partner[1].segment(0, FLAGS_FIN)));
+        end
+      end
+      play();
+    end
+
+    // each stream runs more than one pass of the pointer
+    while (cycle < released + 2100) @(posedge clk);
+    window = 280;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int i = 0; i < window + 40; i++) begin
+        queue_slot(pair_of(a[s], KIND_IN_ORDER, $urandom_range(64, 1460), b[s], KIND_IN_ORDER, $urandom_range(64, 1460)));
+      end
+      repeat (20) @(posedge clk);
+      measured_transfers = 0;
+      measure_cycles_left = window;
+      while (measure_cycles_left > 0) @(posedge clk);
+      if (measured_transfers != 2 * window) begin
+        report_error($sformatf("slice %0d took %0d descriptors of two flows in %0d cycles beside stale stamps", s,
+                               measured_transfers, window));
+      end
+
+      // the stream's contexts close before they could expire
+      queue_slot(pair(a[s].segment(0, FLAGS_FIN), b[s].segment(0, FLAGS_FIN)));
+      play();
+      if (cycle > released + (s < 4 ? 4 : 5) * 1024) begin
+        report_error($sformatf("the stream of slice %0d ran past the third epoch after its partners were written", s));
+      end
+    end
+    drain("streams beside stale stamps");
+    check_counters();
+  endtask
 
   // two flows in two banks, and one context at every distance, on each slice
   task automatic test_pairs();
@@ -595,26 +569,7 @@ module rsc_top_tb;
       fillers.push_back(add_flow(slice, 0, 90));
       fillers.push_back(add_flow(slice, 0, 5));
       fillers.push_back(add_flow((slice + 1) % SLICES, 1, 90));
-      for (int distance = 0; distance <= 6; distance++) begin
-        for (int i = 0; i < 10; i++) begin
-          if (distance == 0) begin
-            queue_slot(pair_of(x, KIND_IN_ORDER, odd_length(), x, KIND_IN_ORDER, odd_length()));
-          end else begin
-            filler = fillers[$urandom_range(0, fillers.size() - 1)];
-            if ($urandom_range(0, 1) == 0) queue_slot(lane0_only(x.mergeable(odd_length())));
-            else queue_slot(pair_of(filler, KIND_IN_ORDER, odd_length(), x, KIND_IN_ORDER, odd_length()));
-            for (int gap = 1; gap < distance; gap++) begin
-              filler = fillers[$urandom_range(0, fillers.size() - 1)];
-              case ($urandom_range(0, 3))
-                0: queue_slot(idle_slot());
-                1: queue_slot(lane0_only(filler.mergeable(odd_length())));
-                2: queue_slot(lane1_only(filler.mergeable(odd_length())));
-                default: queue_slot(pair_of(filler, KIND_IN_ORDER, odd_length(), fillers[0], KIND_IN_ORDER, odd_length()));
-              endcase
-            end
-          end
-        end
-      end
+      queue_distances(x, fillers, 10);
 
       // random distances with odd and even lengths
       for (int i = 0; i < 120; i++) begin
@@ -650,14 +605,7 @@ module rsc_top_tb;
       // length limit crossed inside a pair
       write_slice(slice, CFG_LIMITS, {10'd0, 6'd63, 16'd6000});
       f = add_flow(slice, 0, 77);
-      queue_slot(lane0_only(f.mergeable(2001)));
-      queue_slot(pair_of(f, KIND_IN_ORDER, 2001, f, KIND_IN_ORDER, 2001));
-      queue_slot(pair_of(f, KIND_IN_ORDER, 1001, f, KIND_IN_ORDER, 4999));
-      queue_slot(lane0_only(f.mergeable(2000)));
-      queue_slot(pair_of(f, KIND_IN_ORDER, 1000, f, KIND_IN_ORDER, 2999));
-      for (int i = 0; i < 60; i++) begin
-        queue_slot(pair_of(f, KIND_IN_ORDER, $urandom_range(401, 1999), f, KIND_IN_ORDER, $urandom_range(401, 1999)));
-      end
+      queue_length_crossing(f, 60);
       settle("length limit", 2000);
       require_pair(VERDICT_MERGE_AND_CLOSE, VERDICT_OPEN, "length limit reached on lane 0");
       require_pair(VERDICT_MERGE, VERDICT_MERGE_AND_CLOSE, "length limit reached on lane 1");
@@ -667,14 +615,7 @@ module rsc_top_tb;
       same_flow_pairs.delete();
       write_slice(slice, CFG_LIMITS, {10'd0, 6'd3, 16'd65000});
       f = add_flow(slice, 1, 78);
-      queue_slot(lane0_only(f.mergeable(11)));
-      queue_slot(pair_of(f, KIND_IN_ORDER, 13, f, KIND_IN_ORDER, 15));
-      queue_slot(lane0_only(f.mergeable(11)));
-      queue_slot(lane0_only(f.mergeable(13)));
-      queue_slot(pair_of(f, KIND_IN_ORDER, 15, f, KIND_IN_ORDER, 17));
-      for (int i = 0; i < 40; i++) begin
-        queue_slot(pair_of(f, KIND_IN_ORDER, odd_length(), f, KIND_IN_ORDER, odd_length()));
-      end
+      queue_segment_crossing(f, 40);
       settle("segment limit", 2000);
       require_pair(VERDICT_MERGE, VERDICT_MERGE_AND_CLOSE, "segment limit reached on lane 1");
       require_pair(VERDICT_MERGE_AND_CLOSE, VERDICT_OPEN, "segment limit reached on lane 0");
@@ -682,11 +623,7 @@ module rsc_top_tb;
       // sums beyond 16 bits, and a segment longer than the limit
       write_slice(slice, CFG_LIMITS, {10'd0, 6'd63, 16'd65535});
       f = add_flow(slice, 0, 79);
-      queue_slot(lane0_only(f.mergeable(40001)));
-      queue_slot(lane0_only(f.mergeable(30001)));
-      queue_slot(lane0_only(f.mergeable(9999)));
-      queue_slot(pair_of(f, KIND_IN_ORDER, 20001, f, KIND_IN_ORDER, 20001));
-      queue_slot(pair_of(f, KIND_IN_ORDER, 25001, f, KIND_IN_ORDER, 333));
+      queue_wide_sums(f);
       settle("wide sums", 1000);
       write_slice(slice, CFG_LIMITS, {10'd0, 6'd1, 16'd1000});
       queue_slot(pair_of(f, KIND_IN_ORDER, 1501, f, KIND_IN_ORDER, 101));
@@ -754,23 +691,6 @@ module rsc_top_tb;
     check_counters();
   endtask
 
-  function automatic void queue_edge_merges(input flow_source f, input edge_case_t c);
-    flow_source bystander;
-    parser_desc_t p;
-    if (c.sum_kind < 2 && $urandom_range(0, 2) == 0) begin
-      bystander = new(flows.size(), f.hash);
-      flows.push_back(bystander);
-      p = bystander.of_kind($urandom_range(0, 1) == 0 ? KIND_PSH : KIND_NOT_MERGEABLE, $urandom_range(1, 1500));
-      queue_slot(pair(p, f.mergeable(c.length0)));
-      queue_slot(lane0_only(f.mergeable(c.length1)));
-    end else if ($urandom_range(0, 3) == 0) begin
-      queue_slot(lane0_only(f.mergeable(c.length0)));
-      queue_slot(lane1_only(f.mergeable(c.length1)));
-    end else begin
-      queue_slot(pair_of(f, KIND_IN_ORDER, c.length0, f, KIND_IN_ORDER, c.length1));
-    end
-  endfunction
-
   // merged lengths at, below and above length limits of very different bit patterns, on every slice
   task automatic test_limit_edges();
     logic [15:0] limits [$];
@@ -787,7 +707,7 @@ module rsc_top_tb;
       for (int s = 0; s < SLICES; s++) write_slice(s, CFG_LIMITS, {10'd0, 6'd63, limits[k]});
       ready_mode = k % 2 == 0 ? READY_HIGH : READY_RANDOM;
 
-      // Cases are built as in the slice bench, eight at a time in one slice.
+      // eight cases at a time in one slice
       for (int group = 0; group < 3 * SLICES; group++) begin
         slice = group % SLICES;
         shift = $urandom_range(0, 7);
@@ -796,17 +716,7 @@ module rsc_top_tb;
           group_flows[i] = add_flow(slice, index[slice] % 2, (index[slice] / 2) % ROWS);
           index[slice]++;
         end
-        for (int t = 0; t < 8 + shift; t++) begin
-          if (t < 8 && cases[t].sum_kind < 2 && $urandom_range(0, 1) == 0) begin
-            queue_slot(pair_of(group_flows[t], KIND_IN_ORDER, cases[t].context_length,
-                               group_flows[t], KIND_IN_ORDER, cases[t].length0));
-            queue_slot(lane0_only(group_flows[t].mergeable(cases[t].length1)));
-            cases[t].sum_kind = -1;
-          end else if (t < 8) begin
-            queue_slot(lane0_only(group_flows[t].mergeable(cases[t].context_length)));
-          end
-          if (t >= shift && cases[t - shift].sum_kind >= 0) queue_edge_merges(group_flows[t - shift], cases[t - shift]);
-        end
+        queue_edge_group(group_flows, cases, shift);
       end
       settle($sformatf("length limit %04h", limits[k]), 4000);
     end
@@ -815,40 +725,181 @@ module rsc_top_tb;
     check_counters();
   endtask
 
-  task automatic require_pair(input verdict_t lane0, input verdict_t lane1, input string what);
-    bit seen;
-    seen = same_flow_pairs.exists(8 * int'(lane0) + int'(lane1));
-    if (!seen) report_error($sformatf("the stimulus never reached: %s", what));
+  // A length for the state ahead: mostly with bit 14 set, since a sum there
+  // moves by 16384 when that bit is lost, and kept below the limit
+  function automatic int ahead_length(input int limit);
+    int length;
+    case ($urandom_range(0, 3))
+      0: length = $urandom_range(16384, 32767);
+      1: length = $urandom_range(49152, 65535);
+      2: length = $urandom_range(1, 16383);
+      default: length = $urandom_range(1, 65535);
+    endcase
+    if (length > limit - 8) length = $urandom_range(1, limit - 8);
+    return length;
+  endfunction
+
+  // Distance of the merged size from the full-after edge: mostly within the
+  // 32 bytes below it, otherwise up to 16384 either side
+  function automatic int full_offset();
+    case ($urandom_range(0, 9))
+      0, 1, 2, 3, 4, 5: return $urandom_range(0, 34) - 33;
+      6: return $urandom_range(0, 2) - 1;
+      default: return $urandom_range(0, 32768) - 16384;
+    endcase
+  endfunction
+
+  // One merge decided right behind the advance that last changed its
+  // context. The advance ahead (way) opens the context in lane 0 or lane 1,
+  // opens it in lane 0 and merges lane 1, merges it in lane 0, in both lanes
+  // or in lane 1, or keeps it beside another flow's PSH segment in lane 0 or
+  // lane 1. The segment behind is in lane 0, in lane 1 beside a flow of the
+  // other bank, or in lane 1 behind a merge of lane 0, and ends near the
+  // full-after edge of the limit.
+  function automatic void queue_full_after_case(input int slice, input int bank, input int row,
+                                                input int limit, input int way, input int lane);
+    flow_source f;
+    flow_source bystander;
+    flow_source other;
+    parser_desc_t p;
+    int size;
+    int first;
+    int second;
+    int room;
+    int target;
+    int behind;
+    f = add_flow(slice, bank, row);
+    other = add_flow(slice, 1 - bank, $urandom_range(0, ROWS - 1));
+    bystander = new(flows.size(), f.hash);
+    flows.push_back(bystander);
+
+    // the size ahead, merged in at most two steps that each stay below full after
+    size = ahead_length(limit);
+    first = size;
+    second = 0;
+    if (way == 1 || way == 2 || way == 3 || way == 5) begin
+      second = $urandom_range(1, (limit - size) / 2 > 1 ? (limit - size) / 2 : 1);
+      if (size + 2 * second > limit) second = 0;
+    end
+    if (way == 1 || way == 2) begin
+      room = $urandom_range(1, (limit - size - 2 * second) / 2 > 1 ? (limit - size - 2 * second) / 2 : 1);
+      if (size + second + 2 * room > limit) room = 0;
+    end else begin
+      room = 0;
+    end
+
+    // the advance ahead
+    case (way)
+      0: queue_slot(lane0_only(f.mergeable(first)));
+      1: begin
+        if (second == 0) second = 1;
+        queue_slot(pair_of(f, KIND_IN_ORDER, first, f, KIND_IN_ORDER, second));
+        first += second;
+      end
+      2: begin
+        queue_slot(lane0_only(f.mergeable(first)));
+        if (second > 0 && room > 0) begin
+          queue_slot(pair_of(f, KIND_IN_ORDER, second, f, KIND_IN_ORDER, room));
+          first += second + room;
+        end else if (second > 0) begin
+          queue_slot(lane0_only(f.mergeable(second)));
+          first += second;
+        end
+      end
+      3: begin
+        queue_slot(lane0_only(f.mergeable(first)));
+        if (second > 0) begin
+          queue_slot(lane0_only(f.mergeable(second)));
+          first += second;
+        end
+      end
+      4: begin
+        queue_slot(lane0_only(f.mergeable(first)));
+        queue_slot(lane0_only(bystander.segment($urandom_range(1, 1500), FLAGS_PSH)));
+      end
+      5: begin
+        queue_slot(lane0_only(f.mergeable(first)));
+        if (second > 0) begin
+          queue_slot(pair_of(other, KIND_IN_ORDER, $urandom_range(1, 1500), f, KIND_IN_ORDER, second));
+          first += second;
+        end
+      end
+      6: begin
+        queue_slot(lane0_only(f.mergeable(first)));
+        queue_slot(pair(other.mergeable($urandom_range(1, 1500)), bystander.segment($urandom_range(1, 1500), FLAGS_PSH)));
+      end
+      default: queue_slot(pair(other.mergeable($urandom_range(1, 1500)), f.mergeable(first)));
+    endcase
+
+    // the segment behind: size + 2 x behind = limit + offset, and it fits
+    size = first;
+    target = limit + full_offset();
+    if (lane == 2) begin
+      second = $urandom_range(1, (limit - size) / 3 > 1 ? (limit - size) / 3 : 1);
+      if (size + 2 * second > limit) second = 1;
+      behind = (target - size - second + 1) / 2;
+      if (behind > limit - size - second) behind = limit - size - second;
+      if (behind < 1) behind = 1;
+      queue_slot(pair_of(f, KIND_IN_ORDER, second, f, KIND_IN_ORDER, behind));
+    end else begin
+      behind = (target - size + 1) / 2;
+      if (behind > limit - size) behind = limit - size;
+      if (behind < 1) behind = 1;
+      if (lane == 1) queue_slot(pair(other.mergeable($urandom_range(1, 1500)), f.mergeable(behind)));
+      else queue_slot(lane0_only(f.mergeable(behind)));
+    end
+  endfunction
+
+  // full-after edges behind every way the advance ahead leaves a context, on every slice
+  task automatic test_full_after_behind();
+    int limit;
+    int row [SLICES];
+    int bank;
+    watchdog_cycles = cycle + 20000;
+    foreach (row[s]) row[s] = 0;
+    ready_mode = READY_HIGH;
+    flows.delete();
+    for (int round = 0; round < 4; round++) begin
+      case (round)
+        0: limit = 65535;
+        1: limit = $urandom_range(49152, 65534);
+        2: limit = $urandom_range(32768, 49151);
+        default: limit = $urandom_range(16384, 32767);
+      endcase
+      for (int s = 0; s < SLICES; s++) write_slice(s, CFG_LIMITS, {10'd0, 6'd63, 16'(limit)});
+
+      // The cases of one slice are eight slots apart, so each meets an empty
+      // input queue and its lanes stay as queued.
+      for (int n = 0; n < 72; n++) begin
+        for (int s = 0; s < SLICES; s++) begin
+          bank = $urandom_range(0, 1);
+          queue_full_after_case(s, bank, row[s] % ROWS, limit, n / 3 % 8, n % 3);
+          row[s]++;
+        end
+      end
+      // every context closes, so the flow numbers can start again
+      drain($sformatf("full after behind the advance ahead, limit %0d", limit));
+      flows.delete();
+    end
+    check_counters();
   endtask
 
   // close_then_pass pairs, all-PSH traffic and backpressure, on every slice
   task automatic test_psh();
-    flow_source low [SLICES];
-    flow_source high [SLICES];
+    flow_source low [$];
+    flow_source high [$];
     int low_ready_cycles;
     watchdog_cycles = 16000;
     engine_reset();
     ready_mode = READY_RANDOM;
     scramble_while_stalled = 1;
-    foreach (low[i]) begin
-      low[i] = add_flow(i, 0, 10 + i);
-      high[i] = add_flow(i, 1, 40 + i);
+    for (int i = 0; i < SLICES; i++) begin
+      low.push_back(add_flow(i, 0, 10 + i));
+      high.push_back(add_flow(i, 1, 40 + i));
     end
 
     // two close_then_pass verdicts in one advance, four descriptors
-    for (int round = 0; round < 24; round++) begin
-      foreach (low[i]) queue_slot(pair_of(low[i], KIND_IN_ORDER, odd_length(), high[i], KIND_IN_ORDER, odd_length()));
-      if (round % 2 == 0) begin
-        foreach (low[i]) queue_slot(pair_of(low[i], KIND_IN_ORDER, odd_length(), high[i], KIND_IN_ORDER, odd_length()));
-      end
-      foreach (low[i]) begin
-        case (round % 4)
-          1: queue_slot(pair_of(low[i], KIND_PSH, odd_length(), high[i], KIND_IN_ORDER, 0));
-          2: queue_slot(pair_of(low[i], KIND_NOT_MERGEABLE, odd_length(), high[i], KIND_PSH, odd_length()));
-          default: queue_slot(pair_of(low[i], KIND_PSH, odd_length(), high[i], KIND_PSH, odd_length()));
-        endcase
-      end
-    end
+    for (int round = 0; round < 24; round++) queue_close_pass_round(low, high, round);
     play();
 
     // every segment with PSH, two a cycle
@@ -946,6 +997,116 @@ module rsc_top_tb;
     end
   endtask
 
+  // Puts the next rising edge of reg_clk the given time after a rising edge of clk.
+  task automatic set_register_phase(input real after_clk_ns);
+    realtime core_edge_time;
+    real phase;
+    real stretch;
+    @(posedge clk);
+    core_edge_time = $realtime;
+    @(posedge reg_clk);
+    phase = $realtime + REG_PERIOD_NS - core_edge_time;
+    phase = phase - period_ns * $floor(phase / period_ns);
+    stretch = after_clk_ns - phase;
+    stretch = stretch - period_ns * $floor(stretch / period_ns);
+    reg_stretch_ns = stretch > 0.001 ? stretch : period_ns;
+    @(posedge reg_clk);
+  endtask
+
+  // A slice read (A) waits for its acknowledge when reg_rst_n falls for the
+  // given number of reg_clk cycles and the master drops the request. A read
+  // or write (B) follows, either as soon as reg_rst_n is high again or three
+  // reg_clk edges later, once the release has passed the synchronizer. The
+  // reset falls at every nanosecond of A's access, with reg_clk at the given
+  // number of phases against clk. B must be answered with its own data, and a
+  // write B must be performed.
+  task automatic register_reset_in_access(input int reset_cycles, input int phases);
+    logic [31:0] a_data;
+    logic [31:0] b_data;
+    logic [31:0] scratch_value;
+    logic [31:0] value;
+    logic [15:0] address;
+    bit a_acked;
+    bit a_done;
+    bit b_acked;
+    realtime a_start;
+    int answered_first;
+    int cut [2];
+    int missed [2];
+    int errors_before;
+    int late;
+    csr_access(0, 16'h0004, 0, 0, scratch_value, b_acked);
+    answered_first = 0;
+    cut = '{0, 0};
+    missed = '{0, 0};
+    for (int phase = 0; phase < phases; phase++) begin
+      for (int moment = 0; moment < 32; moment++) begin
+        set_register_phase(period_ns * phase / phases);
+        #(REG_DRIVE_NS);
+        a_done = 0;
+        a_start = $realtime;
+        fork
+          begin
+            csr_access(0, slice_address(2, CFG_LIMITS), 0, 1, a_data, a_acked);
+            a_done = 1;
+          end
+        join_none
+        #(0.5 + moment);
+
+        // An access answered before the reset is not this case.
+        if (last_csr_ack_time > a_start) begin
+          wait (a_done);
+          check_value("slice read before the register reset", a_data, {10'd0, 6'd9, 16'd7777});
+          answered_first++;
+          continue;
+        end
+        late = phase % 2;
+        cut[late]++;
+        errors_before = error_count;
+        reg_rst_n = 1'b0;
+        csr_abandon = 1;
+        csr_req = 1'b0;
+        #(REG_PERIOD_NS * reset_cycles);
+        reg_rst_n = 1'b1;
+        csr_abandon = 0;
+        if (late) begin
+          repeat (3) @(posedge reg_clk);
+          #(REG_DRIVE_NS);
+        end
+
+        // A write is read back, and the bench takes what it reads so that a
+        // lost write is counted once.
+        case (moment % 4)
+          0: csr_check(16'h0004, scratch_value, 1);
+          1: begin
+            value = 32'h5A00_0000 | 32'(phase << 8) | 32'(moment);
+            csr_access(1, 16'h0004, value, 1, b_data, b_acked);
+            if (!b_acked) report_error($sformatf("write of %08h after a register reset not acknowledged", value));
+            csr_access(0, 16'h0004, 0, 0, b_data, b_acked);
+            check_value("SCRATCH written after a register reset", b_data, value);
+            scratch_value = b_data;
+          end
+          2: csr_check(slice_address(6, CFG_FLUSH_WAIT), models[6].read_register(CFG_FLUSH_WAIT), 1);
+          default: begin
+            value = 32'((phase * 32 + moment) % 200 + 1);
+            address = slice_address(6, CFG_FLUSH_WAIT);
+            csr_access(1, address, value, 1, b_data, b_acked);
+            if (!b_acked) report_error($sformatf("write of %08h to %04h after a register reset not acknowledged", value, address));
+            csr_access(0, address, 0, 0, b_data, b_acked);
+            check_value("slice 6 FLUSH_WAIT written after a register reset", b_data, value);
+            models[6].write_register(CFG_FLUSH_WAIT, b_data);
+          end
+        endcase
+        if (error_count != errors_before) missed[late]++;
+      end
+    end
+    $display("register reset of %0d cycles within a slice read: %0d reads answered before the reset; B right after the reset failed in %0d of %0d, B three edges later in %0d of %0d",
+             reset_cycles, answered_first, missed[0], cut[0], missed[1], cut[1]);
+    if (cut[0] + cut[1] < 12 * phases) begin
+      report_error($sformatf("the stimulus never reached: only %0d slice reads were cut by the register reset", cut[0] + cut[1]));
+    end
+  endtask
+
   // each reset alone in mid-traffic, and register accesses around them
   task automatic test_resets();
     logic [31:0] scratch;
@@ -955,9 +1116,13 @@ module rsc_top_tb;
     bit acked;
     bit acked_in_reset;
     realtime release_time;
-    watchdog_cycles = 30000;
+    watchdog_cycles = 60000;
     engine_reset();
     register_sweep();
+    write_slice(2, CFG_LIMITS, {10'd0, 6'd9, 16'd7777});
+    csr_write(16'h0004, 32'h1111_0001);
+    register_reset_in_access(1, 8);
+    register_reset_in_access(3, 4);
 
     for (int i = 0; i < 24; i++) begin
       void'(add_flow(i % SLICES, i / SLICES % 2, $urandom_range(0, ROWS - 1)));
@@ -1059,6 +1224,54 @@ module rsc_top_tb;
     play();
     drain("access during core reset");
     check_counters();
+    register_reset_in_core_reset();
+    check_counters();
+  endtask
+
+  // A slice read (A) has raised its request when rst_n falls, at a sweep of
+  // moments around the core's answer, and reg_rst_n falls for four reg_clk
+  // cycles while the core is still in reset. A read (B) raised right after
+  // waits for the core and must be answered with its own data.
+  task automatic register_reset_in_core_reset();
+    logic [31:0] a_data;
+    logic [31:0] b_data;
+    bit a_acked;
+    bit b_acked;
+    bit a_done;
+    bit b_done;
+    for (int moment = 0; moment < 16; moment++) begin
+      @(posedge reg_clk);
+      #(REG_DRIVE_NS);
+      a_done = 0;
+      fork
+        begin
+          csr_access(0, slice_address(2, CFG_LIMITS), 0, 1, a_data, a_acked);
+          a_done = 1;
+        end
+      join_none
+      #(4.0 + 1.5 * moment);
+      rst_n = 1'b0;
+      repeat (2) @(posedge reg_clk);
+      register_reset_pulse();
+      wait (a_done);
+      b_done = 0;
+      fork
+        begin
+          csr_access(0, 16'h0004, 0, 1, b_data, b_acked);
+          b_done = 1;
+        end
+      join_none
+      repeat (6) @(posedge reg_clk);
+      #(drive_ns * 1.3);
+      rst_n = 1'b1;
+      wait (b_done);
+      if (!b_acked) begin
+        report_error($sformatf("read after a register reset in a core reset (moment %0d) not acknowledged", moment));
+      end else begin
+        check_value($sformatf("SCRATCH after a register reset in a core reset (moment %0d)", moment), b_data, 32'h0);
+      end
+      wait_ready("register reset in a core reset");
+    end
   endtask
 
   // an idle flow expires beside a line-rate flow in its bank
@@ -1170,6 +1383,88 @@ module rsc_top_tb;
         end
       end
     end
+    for (int s = 0; s < SLICES; s++) check_slice_registers(s);
+    check_counters();
+  endtask
+
+  // Every context of every slice is written twice, 301 cycles apart, before
+  // any is due. The pointer passes each context at least once between the
+  // two writes and again after the second, at distances of both parities
+  // from its last write, and every context must expire between one epoch and
+  // the bound after its second write.
+  task automatic test_expiry_parity();
+    flow_source sweep [$];
+    logic [31:0] head [$];
+    logic [31:0] last [$];
+    parser_desc_t p0;
+    parser_desc_t p1;
+    longint epoch;
+    longint bound;
+    longint seen;
+    int pairs;
+    int gap;
+    int k;
+    int outside;
+    watchdog_cycles = cycle + 12000;
+    engine_reset();
+    epoch = 2048;
+    for (int s = 0; s < SLICES; s++) write_slice(s, CFG_EXPIRY, 32'(epoch));
+    for (int s = 0; s < SLICES; s++) write_slice(s, CFG_FLUSH_WAIT, 32'd4);
+    // two epochs, one pass of the pointer, three cycles of wheel stop for each
+    // context of the slice, the flush wait and 32 cycles of pipeline
+    bound = 2 * epoch + SLICE_CONTEXTS + 3 * SLICE_CONTEXTS + 4 + 32;
+
+    // Pair k holds indices 2j and 2j + 1 of slice k mod 8 (j = k / 8). Its
+    // first write goes in slot 2k and its second in slot 2k + 301, so that a
+    // slice gets two descriptors in eight cycles and no queue forms.
+    for (int index = 0; index < SLICE_CONTEXTS; index++) begin
+      for (int s = 0; s < SLICES; s++) sweep.push_back(add_flow(s, index / ROWS, index % ROWS));
+    end
+    pairs = SLICES * SLICE_CONTEXTS / 2;
+    gap = 150;
+    for (int i = 0; i < 2 * pairs; i++) begin
+      head.push_back('0);
+      last.push_back('0);
+    end
+    for (int slot = 0; slot < 2 * (pairs + gap); slot++) begin
+      k = slot % 2 == 0 ? slot / 2 : slot / 2 - gap;
+      if (k < 0 || k >= pairs) begin
+        queue_slot(idle_slot());
+      end else begin
+        p0 = sweep[2 * (k / SLICES) * SLICES + k % SLICES].mergeable(odd_length());
+        p1 = sweep[(2 * (k / SLICES) + 1) * SLICES + k % SLICES].mergeable(odd_length());
+        if (slot % 2 == 0) begin
+          head[2 * k] = p0.handle;
+          head[2 * k + 1] = p1.handle;
+        end
+        last[2 * k] = p0.handle;
+        last[2 * k + 1] = p1.handle;
+        queue_slot(pair(p0, p1));
+      end
+    end
+    play();
+    while (cycle < last_accept_cycle + bound) @(posedge clk);
+    for (int s = 0; s < SLICES; s++) begin
+      models[s].expire_idle(last_accept_cycle + 1);
+      collect(s);
+    end
+    settle("expiry at both parities", 600);
+    board.check_drained("expiry at both parities");
+
+    outside = 0;
+    foreach (head[i]) begin
+      if (board.observed_cycle.exists(head[i])) begin
+        seen = board.observed_cycle[head[i]] - accept_cycle[last[i]];
+        if (seen < epoch || seen > bound) begin
+          outside++;
+          if (outside <= 4) begin
+            report_error($sformatf("context of head %08h expired %0d cycles after its last segment, outside %0d to %0d",
+                                   head[i], seen, epoch, bound));
+          end
+        end
+      end
+    end
+    if (outside > 4) report_error($sformatf("%0d contexts expired outside %0d to %0d cycles", outside, epoch, bound));
     for (int s = 0; s < SLICES; s++) check_slice_registers(s);
     check_counters();
   endtask
@@ -1300,13 +1595,7 @@ module rsc_top_tb;
       ready_mode = ready_mode_t'($urandom_range(READY_HIGH, READY_BURSTY));
       for (int i = 0; i < slots; i++) begin
         f = $urandom_range(0, 1) == 0 ? hot[$urandom_range(0, hot.size() - 1)] : flows[$urandom_range(0, flows.size() - 1)];
-        case ($urandom_range(0, 9))
-          0, 1: queue_slot(idle_slot());
-          2: queue_slot(lane0_only(f.of_kind(random_kind(), random_length())));
-          3: queue_slot(lane1_only(f.of_kind(random_kind(), random_length())));
-          4, 5, 6: queue_slot(pair_of(f, random_kind(), random_length(), f, random_kind(), random_length()));
-          default: queue_slot(pair_of(f, random_kind(), random_length(), flows[$urandom_range(0, flows.size() - 1)], random_kind(), random_length()));
-        endcase
+        queue_mix_slot(f);
       end
       settle($sformatf("mix phase %0d", phase), 8000);
 
@@ -1331,14 +1620,23 @@ module rsc_top_tb;
     trace = $test$plusargs("trace");
     if (!$value$plusargs("test=%s", test)) test = "workload";
     case (test)
-      "workload": test_workload();
+      "workload": begin
+        test_workload();
+        test_stale_stamps();
+      end
       "pairs": test_pairs();
       "contexts": test_contexts();
       "limits": test_limits();
-      "limit_edges": test_limit_edges();
+      "limit_edges": begin
+        test_limit_edges();
+        test_full_after_behind();
+      end
       "psh": test_psh();
       "resets": test_resets();
-      "expiry": test_expiry();
+      "expiry": begin
+        test_expiry();
+        test_expiry_parity();
+      end
       "expiry_race": test_expiry_race();
       "mix": test_mix();
       default: report_error($sformatf("unknown test %s", test));
