@@ -118,3 +118,55 @@ plusargs (``test=NAME``) at the level given.
      - The top grid ends at M7 with M7 straps as supply pins.
      - the top grid script ends at M7 (``flow/rsc_top_grid.tcl``); the
        sign-off routing and IR checks of ``rsc_top`` have not run yet
+
+Second reading
+==============
+
+A second reading of the plan gave four more cases. Each has a directed test
+or check, run on the design as it then stood. The first case did not hold
+for this design: a flush enters an advance only beside one segment, so an
+advance never carries more than four descriptors (slice ``test=expiry_edges``
+runs flushes beside PSH pairs in both banks under stalls and passes). The
+other three held, in the form given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 34 30 23
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R12
+     - high
+     - An idle context's expiry was dropped whenever an operation to the
+       same row was in flight, also when it was another flow's segment that
+       passed without touching the context. A steady stream of such
+       segments held the idle context until the stream stopped (2,680
+       cycles against a bound of about 2,330).
+     - A flush is dropped only when an older operation in flight wrote its
+       context; a pass never re-arms the timer.
+     - slice ``test=expiry_edges`` (one passing segment swept round the
+       pointer pass, and a stream of them)
+   * - R13
+     - medium
+     - The handshake outputs are cleared from the synchronizer's second
+       flop and the logic behind from a later one, as planned. But a reset
+       seen at one edge only let a register leave reset while the logic
+       ahead of it was still being reset, and one or two stale descriptors
+       left at the fifth edge.
+     - Each synchronizer stretches a reset seen at one edge to two.
+     - ``scripts/check_reset_stages`` (reset stage of every handshake
+       flip-flop, in CI); top ``test=resets``
+   * - R14
+     - high
+     - A register reset of one ``reg_clk`` cycle during a slice read let
+       the read's late acknowledge complete the next access, which then
+       got the old data, or was acknowledged without being written.
+     - ``csr_ack`` goes out only while ``csr_req`` is high, and the bridge
+       holds the next access until no answer of the abandoned one can
+       still arrive.
+     - top ``test=resets`` (one-cycle and three-cycle register resets at
+       eight phases and 36 moments within a slice read, with the next
+       read or write in the first cycle after the reset)

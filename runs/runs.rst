@@ -85,6 +85,18 @@ not measured before the clock tree and routing, which come later.
      - 70,657
      - 10,365
      - slice_placement.rst
+   * - slice_place_5
+     - rsc_slice
+     - 429cbf1
+     - detailed placement
+     - -25.8
+     - -0.176
+     - not run
+     - not run
+     - not run
+     - 70,653
+     - 10,367
+     - slice_placement.rst
    * - top_place_1
      - rsc_top
      - 03f5640

@@ -125,3 +125,24 @@ SLVT share                    2.0%            1.3%
 
 Not measured here: hold, clock insertion and anything after the clock tree.
 The register files' view is typical only, so these figures are estimates.
+
+slice_place_5: the second review's fixes
+========================================
+
+The same flow on the RTL of commit ``429cbf1``, which changes the expiry
+drop rule in ``merge_verdict`` and adds an egress assertion (not
+synthesized). Detailed placement (``detail_place.rpt``)::
+
+    cells 70653, flip-flops 13310, cell area 10366.5 um2, macro area 4494.3 um2
+    flavours: LVT 68011, RVT 1558, SLVT 1084 (1.5% SLVT)
+    setup WNS -25.8 ps, TNS -176.3 ps (slow corner, func)
+    verdict loop slack 92.9 ps against the period, 91 ps wanted
+
+     slack ps   ends  from -> to
+        -25.8      9  cd0_ready -> u_egress.cd1_data[*]$_DFF_P_
+         -6.0     11  u_update.lane1_writes[*]$_DFF_P_ -> g_bank[*].u_bank.g_macro[*].u_sram.u_macro/wdata_in[*]
+         -5.9      1  u_verdict.s1_order_pick[*]$_DFF_P_ -> u_verdict.pre[*]$_DFF_P_
+
+The ten new flip-flops of the drop rule cost nothing on the loop. The worst
+path is now the writer's ready into the output register of lane 1, which is
+held at its pin (250 ps budget on ``cd*_ready``). ``check_floorplan`` passed.

@@ -27,14 +27,14 @@ every figure that rests on them is an estimate. Runs are described in
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slice | 0.909 ns; trial target WNS about -45 ps at placement | WNS -4.7 ps, TNS -21 ps | slice_place_4 |
-| verdict loop margin, slice | at least 91 ps (10% of the period) | 92.7 ps at detailed placement | slice_place_4 |
+| core clock, slice | 0.909 ns; trial target WNS about -45 ps at placement | WNS -25.8 ps, TNS -0.18 ns (RTL 429cbf1; -4.7 ps on 38ec7f7 in slice_place_4) | slice_place_5 |
+| verdict loop margin, slice | at least 91 ps (10% of the period) | 92.9 ps at detailed placement | slice_place_5 |
 | core clock, top logic | 0.909 ns; trial target WNS about -45 ps at placement | WNS -481 ps, TNS -834 ns at detailed placement (merge-node queue control, ingress credit arithmetic, configuration and reset fan-out to the slices) | top_place_3 |
 | throughput, one flow on both lanes | `desc_per_kcycle` at least 2000 | 2000 (slice and top benches) | bench `test=workload` |
 | verdict latency without contention | `verdict_latency_cycles` at most 9 | 9 | top bench `test=workload` |
-| slice size | 27,000 cells planned, 54,000 ceiling | 51,672 cells at synthesis, 70,657 placed (about 13,000 of them scan tie cells until stitching) | slice_place_4 |
+| slice size | 27,000 cells planned, 54,000 ceiling | 51,703 cells at synthesis, 70,653 placed (about 13,000 of them scan tie cells until stitching) | slice_place_5 |
 | top logic size | 16,000 cells planned, 32,000 ceiling | 31,144 cells at synthesis, 55,592 at detailed placement | top_place_3 |
-| SLVT share | at most 35% of cells | slice 1.3%, top 2.1% at detailed placement | slice_place_4, top_place_3 |
+| SLVT share | at most 35% of cells | slice 1.5%, top 2.1% at detailed placement | slice_place_5, top_place_3 |
 | slice floorplan | near 1.6:1, 45% starting utilization, M1 to M6 | 130.5 x 209.5 um (1.61), 45% at the floorplan, 54.2% placed, signals M2 to M6 | slice_place_4 |
 | top floorplan | near square, routing to M7, channels at most 12 um | 633.7 x 622.1 um die, routing set to M7, 10 um channels, 62.1% placed | top_place_3 |
 | bench mutants | 26 of 30 and 14 of 20 caught | slice 27 of 30 and 20 of 20; top 25 of 30 (open) and 19 of 20 | CI `signoff run --only mutants` |
@@ -56,7 +56,7 @@ Open:
   target of about -45 ps. The misses are in the top's own logic: the merge
   nodes' queue control, the ingress's credit arithmetic and the single
   registers that drive configuration and reset into all eight slices
-  (`runs/top_placement.rst`). The slice is within 5 ps, with 92.7 ps of
+  (`runs/top_placement.rst`). The slice is within 26 ps, with 92.9 ps of
   margin on the verdict loop (`runs/slice_placement.rst`).
 - The slice has about twice the planned cells and the top logic about twice
   the planned top cells; the specification gives the measured sizes and why.
