@@ -62,6 +62,7 @@ FORCE:
 
 ifdef DESIGN
 include flow/$(DESIGN).mk
+include flow/checks.mk
 export
 
 OUT := build/$(DESIGN)

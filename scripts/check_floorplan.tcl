@@ -91,7 +91,7 @@ foreach inst $cells {
   }
 }
 set share [expr {$logic ? 100.0 * $slvt / $logic : 0}]
-result slvt [expr {$share < [setting SLVT_LIMIT]}] \
+result slvt [expr {$share <= [setting SLVT_LIMIT]}] \
   [format "%d of %d cells are SLVT (%.1f%%), limit %s%%" $slvt $logic $share [setting SLVT_LIMIT]]
 
 # Macro orientation and pin channels

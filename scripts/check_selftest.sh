@@ -66,6 +66,44 @@ done
 expect_failure reset_sync_first_stage "FAIL  pd0_ready" \
   scripts/check_reset_stages --swap rtl/reset_sync.sv $cases/reset_sync_first_stage.sv designs/rsc_top.json
 
+# Own sign-off scripts
+expect_pass() {
+  local name=$1 expected=$2
+  shift 2
+  if "$@" > $work/$name.log 2>&1 && grep -qF -- "$expected" $work/$name.log; then
+    echo "pass  $name: passed with '$expected'"
+  else
+    echo "FAIL  $name: did not pass with '$expected' (see $work/$name.log)"
+    failures=$((failures + 1))
+  fi
+}
+scan_shift() {
+  scripts/check_scan_shift --top scan_level --threads $FLOW_THREADS --work $work/$1 $cases/$1.v
+}
+expect_pass scan_chains_good "pass 3 of 3 chains shift" scan_shift scan_chains_good
+expect_failure scan_gate_enable "FAIL 2 of 3 chains shift" scan_shift scan_gate_enable
+expect_failure reset_sticky_valid "FAIL 1 of 2 control outputs known" \
+  scripts/check_reset_x --top reset_sticky --clocks clk=909 --resets rst_n=clk --data out_data \
+  --work $work/reset_sticky_valid $cases/reset_sticky_valid.v
+expect_failure flat_timing_long_path "check_flat_timing: FAIL slow corner: setup WNS -" \
+  scripts/check_flat_timing corner=slow sdc=$cases/flat_timing.sdc top=flat_top block=flat_block \
+  netlists="$cases/flat_timing_top.v $cases/flat_timing_block.v" top_spef=none block_spef=none work=$work/flat_timing
+expect_failure clock_tree_unbalanced "clk skew" \
+  scripts/check_clock_tree corner=slow sdc=$cases/flat_timing.sdc insertion=350 skew=80 top=clock_unbalanced \
+  block=none netlists=$cases/clock_tree_unbalanced.v top_spef=none block_spef=none work=$work/clock_tree
+
+# A square slice sized for 40%, with its macro columns apart as the slice has them
+if floorplan outline_square > $work/outline_square.log 2>&1; then
+  outline=(scripts/check_outline database=$work/outline_square.odb tolerance=5 work=$work/outline)
+  expect_failure outline_aspect "aspect 1.00 is more than" "${outline[@]}" aspect=1.6
+  expect_failure outline_utilization "starting utilization 4" "${outline[@]}" aspect=1.0 \
+    utilization=45 utilization_tolerance=1 area=$(dirname $scan_db)/area.rpt
+  expect_failure outline_channel "channel of" "${outline[@]}" aspect=1.0 block=fakeregfile_128x64 channel=12
+else
+  echo "FAIL  outline_square: the floorplan did not build (see $work/outline_square.log)"
+  failures=$((failures + 1))
+fi
+
 if [ $failures -ne 0 ]; then
   echo "check_selftest: $failures checks did not fail as they should"
   exit 1
