@@ -65,7 +65,7 @@ plusargs (``test=NAME``) at the level given.
      - Queue depth is twice the credit loop, only used fields are stored,
        and the band register is used only where placement needs it.
      - slice and top ``test=workload`` (``desc_per_kcycle`` 2000); trial
-       synthesis cell count in ``runs/trial_synthesis.rst``
+       synthesis cell count in run record *Trial synthesis of the slice*
    * - R6
      - high
      - A register reset alone after an odd number of accesses leaves a
@@ -109,7 +109,7 @@ plusargs (``test=NAME``) at the level given.
      - 45% of 110 x 176 um leaves 4,218 um2 for cells after the macros,
        while the planned registers alone are about 4,386 um2.
      - The slice outline is set from the trial synthesis.
-     - ``runs/trial_synthesis.rst`` and the floorplan run
+     - run record *Trial synthesis of the slice* and the floorplan run
        ``slice_place_3``
    * - R11
      - medium
@@ -164,9 +164,10 @@ other three held, in the form given below.
      - A register reset of one ``reg_clk`` cycle during a slice read let
        the read's late acknowledge complete the next access, which then
        got the old data, or was acknowledged without being written.
-     - ``csr_ack`` goes out only while ``csr_req`` is high, and the bridge
-       holds the next access until no answer of the abandoned one can
-       still arrive.
+     - ``csr_ack`` answers a request only if ``csr_req`` was high at every
+       edge since the bridge took it, so an access interrupted by a reset
+       of any length is never answered; the next access then runs on its
+       own.
      - top ``test=resets`` (one-cycle and three-cycle register resets at
        eight phases and 36 moments within a slice read, with the next
        read or write in the first cycle after the reset)

@@ -5,7 +5,7 @@ Arnstadt-RSC interface
 The engine has a parser side (``pd*``), a descriptor writer side (``cd*``),
 a register port (``csr_*``) and scan. This document gives what is seen at
 those ports, at the top and at the slice boundary. The function behind them
-is in ``specification.rst``.
+is in the *Arnstadt-RSC engine specification*.
 
 Top ports
 =========
@@ -72,11 +72,13 @@ Register port
 The master raises ``csr_req`` with ``csr_we``, ``csr_addr`` and
 ``csr_wdata`` and holds all four until ``csr_ack``, which is high for one
 ``reg_clk`` cycle. Read data is valid in that cycle. ``csr_req`` falls in the
-cycle after ``csr_ack`` and may rise again one cycle later. ``csr_ack`` rises
-only at an edge where ``csr_req`` is high, so a request that falls before
-its answer is never answered. Only a register reset may drop a request
-early, and a master that is reset with ``reg_rst_n`` drops ``csr_req``
-while ``reg_rst_n`` is low.
+cycle after ``csr_ack`` and may rise again one cycle later. Only a register
+reset may drop a request early. A master that is reset with ``reg_rst_n``
+drops ``csr_req`` while ``reg_rst_n`` is low, and it may raise its next
+request in the first cycle after ``reg_rst_n`` rises. ``csr_ack`` answers a
+request only if ``csr_req`` has been high at every ``reg_clk`` edge since
+the bridge took it. A request that falls before its answer is therefore
+never answered, even when the next request is already up.
 
 ``csr_addr[15:12]`` selects the top registers (0) or slice 0 to 7 (1 to 8).
 For a slice, ``csr_addr[11:2]`` is the register's word address. Codes 9 to
@@ -144,8 +146,9 @@ Resets
   the register side. If the core side had already started it, the core
   side finishes it (a write takes effect) and its answer is discarded.
   After the reset the bridge waits for the core side to be idle before it
-  takes the next request, so an access in the first cycle after the reset
-  is acknowledged with its own data.
+  takes the next request. Even after a reset of a single ``reg_clk``
+  cycle, an access in the first cycle after the reset is acknowledged with
+  its own data, and a write in that cycle takes effect.
 
 Reset timing
 ------------
@@ -158,14 +161,15 @@ handshake outputs ``pd0_ready``, ``pd1_ready``, ``cd0_valid`` and
 edge 4. A transfer on edge 3 or earlier still completes, and a descriptor
 taken then is lost in the reset. No transfer completes from edge 4 on.
 
-A reset must be low for at least two cycles of its own clock, so that the
-first stage is sure to sample it. A pulse that the first stage samples at a
-single edge still resets everything behind it, because the synchronizer
-holds it for two edges. On release, counted from the first edge that
-samples ``rst_n`` high (edge 1), the logic leaves reset after edge 4 and
-``pd*_ready`` may rise after edge 4, so the first transfer is taken by
-running logic at edge 5 at the earliest. The slices leave reset one edge
-later. ``csr_ack`` follows the same rule in ``reg_clk`` for ``reg_rst_n``.
+A reset must be low for at least one cycle of its own clock, so that at
+least one edge of the first stage samples it low. A pulse that the first
+stage samples at a single edge still resets everything behind it, because
+the synchronizer holds it for two edges. On release, counted from the first
+edge that samples ``rst_n`` high (edge 1), the logic leaves reset after
+edge 4 and ``pd*_ready`` may rise after edge 4, so the first transfer is
+taken by running logic at edge 5 at the earliest. The slices leave reset one
+edge later. ``csr_ack`` follows the same rule in ``reg_clk`` for
+``reg_rst_n``.
 
 Slice ports
 ===========

@@ -9,7 +9,7 @@ at 1.1 GHz in ASAP7 and is built as two levels: ``rsc_slice``, hardened once
 and placed eight times, and ``rsc_top``, which holds the ingress, the egress
 merge tree, the register bridge and the configuration fan-out.
 
-The ports, registers and handshakes are in ``interface.rst``. This document
+The ports, registers and handshakes are in the *Arnstadt-RSC interface*. This document
 gives the function, the pipeline, the floorplan and clocking, and the sizes
 and margins that follow from them.
 
@@ -466,12 +466,34 @@ register side then holds it low for at least four ``reg_clk`` cycles (16
 ns, 17 core cycles). The core side sees the fall at most three core cycles
 after it, so an access that is still running then is always marked
 abandoned and left unanswered, and an answer given just before the fall has
-dropped again long before the request can rise. The register side passes an
-answer on to ``csr_ack`` only while ``csr_req`` is still high. A master that
-is reset with ``reg_rst_n`` drops its request at once, but the bridge sees
-the reset two ``reg_clk`` edges later, and an answer to the abandoned access
-that arrives in those edges must not be taken for the answer to the
-master's next request.
+dropped again long before the request can rise. Such an acknowledge falls at
+most four core cycles (3.6 ns) after the request falls. With the 0.909 ns
+bound on each crossing, the register side's first synchronizer stage samples
+it low from the second ``reg_clk`` edge after the fall on. The request rises
+again at the fourth edge at the earliest, so every acknowledge that the
+register side sees after that belongs to the new request.
+
+A master that is reset with ``reg_rst_n`` drops ``csr_req`` at once, but the
+bridge sees the reset only through its synchronizer. Take a reset that is
+low for one ``reg_clk`` cycle and sampled at edge 1. The master's next
+request is up at edge 2, ``csr_ack`` is cleared at edges 3 and 4, and the
+request level is reset at edges 4 and 5. An answer to the abandoned access
+that reaches the register side by edge 2 would be passed on to the master's
+next request if ``csr_ack`` only required ``csr_req`` to be high. The
+register side therefore marks its access as dropped when an edge samples
+``csr_req`` low, from the edge that takes the request to the one that sees
+the acknowledge. An access that carries the mark ends without
+``csr_ack``. This holds for a reset of any length and does not rely on the
+bridge's reset synchronizer, only on the master dropping ``csr_req`` while
+``reg_rst_n`` is low. The next request is then taken at edge 8 at the
+earliest, with its own address and data.
+
+If the master's last access had already ended on the register side when
+the reset came, the bridge can also take the next request once at edge 3,
+before the reset reaches the request level. The core side then performs
+that access twice with the same address and data, and only the second is
+answered. This is harmless because no register changes on a read and a
+repeated write leaves the same value.
 
 Clocks, reset and scan
 ======================
@@ -485,8 +507,8 @@ sees only the synchronized, synchronous reset. ``pd*_ready``, ``cd*_valid``
 and ``csr_ack`` are cleared by the output of the synchronizer, and the logic
 behind them takes its reset from one more flip-flop, so they go low one edge
 before that logic is reset and no handshake completes while it is in reset.
-A slice receives the core reset through one further register
-(``interface.rst`` gives the edges).
+A slice receives the core reset through one further register. The edges
+are counted in the interface document under Reset timing.
 
 Each stage also leaves reset one edge before the stage behind it, and a
 register that is already running then loads from logic that is still held
@@ -570,7 +592,7 @@ The slice has about twice the planned cells. The flip-flops are close to
 the plan (the input register and two more queue entries add 1,300); the
 rest is logic in the verdict's selects and compares, the queue and the
 egress, which carry full descriptors. ``SCOREBOARD_DEPTH`` cannot move the
-size, because the formula above fixes it at 8 (``runs/trial_synthesis.rst``).
+size, because the formula above fixes it at 8 (run record *Trial synthesis of the slice*).
 The planned size is therefore about 52,000 cells per slice and 31,000 in the
 top logic, about 446,000 cells with the eight slices. In the top, each of
 the seven merge nodes holds four descriptors, two registered output lanes

@@ -32,6 +32,7 @@ module csr_bridge (
   // register side
   logic        request_pending;
   logic        request_level;
+  logic        request_dropped;
   logic        request_write;
   logic [13:0] request_addr;
   logic [31:0] request_wdata;
@@ -66,6 +67,7 @@ module csr_bridge (
     if (!reg_rst_n) begin
       request_pending <= 1'b0;
       request_level <= 1'b0;
+      request_dropped <= 1'b0;
       settle <= '0;
     end else begin
       request_pending <= csr_req;
@@ -75,6 +77,12 @@ module csr_bridge (
         request_level <= 1'b1;
       end else if (request_finish) begin
         request_level <= 1'b0;
+      end
+
+      if (request_start) begin
+        request_dropped <= !csr_req;
+      end else if (!csr_req) begin
+        request_dropped <= 1'b1;
       end
     end
   end
@@ -87,13 +95,14 @@ module csr_bridge (
     end
   end
 
-  // The answer goes out only while the master still holds its request. A
-  // master that is reset with reg_rst_n drops the request at once, while the
-  // reset reaches this side two edges later, so an answer to the abandoned
-  // access that arrives in between must not meet the master's next request.
+  // The answer goes out only if the master has held its request at every
+  // edge from the one that took it. A master that is reset with reg_rst_n
+  // drops the request at once. After a one-cycle reset its next request is
+  // already up at the following edge, which the early reset stage does not
+  // yet cover, so a single low sample must block the answer.
   logic answer;
 
-  assign answer = request_finish && csr_req;
+  assign answer = request_finish && csr_req && !request_dropped;
 
   always_ff @(posedge reg_clk) begin
     if (!reg_early_rst_n) begin
