@@ -37,7 +37,7 @@ every figure that rests on them is an estimate. Runs are described in
 | SLVT share | at most 35% of cells | slice 1.5%, top 2.1% at detailed placement | slice_place_5, top_place_3 |
 | slice floorplan | near 1.6:1, 45% starting utilization, M1 to M6 | 130.5 x 209.5 um (1.61), 45% at the floorplan, 54.2% placed, signals M2 to M6 | slice_place_4 |
 | top floorplan | near square, routing to M7, channels at most 12 um | 633.7 x 622.1 um die, routing set to M7, 10 um channels, 62.1% placed | top_place_3 |
-| bench mutants | 26 of 30 and 14 of 20 caught | slice 27 of 30 and 20 of 20; top 25 of 30 (open) and 19 of 20 | CI `signoff run --only mutants` |
+| bench mutants | 26 of 30 and 14 of 20 caught | slice 27 of 30 and 20 of 20; top 29 of 30 (one more proved equivalent) and 20 of 20 | `signoff run --only mutants` on commit 887c12b (top), CI |
 | clock insertion, skew, hold, IR drop, DRC, LVS | requirements' limits | not run: clock trees, routing and GDS come with the first full pass | |
 
 
@@ -45,10 +45,12 @@ every figure that rests on them is an estimate. Runs are described in
 
 Closed in this trial netlist: the specification, the interface and the
 review table; the reference model and the benches of both levels, which
-pass every run in CI; the full RTL of both levels at full size (eight slices
-of sixteen register files each); the constraints of both levels and modes;
-the flow from synthesis to detailed placement (the top to global
-placement) with its own checks; CI.
+pass every run in CI, with mutants above their bars at both levels; the full
+RTL of both levels at full size (eight slices of sixteen register files
+each); the constraints of both levels and modes; the flow from synthesis to
+detailed placement of both levels with its own checks; CI. The four cases
+of the plan's second reading have directed tests or checks (R12 to R14 in
+the review table; the first case does not arise in this design).
 
 Open:
 
@@ -60,9 +62,15 @@ Open:
   margin on the verdict loop (`runs/slice_placement.rst`).
 - The slice has about twice the planned cells and the top logic about twice
   the planned top cells; the specification gives the measured sizes and why.
-- Top mutants: 25 of 30 caught against 26 (listed in `signoff/pending`).
-  Three survivors sit in the verdict's precomputed full-after sum, which no
-  traffic has yet shown to reach an output and may be redundant logic.
+- Mutant survivors left: at the top, the register-side reset
+  synchronizer's output stuck at 1; in the slice, two counter top-byte
+  carries (they need 65,536 and 16 million events) and one bit of the
+  verdict's full-after sum.
+- The own sign-off scripts (scan shift through every chain, four-state
+  reset, flat timing, clock insertion and skew, outline and channels) are
+  written and seen to fail on their bad inputs; of them only the four-state
+  reset has run on the design (synthesized netlists, every control output
+  known after reset). The rest wait for routed databases.
 - Not run yet: scan stitching, clock trees, routing, GDS, the hand-off views
   and every sign-off check after placement. Nothing is signed off: the last
   `signoff` verdicts are SIGNOFF PARTIAL for `--only` and `--early` runs.
