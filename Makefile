@@ -98,7 +98,7 @@ detail_place: $(DETAIL_PLACE_DB)
 place: $(FLOORPLAN_CHECK)
 views: $(VIEWS)
 
-selftest: $(SCAN_DB) $(FLOORPLAN_DB) $(GLOBAL_PLACE_DB)
+selftest: $(SCAN_DB) $(FLOORPLAN_DB) $(DETAIL_PLACE_DB)
 	scripts/check_selftest.sh
 
 # Each stage has a stamp with its settings and the hashes of its inputs, rewritten only

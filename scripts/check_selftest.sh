@@ -6,10 +6,10 @@ cases=tests/cases
 work=build/rsc_slice/selftest
 scan_db=build/rsc_slice/scan/2_scan.odb
 floorplan_db=build/rsc_slice/floorplan/3_floorplan.odb
-placed_db=build/rsc_slice/global_place/6_global_place.odb
+placed_db=build/rsc_slice/detail_place/8_detail_place.odb
 for db in $scan_db $floorplan_db $placed_db; do
   if [ ! -f $db ]; then
-    echo "check_selftest: $db is missing; run make ci-flow first"
+    echo "check_selftest: $db is missing; run make ci-flow ci-floorplan-check first"
     exit 1
   fi
 done
