@@ -90,8 +90,12 @@ The test command, which `.ci/run` calls:
 It runs the benches and mutants of both levels through `signoff`, the flow of
 `rsc_slice` through global placement with the flow's own checks, the
 synthesis of `rsc_top`, `signoff run --early` on both levels, the floorplan
-and scan check on the placed slice, and the self-test of the flow's checks on
-their bad inputs in `tests/cases/`.
+and scan check on the placed slice, the reset stage check of the top's
+handshake outputs, and the self-test of the flow's and the sign-off scripts'
+checks on their bad inputs in `tests/cases/`. On a clean clone on this
+machine it took about 42 minutes, most of it in the top's mutants (12
+minutes) and the slice's repair and detailed placement for the floorplan
+check (14 minutes), against an aim of 20.
 
 ## Building
 
@@ -101,6 +105,7 @@ their bad inputs in `tests/cases/`.
 | `make slice-views` | the slice's abstract LEF and timing views for the top |
 | `make top-place` | `rsc_top` with the placed slice abstract, to detailed placement |
 | `make check-selftest` | each of the flow's own checks on its bad input |
+| `make DESIGN=<level> checks` | the own sign-off scripts on a level's final database (`flow/checks.mk`) |
 | `make ci` | the continuous-integration sequence |
 
 `build/` may be a link to a cache folder; every stage reruns when the
