@@ -152,7 +152,7 @@ $(CONSTRAINTS_RPT): $(OUT)/constraints/inputs.sha256
 # floorplan
 $(OUT)/floorplan/inputs.sha256: $(SCAN_DB) FORCE
 	$(call stamp,CORE_UTILIZATION CORE_ASPECT CORE_MARGIN BAND_WEST BAND_EAST BAND_NORTH BAND_SOUTH \
-	  SLICE_CHANNEL MACRO_HALO PIN_CHANNEL PIN_LAYERS LANE_PIN_SPAN MACRO_ORIENTATIONS MACRO_GRID MIN_ROUTING_LAYER MAX_ROUTING_LAYER) \
+	  SLICE_CHANNEL MACRO_HALO ROW_MIN_WIDTH PIN_CHANNEL PIN_LAYERS LANE_PIN_SPAN MACRO_ORIENTATIONS MACRO_GRID MIN_ROUTING_LAYER MAX_ROUTING_LAYER) \
 	  $(SCAN_DB) $(OUT)/scan/area.rpt flow/floorplan.tcl $(FLOORPLAN_SCRIPT) $(SESSION)
 
 $(FLOORPLAN_DB): $(OUT)/floorplan/inputs.sha256
@@ -174,21 +174,21 @@ $(TAPS_DB): $(OUT)/taps/inputs.sha256
 
 # global placement
 $(OUT)/global_place/inputs.sha256: $(TAPS_DB) $(CONSTRAINTS_RPT) FORCE
-	$(call stamp,PLACE_DENSITY SIGNAL_WIRE_LAYER) $(TAPS_DB) $(SDC_FILES) flow/global_place.tcl flow/port_registers.tcl $(SESSION)
+	$(call stamp,PLACE_DENSITY SIGNAL_WIRE_LAYER PORT_BUFFERS_AT_PINS) $(TAPS_DB) $(SDC_FILES) flow/global_place.tcl flow/port_registers.tcl $(SESSION)
 
 $(GLOBAL_PLACE_DB): $(OUT)/global_place/inputs.sha256
 	STAGE_DIR=$(@D) INPUT=$(TAPS_DB) OUTPUT=$@ $(OPENROAD) flow/global_place.tcl 2>&1 | tee $(@D)/global_place.log
 
 # electrical and timing repair of the stitched netlist
 $(OUT)/repair/inputs.sha256: $(SCAN_STITCH_DB) FORCE
-	$(call stamp,REPAIR_TNS LOOP_REGISTERS LOOP_MARGIN SIGNAL_WIRE_LAYER) $(SCAN_STITCH_DB) $(SDC_FILES) flow/repair.tcl flow/loop.tcl $(SESSION)
+	$(call stamp,REPAIR_TNS LOOP_REGISTERS LOOP_MARGIN SIGNAL_WIRE_LAYER MAX_WIRE_LENGTH) $(SCAN_STITCH_DB) $(SDC_FILES) flow/repair.tcl flow/loop.tcl $(SESSION)
 
 $(REPAIR_DB): $(OUT)/repair/inputs.sha256
 	STAGE_DIR=$(@D) INPUT=$(SCAN_STITCH_DB) OUTPUT=$@ $(OPENROAD) flow/repair.tcl 2>&1 | tee $(@D)/repair.log
 
 # detailed placement
 $(OUT)/detail_place/inputs.sha256: $(REPAIR_DB) FORCE
-	$(call stamp,DETAIL_DISPLACEMENT DETAIL_REPAIR_ROUNDS REPAIR_TNS SIGNAL_WIRE_LAYER) $(REPAIR_DB) $(SDC_FILES) flow/detail_place.tcl flow/loop.tcl $(SESSION)
+	$(call stamp,DETAIL_DISPLACEMENT DETAIL_REPAIR_ROUNDS REPAIR_TNS SIGNAL_WIRE_LAYER MAX_WIRE_LENGTH) $(REPAIR_DB) $(SDC_FILES) flow/detail_place.tcl flow/loop.tcl $(SESSION)
 
 $(DETAIL_PLACE_DB): $(OUT)/detail_place/inputs.sha256
 	STAGE_DIR=$(@D) INPUT=$(REPAIR_DB) OUTPUT=$@ $(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(@D)/detail_place.log

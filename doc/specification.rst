@@ -562,7 +562,10 @@ reset and only an inverted output, so every register uses a synchronous
 reset and the chains invert. Reset synchronizer flip-flops stay out of the
 chains. Clock gates are ``ICGx1`` behind the ``clock_gate`` wrapper with
 ``scan_en`` on the test enable. Each chain stays in one clock domain. A
-slice has eight chains and the top logic four.
+slice has eight chains and the top logic four. The chains are stitched by
+location after global placement, and the clock domains take the free scan
+ports in the order of their names, so the top's chains 64 to 66 are
+``clk`` and chain 67 is ``reg_clk``.
 
 Floorplan
 =========
@@ -606,6 +609,14 @@ a band with its port edge. The west band (30 um) holds the input pins and
 the merge nodes of their row, and the east band (30 um) holds the root node,
 the output registers and the output pins. ``clk``, the resets, the register
 port and scan are on the north edge, ``clk`` in the middle.
+
+The channels between the slices keep rows of their own (6 um wide inside the
+2 um halos), so that the clock trunk and the repair buffers of the wires
+that cross the array can stand in them. Every port buffer stands at the
+core edge beside its pin, because the wire between a buffer and its port is
+not repaired: with the buffers where global placement left them, the
+tied-off descriptor bits and the southern slices' scan outputs reached
+their pins with transitions of up to 2.9 ns (run *top_place_7*).
 
 Sizes and margins
 =================
@@ -679,7 +690,13 @@ broadcast bit. The flow puts delay cells in front of these registers where
 setup leaves room (``flow/hold.tcl``).
 
 The top's ports follow the locked limits: ``pd*`` and ``cd*`` 360 ps in and
-410 ps out, ``csr_*`` 2.0 ns, against ``clk`` and ``reg_clk``.
+410 ps out, ``csr_*`` 2.0 ns, against ``clk`` and ``reg_clk``. Scan data
+moves only in the shift mode, at 5 ns, so the functional mode only bounds
+the scan ports: 360 ps in and 300 ps out. An output of a southern slice's
+chain crosses the whole top to the north edge and leaves the slice about
+490 ps after the clock at its pin, which left 60 ps too little for 410 ps
+outside (run *top_place_9*). Each scan port counts against the clock of its
+chain, and the register clock's chain is the last (``scan_in[67]``).
 
 The clock insertion is split as 250 ps inside a slice and 300 ps in the top
 tree, within the 595 ps limit from the top port; skew is held to 80 ps

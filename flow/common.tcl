@@ -71,6 +71,31 @@ proc set_parasitics {} {
   }
 }
 
+# Slew, capacitance and fanout repair of the signal nets
+# The func constraints hold scan_en low, and repair_design leaves a constant net alone. Its
+# tree is built with the case analysis lifted, because shift mode switches it.
+# The clock nets are left to the tree builder: repair_design had put a BUFx4f on the slice's
+# clock input, 60 ps in front of the root buffer, and six buffers on the top's clock port net.
+# repair_design checks the transition at a net's driver, and left 500 um wires from the top's
+# ports into the slices at over 800 ps: the top gives it MAX_WIRE_LENGTH as well.
+proc repair_signal_nets {} {
+  set clock_nets {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_nets [get_nets [get_full_name $source]]
+    }
+  }
+  set_dont_touch $clock_nets
+  unset_case_analysis [get_ports scan_en]
+  if {[env_list MAX_WIRE_LENGTH] ne {}} {
+    repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+  } else {
+    repair_design
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  unset_dont_touch $clock_nets
+}
+
 proc read_mode {mode} {
   read_sdc_checked $::env(SDC_[string toupper $mode])
 }

@@ -28,9 +28,7 @@ detailed_placement -max_displacement $::env(DETAIL_DISPLACEMENT)
 set rounds [env_list DETAIL_REPAIR_ROUNDS]
 for {set round 1} {$rounds ne {} && $round <= $rounds} {incr round} {
   estimate_parasitics -placement
-  unset_case_analysis [get_ports scan_en]
-  repair_design
-  set_case_analysis 0 [get_ports scan_en]
+  repair_signal_nets
   repair_timing -setup -repair_tns $::env(REPAIR_TNS)
   detailed_placement -max_displacement $::env(DETAIL_DISPLACEMENT)
   puts [format "detail_place: round %d, setup WNS %.1f ps" $round [sta::time_sta_ui [sta::worst_slack_cmd max]]]

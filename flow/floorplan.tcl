@@ -44,9 +44,10 @@ source $::env(FLOORPLAN_SCRIPT)
 check_macros
 
 # Keep-outs
-# Rows are cut around the macros, and row pieces under 14 um are removed: tapcell leaves
-# them without taps, which breaks the tap rule for every cell placed there.
-cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO) -row_min_width 14
+# Rows are cut around the macros, and row pieces under ROW_MIN_WIDTH are removed. The top
+# keeps the 6 um rows of its channels for the clock trunk's buffers, and tapcell gives each
+# of them taps.
+cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO) -row_min_width $::env(ROW_MIN_WIDTH)
 
 # Routing layers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \

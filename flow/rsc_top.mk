@@ -18,6 +18,8 @@ BAND_EAST = 30
 BAND_NORTH = 90
 BAND_SOUTH = 90
 SLICE_CHANNEL = 10
+# The clock trunk's buffers stand in the 6 um rows of the channels between the slices.
+ROW_MIN_WIDTH = 4
 CORE_MARGIN = 2.16
 MACRO_HALO = 2
 PIN_CHANNEL = 30
@@ -36,6 +38,7 @@ SUPPLY_PIN_LAYER = M7
 
 # placement
 PLACE_DENSITY = 0.60
+PORT_BUFFERS_AT_PINS = yes
 # The top's misses are led by the broadcast into the slices, which buffering does not
 # mend, so timing repair works on the worst fifth of the endpoints to bound its run time.
 REPAIR_TNS = 20
@@ -45,6 +48,7 @@ DETAIL_REPAIR_ROUNDS = 1
 # buffer every 25 um along them, and 9,615 buffers over the slices were moved up to 110 um
 # by legalization.
 SIGNAL_WIRE_LAYER = M5
+MAX_WIRE_LENGTH = 200
 UTILIZATION_LIMIT = 70
 SLVT_LIMIT = 35
 

@@ -107,7 +107,6 @@ foreach bterm [$block getBTerms] {
 if {[llength $ports] != $chain_count} {
   error "scan_stitch: [llength $ports] free scan port pairs, SCAN_CHAINS is $chain_count"
 }
-set ports [lsort -integer -index 1 $ports]
 
 # Chains for each domain
 # Each domain gets one chain and the rest go by flop count, so that every chain stays in one
@@ -189,10 +188,17 @@ foreach domain $domain_names {
 }
 
 # Stitching
-# Chains take the ports in west-to-east order of their first flop.
+# The domains take the free ports in ascending index, in the order of their names, so that the
+# constraints can name each domain's ports. Within a domain the chains take them in west-to-east
+# order of their first flop.
 set chains [lsort -command {apply {{a b} {
+  set order [string compare [lindex $a 0] [lindex $b 0]]
+  if {$order} {
+    return $order
+  }
   expr {[lindex [center [lindex $a 1 0]] 0] - [lindex [center [lindex $b 1 0]] 0]}
 }}} $chains]
+set ports [lsort -integer -index 0 $ports]
 set records {}
 foreach chain $chains port $ports {
   lassign $chain domain flops

@@ -206,3 +206,39 @@ before the clock tree and routing.
      - 44,620
      - 9,894
      - top_placement.rst
+   * - top_place_7
+     - rsc_top
+     - 35cdf58, port buffers at their pins
+     - detailed placement
+     - -111.5
+     - -3.3
+     - not run
+     - not run
+     - not run
+     - 44,739
+     - 9,928
+     - top_placement.rst
+   * - top_place_8
+     - rsc_top
+     - 35cdf58, rows in the channels
+     - detailed placement
+     - -65.7
+     - -0.79
+     - not run
+     - not run
+     - not run
+     - 44,429
+     - 10,151
+     - top_placement.rst
+   * - top_place_9
+     - rsc_top
+     - 35cdf58, long wires split, scan ports by chain clock
+     - detailed placement
+     - -65.7 (+0.9 with the 300 ps scan output budget)
+     - -0.63 (0)
+     - not run
+     - not run
+     - not run
+     - 45,739
+     - 10,568
+     - top_placement.rst

@@ -217,3 +217,98 @@ The top needs a tree of its own design from the north edge to the eight
 slice pins, with the top's registers hung at the depth that matches the
 slices' insertion. Timing repair, routing and sign-off of this run had not
 finished when this record was written.
+
+top_place_7: port buffers at their pins
+=======================================
+
+The committed top flow from global placement on, with the routed slice's
+views, run outside make (make would have rebuilt the slice first), 6 threads.
+Read with the M5 estimate, the detailed placement of ``top_place_6`` had
+two kinds of unbuffered wire. The output ports saw transitions of up to
+2.9 ns, because global placement had pulled the port buffers and the tie
+cells of the tied-off descriptor bits towards their logic, and
+``repair_design`` does not buffer the wire from a buffer to its port::
+
+    cd0_data[237]   320.00 2926.27 -2606.27 (VIOLATED)
+    scan_out[39]    output10508/Y (BUFx16f) 102 fF, 434 ps of wire to the north edge
+
+The repair rounds of the detailed placement had also strung six buffers on
+the ``clk`` port net, 125 ps ahead of the later tree. The flow now moves
+every buffer on a port net, and the tie cell behind it, to the core edge
+beside its pin after global placement (``PORT_BUFFERS_AT_PINS``), and every
+``repair_design`` leaves the clock nets to the tree builder.
+
+================================  ==============  ==============
+figure                            top_place_6     top_place_7
+================================  ==============  ==============
+WNS after repair                  -220.3 ps       -59.6 ps
+WNS at detailed placement         -227.1 ps       -111.5 ps
+TNS at detailed placement         -7.9 ns         -3.3 ns
+cells                             44,164          44,739
+================================  ==============  ==============
+
+The remaining misses were the southern slices' ``scan_out`` into the top's
+``scan_out`` ports (-111.5 ps, 29 ends) and the root grants into the middle
+nodes' entries (-46.2 ps, 86 ends). The scan wires cross the slice array,
+and their repair buffers, put over the slices, were moved by legalization
+into the bands: one 530 um wire kept two buffers at its ends.
+
+top_place_8: rows in the channels
+=================================
+
+The floorplan cut rows narrower than 14 um, so the 10 um channels between
+the slices had no rows, and no buffer could stand in them. With
+``ROW_MIN_WIDTH`` at 4 um the channels keep their 6 um rows, and
+``tapcell`` gives each of them taps (1,406 taps in the middle channel of
+the north row). Floorplan to detailed placement, 6 threads.
+
+================================  ==============  ==============
+figure                            top_place_7     top_place_8
+================================  ==============  ==============
+WNS after repair                  -59.6 ps        -67.2 ps
+WNS at detailed placement         -111.5 ps       -65.7 ps
+TNS at detailed placement         -3.3 ns         -0.79 ns
+cells                             44,739          44,429
+SLVT share                        not read        1.9%
+================================  ==============  ==============
+
+Only scan paths were left: ``scan_out`` of the southern slices (-65.7 ps,
+20 ends) and ``scan_in`` into the southern slices (-38.5 ps, 4 ends), the
+latter with one 530 um wire of 270 ps and 816 ps transition at the slice
+pin that ``repair_design`` had not split. ``check_floorplan`` passed on this
+placement (61.9% utilization, 1.9% SLVT, pins, halos, chains).
+
+top_place_9: long wires and the scan ports' clocks
+==================================================
+
+Two fixes, from the scan stitching of ``top_place_8`` on, 6 threads:
+
+- ``repair_design`` gets ``-max_wire_length 200`` at the top
+  (``MAX_WIRE_LENGTH``), since it judges a net's transition at the driver.
+- The scan ports counted against ``clk`` even where the chain is the
+  register clock's. On the built tree that path read -448 ps, because an
+  input delay with a reference pin carries that register's clock arrival
+  while the crossing's ``set_max_delay -ignore_clock_latency`` drops the
+  capture clock's. Scan stitching now gives the clock domains the free scan
+  ports in the order of their names, so ``scan_in[67]`` and
+  ``scan_out[67]`` are the register clock's, and the constraints say so.
+
+The detailed placement ended at WNS -65.7 ps and TNS -0.63 ns, all of it on
+20 ``scan_out`` ends of the southern slices::
+
+    g_slice[5].u_slice/scan_out[7]   243.7 ps after the clock at the slice pin
+    four BUFx16f along 560 um        188.6 ps, output buffer 104.2 ps
+    data arrival 537.7 ps, required 472.0 ps (410 ps outside)
+
+Scan data moves only in the shift mode, at 5 ns, so the functional mode now
+bounds the scan outputs with 300 ps outside instead of the parser side's
+410 ps (specification, Timing budgets). Read again with that budget, the
+same database meets timing at the slow corner with ideal clocks::
+
+    setup WNS 0.9 ps, TNS 0.0 ps (slow corner, func)
+    cells 45739, flip-flops 9139, cell area 10567.9 um2, 1.8% SLVT, 62.0% utilization
+
+The flow itself ran this placement with the 410 ps budget; the figure above
+is the detailed-placement database timed with the committed constraints in
+a session of its own. Hold, clock insertion and routing are not measured at
+this stage.

@@ -53,4 +53,4 @@ output_ns = [0.0, 2.0]
 [[timing.port]]
 name = "scan_*"
 input_ns = [0.0, 0.36]
-output_ns = [0.0, 0.41]
+output_ns = [0.0, 0.30]

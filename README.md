@@ -34,15 +34,15 @@ verdicts are in `runs/signoff.csv` and the run records.
 | core clock, slice, placed | 0.909 ns; trial target WNS about -45 ps at placement | WNS -27.0 ps, TNS -0.03 ns at detailed placement | slice_route_2 |
 | core clock, slice, signed off | setup and hold met at every corner | setup -122.6 ps (47 endpoints, register-file read into the S2 precompute), hold -39.8 ps at FF (648 endpoints, broadcast into the input register) | slice_route_2, `signoff run` |
 | verdict loop margin, slice | at least 91 ps (10% of the period) | 92.7 ps on the extracted wires | slice_route_2 |
-| core clock, top logic, placed | 0.909 ns; trial target WNS about -45 ps at placement | with the placed slice's views: WNS +2.2 ps with the long nets estimated on M5, -209 ps with the platform's average wire values; with the routed slice's views, whose clock insertion the top's ideal clocks do not yet model: -227.1 ps | top_place_5, top_place_6 |
+| core clock, top logic, placed | 0.909 ns; trial target WNS about -45 ps at placement | with the routed slice's views and the committed constraints: WNS +0.9 ps, TNS 0 at detailed placement (M5 wire estimate, ideal clocks, the slices' registers timed through their views' clock tree paths). The stage itself ran with 410 ps outside the scan outputs and read -65.7 ps on 20 of them | top_place_9 |
 | clock tree, slice | insertion 250 ps planned, 350 ps limit, skew 80 ps | routed: flops 282 to 390 ps, skew 108 ps, register files 251 to 353 ps (SS); `check_clock_tree` 371.6 ps and 139.0 ps over flops and register files. Next run at its tree stage: flops 291 to 346 ps, skew 56 ps | slice_route_2, slice_route_3 |
 | throughput, one flow on both lanes | `desc_per_kcycle` at least 2000 | 2000 (slice and top benches) | bench `test=workload` |
 | verdict latency without contention | `verdict_latency_cycles` at most 9 | 9 | top bench `test=workload` |
 | slice size | 27,000 cells planned, 54,000 ceiling | 51,747 cells at synthesis, 70,028 routed | slice_route_2 |
-| top logic size | 16,000 cells planned, 32,000 ceiling | 31,234 cells at synthesis, 44,164 at detailed placement | top_place_5 |
-| SLVT share | at most 35% of cells | slice 4.6% routed, top 0.5% placed | slice_route_2, top_place_5 |
+| top logic size | 16,000 cells planned, 32,000 ceiling | 31,234 cells at synthesis, 45,739 at detailed placement | top_place_9 |
+| SLVT share | at most 35% of cells | slice 4.6% routed, top 1.8% placed | slice_route_2, top_place_9 |
 | slice floorplan | near 1.6:1, 45% starting utilization, M1 to M6 | 130.5 x 209.5 um (1.61), 45% at the floorplan, 57.8% routed, signals M2 to M6 | slice_route_2 |
-| top floorplan | near square, routing to M7, channels at most 12 um | 633.7 x 622.1 um die, routing set to M7, 10 um channels, 61.8% placed | top_place_5 |
+| top floorplan | near square, routing to M7, channels at most 12 um | 635.5 x 622.1 um die, routing set to M7, 10 um channels with 6 um rows, 62.0% placed | top_place_9 |
 | IR drop, DRC, LVS, slice | requirements' limits | pass in `signoff run` (DRC on 62 of 308 windows) | slice_route_2 |
 | bench mutants | 26 of 30 and 14 of 20 caught | slice 27 of 30 and 20 of 20; top 30 of 30 and 20 of 20 | CI `signoff run --only mutants` |
 | coverage | 90% of lines and branches | slice 100% and 99.5%, top 100% and 99.7% | `signoff run --only coverage` |
