@@ -567,6 +567,45 @@ location after global placement, and the clock domains take the free scan
 ports in the order of their names, so the top's chains 64 to 66 are
 ``clk`` and chain 67 is ``reg_clk``.
 
+Clock trees
+-----------
+
+Inside a slice the tree builder grows the tree from the clock pin, and the
+register files hang on the register tree rather than on a macro tree of
+their own (the slice's run records give the details).
+
+The top's tree is built in two parts. The slices' clock pins get a trunk of
+fixed shape from the ``clk`` port. It runs down the channel between the two
+middle columns to the centre of the array, from there up and down to a hub
+in the north and south bands, and along each band to a buffer between each
+pair of slice pins. Every slice pin thus sees the same wire and the same
+buffers, at most ``TRUNK_SPACING`` (150 um) apart, and the two rows share
+the run from the port to the centre.
+
+The top's own registers must be clocked one slice insertion after the slice
+pins, because that is when the slices' registers are clocked. Each band is
+cut into pieces of at most ``TAP_SPACING`` (120 um) with a tap at the
+middle, and every clock gate with more than 24 sinks gets a feed of its
+own. A tap is fed along its band from the nearest trunk buffer, and the
+tree builder grows a small tree from each tap and each gate. A chain of
+delay buffers in front of each tap then brings the mean arrival behind it
+to the mean arrival at the slice pins plus the slice insertion, which is
+read from the slice's timing view, midway between its shortest and longest
+clock tree path at the slow corner (274 ps for the slice_route_2 views).
+
+The wires set the insertion. Estimated on M5, the 770 um from the port to a
+slice pin take about 0.55 ps per um even with a buffer every 100 to 150 um,
+so the slice pins are clocked about 460 ps after the port and the slices'
+registers up to about 800 ps, beyond the 595 ps limit (run records
+*top_cts_1* and *top_cts_2*). The plan's split of 300 ps in the top and 250
+ps in the slice cannot hold across this floorplan; how much of it the
+routed wires on M6 and M7 give back is measured after routing.
+
+Before the tree is built, OpenSTA times a slice's ports as if its registers
+were clocked with the top's: at a slice's clock pin it subtracts the clock
+tree path of the slice's timing view. The placement stages of the top
+therefore need no clock latency of their own.
+
 Floorplan
 =========
 

@@ -51,9 +51,21 @@ foreach {iterm net} $macro_clocks {
   $iterm disconnect
 }
 
+# Trunk and band taps of a level with hardened blocks
+# The tree builder would put the blocks on a macro tree and delay the top's registers behind
+# it: 634 to 712 ps to the block pins and 838 to 1,342 ps to the top's flops in a trial tree,
+# whose branch buffers over the blocks were moved up to 100 um by legalization.
+set tree_nets {}
+if {[env_list HARDENED_BLOCKS] ne {}} {
+  source flow/block_clock.tcl
+  set block_clocks [detach_block_clocks]
+  build_block_trunk $block_clocks
+  set tree_nets [list -clk_nets [join [build_register_taps] " "]]
+}
+
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets {*}$tree_nets
 
 # Register files on the register tree
 # Each register file gets a buffer of its own beside its clock pins, so that its two 25 fF
@@ -147,11 +159,20 @@ set report [open $stage_dir/macro_clocks.rpt w]
 puts $report [join $hung "\n"]
 close $report
 puts "cts: [llength $hung] register files hung on the register tree"
-repair_clock_nets -max_wire_length $::env(CLOCK_WIRE_LENGTH)
+# The top's trunk has its buffers by design, and a buffer on one of its pairs would unbalance
+# the blocks. repair_clock_nets stops on a dont_touch net, so the top leaves it out.
+if {[env_list HARDENED_BLOCKS] eq {}} {
+  repair_clock_nets -max_wire_length $::env(CLOCK_WIRE_LENGTH)
+}
 
 # Timing on the built tree
 read_clocked_mode func
 set_parasitics
+if {[env_list HARDENED_BLOCKS] ne {}} {
+  delay_register_taps $block_clocks
+  detailed_placement -max_displacement $::env(DETAIL_DISPLACEMENT)
+  trim_register_taps
+}
 detailed_placement -max_displacement $::env(DETAIL_DISPLACEMENT)
 estimate_parasitics -placement
 report_cts -out_file $stage_dir/cts_buffers.rpt

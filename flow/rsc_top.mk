@@ -63,7 +63,13 @@ CTS_BUFFERS = BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 CTS_CLUSTER_SIZE = 24
 CTS_CLUSTER_DIAMETER = 40
 MACRO_CLOCK_LEVELS = 4
-CLOCK_WIRE_LENGTH = 60
+# The trunk's wires are resistive, so its buffers have a small input. At the tree stage a
+# trunk of BUFx24 reached the slice pins at 456 to 513 ps, one of BUFx16f at 431 to 489 ps.
+TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
+TRUNK_SPACING = 150
+TAP_SPACING = 120
+BLOCK_TRUNK_OFFSET = 10
+CLOCK_DELAY_BUFFER = BUFx6f_ASAP7_75t_SL
 # Setup lost 50 ps from the global-route estimate to the extracted wires in the first routed
 # slice, and 252 pins went over the slew limit there: the repairs keep a margin for both.
 SETUP_MARGIN = 20

@@ -242,3 +242,27 @@ before the clock tree and routing.
      - 45,739
      - 10,568
      - top_placement.rst
+   * - top_cts_1
+     - rsc_top
+     - 35cdf58, trunk and band taps on top_place_8
+     - clock tree and its repair
+     - -969.9
+     - -74.1
+     - +10.5 SS, +5.5 FF after 8,611 hold buffers
+     - not run
+     - not run
+     - 59,686
+     - 11,901
+     - top_route.rst
+   * - top_cts_2
+     - rsc_top
+     - 35cdf58, trunk of BUFx16f on top_place_9
+     - clock tree, before repair
+     - -214.6
+     - -93.5
+     - -72.8 FF
+     - not run
+     - not run
+     - 48,073
+     - 11,141
+     - top_route.rst

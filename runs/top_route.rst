@@ -1,0 +1,81 @@
+==============
+Top tree runs
+==============
+
+The top's tree stage runs on a top placement with the routed slice's views
+of ``slice_route_2``, outside make (make would have rebuilt the slice
+first). Figures are from the stage reports (``cts_tree.rpt`` before timing
+repair, ``cts.rpt`` after it, ``clock_taps.rpt``); insertion is read at
+every register's clock pin with the flow's M5 clock wire estimate.
+
+Tree-builder trials on the top_place_6 placement
+================================================
+
+With the slice pins left on the clock net, the tree builder put them on a
+macro tree and clocked them at 634 to 712 ps, and the top's flops at 838 to
+1,342 ps (``top_place_6``). With the slice pins taken off the net, the
+top's own flops came at 597 to 1,101 ps: the branch buffers that the tree
+builder had put over the slices were moved by up to 108 um when they were
+legalized, six repair buffers stood on the port net ahead of the root, and
+four delay buffers at the root balanced the ungated registers against the
+gated ones. A trunk of our own to the slice pins reached them at 506 to 508
+ps on that placement, whose channels had no rows, so the trunk's buffers in
+the channels were moved to the band edges.
+
+top_cts_1: trunk and band taps
+==============================
+
+``flow/block_clock.tcl`` on the ``top_place_8`` placement: a trunk of BUFx24
+from the port to the eight slice pins, 19 band taps and 40 feeds of their
+own for the clock gates with more than 24 sinks, trees grown by the tree
+builder from each tap and gate, and delay buffers in front of each tap to
+the slice pins' mean plus the slice insertion (274 ps). Slow corner::
+
+    block pins at 484.1 ps, block insertion 274.2 ps, target 760.6 ps
+    clock clk, 9046 flops: slow corner insertion 693.0 to 835.9 ps (skew 142.9)
+    clock clk, 8 macros: slow corner insertion 456.4 to 513.1 ps (skew 56.7)
+    clock reg_clk, 93 flops: slow corner insertion 218.3 to 241.7 ps (skew 23.4)
+
+The trunk is slow because its wires are: 100 to 150 um of M5-estimated wire
+into a BUFx24's input cost about 65 ps a stage. The delay tuning overshot
+several taps by up to 67 ps, because the first buffer in front of a tap
+also takes over the drive of the tap's input and its step said little about
+the next ones. Timing repair then inserted 8,611 hold buffers and ended at
+setup -969.9 ps: the port-hold repair had put an HB1 delay cell at a
+``scan_in`` port in front of a 75 fF wire to a slice pin (838 ps). Two
+constraint faults showed here as well: the register clock's scan chain was
+timed from ``clk`` (-448 ps, fixed in ``top_place_9``), and the stage's
+``repair_clock_nets`` stops on a ``dont_touch`` trunk net (RSZ-3006), so
+the top leaves it out.
+
+top_cts_2: smaller trunk buffers, tuning that converges
+=======================================================
+
+On the ``top_place_9`` placement: trunk of BUFx16f, two buffers in front of
+every tap to measure the step, then rounds that add or remove buffers, a
+second tuning after legalization, and no port-hold delay cell in front of a
+slice pin. Slow corner before timing repair::
+
+    block pins at 459.0 ps, block insertion 274.2 ps, target 734.4 ps
+    clock clk, 9046 flops: slow corner insertion 627.8 to 762.9 ps (skew 135.1), fast corner 383.4 to 479.2 ps (skew 95.8)
+    clock clk, 8 macros: slow corner insertion 430.6 to 488.7 ps (skew 58.0), fast corner 287.1 to 334.3 ps (skew 47.2)
+    slow corner: setup WNS -214.6 ps, TNS -93523.9 ps; hold WNS -82.8 ps, TNS -98181.1 ps
+    fast corner: setup WNS 59.9 ps, TNS 0.0 ps; hold WNS -72.8 ps, TNS -171513.5 ps
+
+============================  ==============  ==============
+figure (slow corner)          top_cts_1       top_cts_2
+============================  ==============  ==============
+slice clock pins              456 to 513 ps   431 to 489 ps
+top flops                     693 to 836 ps   628 to 763 ps
+slice registers (pins plus    660 to 858 ps   635 to 834 ps
+the view's 204 to 345 ps)
+============================  ==============  ==============
+
+The slice registers are later than the 595 ps limit from the port, by the
+trunk's wires. The taps' means lie within 15 ps of each other (727.9 to
+742.4 ps); the top's 135 ps of skew comes from behind a few taps, where
+small clock gates and ungated flops share a tap (``tap_1``: 99 flops at
+627.8 to 762.9 ps; the ingress queues' gates: 698 to 750 ps). The tuning
+balances the slow corner only, and at the fast corner the delay buffers
+shrink more than the trunk's wires, so the slices' registers come later
+than the top's there: hold missed on 9,117 endpoints before repair.
