@@ -12,7 +12,7 @@ egress merge tree, the register bridge and the configuration fan-out.
 ![placed top](doc/images/rsc_top_placed.png)
 
 The pictures are drawn by `flow/image.py` from the DEF of the routed slice
-(slice_route_2, layers M4 to M6) and of the placed top (top_place_5).
+(slice_route_2, layers M4 to M6) and of the placed top (top_place_9).
 
 The function, pipeline, floorplan and budgets are in
 [doc/specification.rst](doc/specification.rst), the ports and registers in
