@@ -5,7 +5,8 @@
 # The resizer left the input register at the slice pins 35 to 38 ps short of hold at the fast
 # corner, and it ends its whole pass early when one of its trial buffers is taken back. These
 # endpoints get small delay cells in front of their D pins instead, one more in each round
-# that still misses, as long as setup keeps twice the setup margin.
+# that still misses, as long as setup keeps twice the setup margin. A hardened block's pin is
+# no such endpoint: at the top a delay cell there drove the wire across the slices (838 ps).
 proc repair_port_hold {} {
   global stage_dir
   set cell $::env(HOLD_DELAY_CELL)
@@ -24,6 +25,9 @@ proc repair_port_hold {} {
     }
     set endpoints {}
     foreach pin $candidates {
+      if {[get_property $pin is_port] || [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+        continue
+      }
       if {[get_property $pin slack_max] < $setup_floor} {
         dict set held_back [get_full_name $pin] 1
       } else {

@@ -79,3 +79,19 @@ small clock gates and ungated flops share a tap (``tap_1``: 99 flops at
 balances the slow corner only, and at the fast corner the delay buffers
 shrink more than the trunk's wires, so the slices' registers come later
 than the top's there: hold missed on 9,117 endpoints before repair.
+
+The stage's timing repair then inserted 3,949 port-hold delay cells and
+8,397 hold buffers, which met hold at both corners (+10.4 ps SS, +6.0 ps FF)
+and left setup at -958.1 ps, on a ``scan_in`` path into a slice::
+
+    scan_in[23] (in)                       1105.0
+    port_hold_67624946/Y (HB1xp67)  837.1  2091.4   74.5 fF of wire to the slice pin
+    g_slice[2].u_slice/scan_in[7]          2386.6   required 1428.5
+
+Two faults show here. The port-hold repair treated a slice pin as a register
+and put its delay cell at the port, in front of the wire across the slices;
+it now leaves hardened blocks' pins alone. And the scan input's budget could
+not be met at all: the slice's view asks for ``scan_in`` 157 ps before its
+clock pin on the built tree, which leaves 40 ps of wire after 360 ps
+outside. The functional mode now lets the scan inputs change at the clock
+itself (specification, Timing budgets).
