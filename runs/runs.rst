@@ -266,3 +266,15 @@ before the clock tree and routing.
      - 48,073
      - 11,141
      - top_route.rst
+   * - top_cts_3
+     - rsc_top
+     - 35cdf58, top_cts_2 with the hold and scan-input fixes
+     - clock tree and its repair
+     - -90.8
+     - -51.6
+     - -4.3 SS, -20.3 FF
+     - not run
+     - not run
+     - 60,499
+     - 12,243
+     - top_route.rst

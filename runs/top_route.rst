@@ -95,3 +95,28 @@ not be met at all: the slice's view asks for ``scan_in`` 157 ps before its
 clock pin on the built tree, which leaves 40 ps of wire after 360 ps
 outside. The functional mode now lets the scan inputs change at the clock
 itself (specification, Timing budgets).
+
+top_cts_3: the tree stage again with both fixes
+===============================================
+
+The same placement, tree and tuning as ``top_cts_2`` (the tree figures are
+the same to the picosecond), with the port-hold repair kept off the slice
+pins and the scan inputs at 0 ps outside. Timing repair now needed 3,938
+port-hold delay cells, in front of the ingress registers and the root's
+entries behind ``cd*_ready``, and 635 hold buffers::
+
+    slow corner: setup WNS -90.8 ps, TNS -51583.2 ps; hold WNS -4.3 ps, TNS -7.9 ps
+    fast corner: setup WNS 82.2 ps, TNS 0.0 ps; hold WNS -20.3 ps, TNS -61.8 ps
+    cells 60499, cell area 12242.9 um2, 6.1% SLVT
+
+The worst setup groups after repair, from ``cts_groups.rpt``::
+
+    -90.8     51  u_ingress.slice_data1[*] -> g_slice[*].u_slice/pd1_data[*]
+    -81.9    174  cd0_ready -> u_egress.u_root.g_entry[*].stored[*]
+    -70.6     29  g_slice[*].u_slice/cfg_rdata[*] -> u_fanout.response_rdata[*]
+    -63.0      1  u_egress.u_root.even_granted[*] -> u_egress.g_middle[*]...u_icg
+
+The broadcast into the slices and the slices' outputs into the top lose the
+slice pins' spread (58 ps) and the difference between the top's registers
+and the slices' registers behind one pin, and ``cd*_ready`` enters gated
+entries whose gate is clocked ahead of them.
