@@ -120,3 +120,17 @@ The broadcast into the slices and the slices' outputs into the top lose the
 slice pins' spread (58 ps) and the difference between the top's registers
 and the slices' registers behind one pin, and ``cd*_ready`` enters gated
 entries whose gate is clocked ahead of them.
+
+Global routing of top_cts_3
+===========================
+
+The global-route stage stopped in its pin access, before any routing::
+
+    [ERROR DRT-0073] No access point for g_slice\[0\].u_slice/cd0_data[0] (rsc_slice).
+    [ERROR DRT-0073] No access point for g_slice\[4\].u_slice/cd0_data[0] (rsc_slice).
+
+Both are the same M5 pin (0.024 x 0.084 um at the port edge) of the two
+slices in the west column; the other 1,700 pins of each slice have access.
+The top's M5 and M6 straps in the bands lie 1.8 um and 1.6 um from it, so
+they are not the obvious cause, and the cause was not found in this work.
+The top has no routed database, GDS or sign-off run yet.
