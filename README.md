@@ -36,6 +36,7 @@ verdicts are in `runs/signoff.csv` and the run records.
 | verdict loop margin, slice | at least 91 ps (10% of the period) | 92.7 ps on the extracted wires | slice_route_2 |
 | core clock, top logic, placed | 0.909 ns; trial target WNS about -45 ps at placement | with the routed slice's views and the committed constraints: WNS +0.9 ps, TNS 0 at detailed placement (M5 wire estimate, ideal clocks, the slices' registers timed through their views' clock tree paths). The stage itself ran with 410 ps outside the scan outputs and read -65.7 ps on 20 of them | top_place_9 |
 | clock tree, slice | insertion 250 ps planned, 350 ps limit, skew 80 ps | routed: flops 282 to 390 ps, skew 108 ps, register files 251 to 353 ps (SS); `check_clock_tree` 371.6 ps and 139.0 ps over flops and register files. Next run at its tree stage: flops 291 to 346 ps, skew 56 ps | slice_route_2, slice_route_3 |
+| clock tree, top | at most 595 ps from the top port to any register, 100 ps skew across the levels | tree stage at SS: slice pins 431 to 489 ps, top flops 628 to 763 ps, slices' registers (pins plus the view's 204 to 345 ps) up to 834 ps; not routed | top_cts_3 |
 | throughput, one flow on both lanes | `desc_per_kcycle` at least 2000 | 2000 (slice and top benches) | bench `test=workload` |
 | verdict latency without contention | `verdict_latency_cycles` at most 9 | 9 | top bench `test=workload` |
 | slice size | 27,000 cells planned, 54,000 ceiling | 51,747 cells at synthesis, 70,028 routed | slice_route_2 |
@@ -60,8 +61,9 @@ flow of both levels from synthesis to GDS as make stages (scan stitching by
 location, clock tree, global and detailed routing, fill, extraction, GDS,
 the slice's hand-off views), and `make signoff`, which builds both levels
 and runs `signoff` and the own checks on each; one pass of the slice through
-`signoff` (SIGNOFF FAIL, misses below); CI. `make signoff` has not run
-through yet, because the top stops in its clock tree stage (below).
+`signoff` (SIGNOFF FAIL, misses below); the placement of both levels at
+0.909 ns within the trial target; CI. `make signoff` has not run through
+yet, because the top stops in its global routing (below).
 
 Open:
 
@@ -72,20 +74,22 @@ Open:
   registers 49 ps from the mean clock arrival (45 ps allowed); clock slew
   62 ps on 6 pins at TT (60 ps allowed); clock insertion up to 390 ps and
   108 ps of skew against 350 ps and 80 ps.
-- The top has not been through its clock tree or routing. A scratch run of
-  the tree stage on the top_place_5 placement stopped with a segmentation
-  fault in the timer's register search. That placement held the placed
-  slice's abstract, with 32 `cfg_wdata` pins, and the run read the routed
-  slice's timing views, with 24, which is the likely cause; it was not
-  confirmed: a later run placed with the routed slice's views got through
-  the tree stage, but its tree reached the slice pins at 634 to 712 ps and
-  the top's flops at 838 to 1,342 ps (SS) against 595 ps from the port, so
-  the top needs a clock tree of its own design (top_place_6). No top GDS,
-  top sign-off or flat timing across the levels exists yet. The top's
-  placed figure depends on the wire estimate (+2.2 ps on M5, -209 ps on the
-  platform's average values) until global routing decides it, and with the
-  routed slice's views its ideal-clock stages must first model the slices'
-  clock insertion (top_place_6, -227.1 ps).
+- The top has no routed database, GDS or sign-off run. Its placement meets
+  timing with the routed slice's views (top_place_9). Its clock tree is of
+  its own design (`flow/block_clock.tcl`, specification section Clock
+  trees): a trunk from the `clk` port to the eight slice pins and band taps
+  for the top's registers, each delayed to the slice pins' mean plus the
+  slice insertion. At its tree stage (top_cts_3, SS) the slice pins are
+  clocked at 431 to 489 ps and the top's flops at 628 to 763 ps, so the
+  slices' registers come up to 834 ps after the port against 595 ps: the
+  770 um of trunk wire cost about 0.55 ps per um on the M5 estimate. After
+  repair, setup is -90.8 ps (the broadcast into the slices, `cd*_ready`
+  into the root's gated entries) and hold -20.3 ps at FF, where the taps'
+  delay buffers shrink more than the trunk's wires. Global routing stops in
+  pin access on one M5 pin (`cd0_data[0]`) of the two west-column slices
+  (DRT-0073); moving those slices by 0.432 um or the top register above the
+  pin did not change it, and the cause is open. No flat timing across the
+  levels exists yet.
 - The slice holds lane 1 back for any two operations of one bank at
   different rows, even when neither reads, so two flows that take turns in
   one bank run at 1000 descriptors per 1000 cycles where the read port
