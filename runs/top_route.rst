@@ -129,8 +129,14 @@ The global-route stage stopped in its pin access, before any routing::
     [ERROR DRT-0073] No access point for g_slice\[0\].u_slice/cd0_data[0] (rsc_slice).
     [ERROR DRT-0073] No access point for g_slice\[4\].u_slice/cd0_data[0] (rsc_slice).
 
-Both are the same M5 pin (0.024 x 0.084 um at the port edge) of the two
-slices in the west column; the other 1,700 pins of each slice have access.
-The top's M5 and M6 straps in the bands lie 1.8 um and 1.6 um from it, so
-they are not the obvious cause, and the cause was not found in this work.
-The top has no routed database, GDS or sign-off run yet.
+Both are the same M5 pin (0.024 x 0.084 um at the port edge), in the north
+row's first slice and the south row's first slice. The pin access groups
+identical instances and may name only the first of each group, so the pin
+may lack access on all eight slices; this was not checked. Four trials of
+the pin access alone on the tree-stage database changed nothing: moving the
+two slices by 0.432 um, moving every top cell within 4 um of the pin,
+allowing vias inside M5 and M6 pins, and reading the nearby supply shapes
+(only the M1 and M2 rails lie within 2 um). The pin stands among the
+slice's densely interleaved port pins (M5 pins two tracks apart, with M3
+pins between them), and the cause was not found in this work. The top has
+no routed database, GDS or sign-off run yet.

@@ -86,10 +86,9 @@ Open:
   repair, setup is -90.8 ps (the broadcast into the slices, `cd*_ready`
   into the root's gated entries) and hold -20.3 ps at FF, where the taps'
   delay buffers shrink more than the trunk's wires. Global routing stops in
-  pin access on one M5 pin (`cd0_data[0]`) of the two west-column slices
-  (DRT-0073); moving those slices by 0.432 um or the top register above the
-  pin did not change it, and the cause is open. No flat timing across the
-  levels exists yet.
+  pin access on one M5 pin of the slices (`cd0_data[0]`, DRT-0073), among
+  the slice's densely interleaved port pins; the cause is open
+  (runs/top_route.rst). No flat timing across the levels exists yet.
 - The slice holds lane 1 back for any two operations of one bank at
   different rows, even when neither reads, so two flows that take turns in
   one bank run at 1000 descriptors per 1000 cycles where the read port
