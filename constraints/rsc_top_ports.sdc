@@ -32,9 +32,9 @@ set_output_delay {*}$register -min 0 [get_ports {csr_rdata[*] csr_ack}]
 
 # Scan
 # Scan data moves only in the shift mode, at 5 ns. The functional mode only bounds the scan
-# ports: the inputs may change at the clock itself, because a slice wants its scan inputs
-# 400 ps after its clock and the top's wires to the southern slices take about 300 ps, and
-# the outputs, which come from the southern slices across the whole top, have 300 ps outside.
+# ports: the inputs have 50 ps outside, because a slice wants its scan inputs 400 ps after
+# its clock and the top's wires to the southern slices take about 300 ps, and the outputs,
+# which come from the southern slices across the whole top, have 300 ps outside.
 # Each port counts against the clock of its chain: the register clock's flops form the last
 # chain, because scan stitching gives the clock domains the free scan ports in the order of
 # their names.
@@ -44,11 +44,11 @@ for {set index 0} {$index < 67} {incr index} {
   lappend core_scan_in "scan_in\[$index\]"
   lappend core_scan_out "scan_out\[$index\]"
 }
-set_input_delay {*}$core -max 0 [get_ports [concat scan_en $core_scan_in]]
+set_input_delay {*}$core -max 50 [get_ports [concat scan_en $core_scan_in]]
 set_input_delay {*}$core -min 0 [get_ports [concat scan_en $core_scan_in]]
 set_output_delay {*}$core -max 300 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$register -max 0 [get_ports {scan_in[67]}]
+set_input_delay {*}$register -max 50 [get_ports {scan_in[67]}]
 set_input_delay {*}$register -min 0 [get_ports {scan_in[67]}]
 set_output_delay {*}$register -max 300 [get_ports {scan_out[67]}]
 set_output_delay {*}$register -min 0 [get_ports {scan_out[67]}]

@@ -731,10 +731,10 @@ setup leaves room (``flow/hold.tcl``).
 The top's ports follow the locked limits: ``pd*`` and ``cd*`` 360 ps in and
 410 ps out, ``csr_*`` 2.0 ns, against ``clk`` and ``reg_clk``. Scan data
 moves only in the shift mode, at 5 ns, so the functional mode only bounds
-the scan ports: the inputs may change at the clock itself (0 ps outside)
-and the outputs have 300 ps outside. An output of a southern slice's chain
-crosses the whole top to the north edge and leaves the slice about 490 ps
-after the clock at its pin, which left 60 ps too little for 410 ps outside
+the scan ports: the inputs have 50 ps outside and the outputs 300 ps. An
+output of a southern slice's chain crosses the whole top to the north edge
+and leaves the slice about 490 ps after the clock at its pin, which left
+60 ps too little for 410 ps outside
 (run *top_place_9*). A slice wants its scan inputs 400 ps after its clock,
 and the wire from the north edge to a southern slice takes about 300 ps, so
 a scan input cannot also have the parser side's 360 ps outside (run

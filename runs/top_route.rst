@@ -93,15 +93,18 @@ and put its delay cell at the port, in front of the wire across the slices;
 it now leaves hardened blocks' pins alone. And the scan input's budget could
 not be met at all: the slice's view asks for ``scan_in`` 157 ps before its
 clock pin on the built tree, which leaves 40 ps of wire after 360 ps
-outside. The functional mode now lets the scan inputs change at the clock
-itself (specification, Timing budgets).
+outside. The functional mode now gives the scan inputs 50 ps outside
+(specification, Timing budgets). ``top_cts_3`` below ran with 0 ps, which
+sign-off's constraint check does not accept, since an input's latest
+arrival must lie after the clock.
 
 top_cts_3: the tree stage again with both fixes
 ===============================================
 
 The same placement, tree and tuning as ``top_cts_2`` (the tree figures are
 the same to the picosecond), with the port-hold repair kept off the slice
-pins and the scan inputs at 0 ps outside. Timing repair now needed 3,938
+pins and the scan inputs at 0 ps outside (50 ps in the committed
+constraints). Timing repair now needed 3,938
 port-hold delay cells, in front of the ingress registers and the root's
 entries behind ``cd*_ready``, and 635 hold buffers::
 

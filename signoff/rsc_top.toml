@@ -52,5 +52,5 @@ output_ns = [0.0, 2.0]
 
 [[timing.port]]
 name = "scan_*"
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.05]
 output_ns = [0.0, 0.30]
