@@ -141,5 +141,14 @@ two slices by 0.432 um, moving every top cell within 4 um of the pin,
 allowing vias inside M5 and M6 pins, and reading the nearby supply shapes
 (only the M1 and M2 rails lie within 2 um). The pin stands among the
 slice's densely interleaved port pins (M5 pins two tracks apart, with M3
-pins between them), and the cause was not found in this work. The top has
-no routed database, GDS or sign-off run yet.
+pins between them). With ``cd0_data[0]`` taken off its net on all eight
+slices in a scratch copy, the pin access failed the same way on its
+neighbour two tracks to the west::
+
+    [ERROR DRT-0073] No access point for g_slice\[0\].u_slice/cd0_data[100] (rsc_slice).
+
+so the access points of that run of pins crowd each other out: the pins
+are 84 nm tall and their vias stand in one row. The likely fix is on the
+slice side, pins placed further apart or longer into the slice's port
+edge, which means a new slice floorplan; it was not tried in this work.
+The top has no routed database, GDS or sign-off run yet.

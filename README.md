@@ -86,9 +86,10 @@ Open:
   repair, setup is -90.8 ps (the broadcast into the slices, `cd*_ready`
   into the root's gated entries) and hold -20.3 ps at FF, where the taps'
   delay buffers shrink more than the trunk's wires. Global routing stops in
-  pin access on one M5 pin of the slices (`cd0_data[0]`, DRT-0073), among
-  the slice's densely interleaved port pins; the cause is open
-  (runs/top_route.rst). No flat timing across the levels exists yet.
+  pin access on one M5 pin of the slices (`cd0_data[0]`, DRT-0073), and on
+  its neighbour once that pin is taken off its net: the slice's port pins
+  stand too close for their access vias, and the slice's pin placement must
+  spread them (runs/top_route.rst). No flat timing across the levels exists yet.
 - The slice holds lane 1 back for any two operations of one bank at
   different rows, even when neither reads, so two flows that take turns in
   one bank run at 1000 descriptors per 1000 cycles where the read port
