@@ -722,11 +722,23 @@ outputs                out 609 ps each output leaves a slice register 300 ps aft
                                   uncertainty
 ====================== ========== ======================================================
 
-The input register at the pins therefore needs its hold time from the wire
-and the delay cells in front of it alone. In the first routed slice it was
-clocked up to 40 ps after the mean arrival and missed hold by 38 ps on every
-broadcast bit. The flow puts delay cells in front of these registers where
-setup leaves room (``flow/hold.tcl``).
+The input register at the pins therefore gets its hold time from its clock.
+In the first routed slice it was clocked up to 40 ps after the mean arrival
+and missed hold by 38 ps on every broadcast bit, and 1,444 delay cells in
+front of it later crowded the pin strip until global routing failed. Its 664
+data registers (``EARLY_REGISTERS``) now hang on a clock tree of their own,
+a trunk buffer and 28 leaf buffers, tapped near the root of the main tree.
+The tree stage tries each tap with each trunk cell and keeps the pair that
+leaves the most of the smaller of the two worst slacks on the broadcast
+(hold at FF, setup at SS). On the placement of slice_route_2 that put the
+input register about 60 ps (SS) ahead of the mean arrival, and on the
+extracted wires the broadcast met hold by 1.9 ps and missed setup by 8.3 ps
+on four bits before the repair after routing. The offset is declared as
+``[[timing.offset]]`` in ``signoff/rsc_slice.toml``, so sign-off does not
+hold these registers to the port skew. The paths that the input register
+launches into the queue lose the same amount of hold, which the resizer's
+hold repair covers. The two valid registers stay on the main tree, since
+their inputs pass through logic.
 
 The top's ports follow the locked limits: ``pd*`` and ``cd*`` 360 ps in and
 410 ps out, ``csr_*`` 2.0 ns, against ``clk`` and ``reg_clk``. Scan data

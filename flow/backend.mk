@@ -4,11 +4,12 @@ BACKEND_SESSION := $(SESSION) flow/backend.tcl flow/loop.tcl flow/hold.tcl
 CTS_DB := $(OUT)/cts/9_cts.odb
 GLOBAL_ROUTE_DB := $(OUT)/global_route/10_global_route.odb
 DETAIL_ROUTE_DB := $(OUT)/detail_route/11_detail_route.odb
+ROUTE_ECO_DB := $(OUT)/route_eco/11_1_route_eco.odb
 FINAL_DB := $(OUT)/final/final.odb
 FINAL_FILES := $(FINAL_DB) $(OUT)/final/final.def $(OUT)/final/final.v $(OUT)/final/final.spef
 FINAL_GDS := $(OUT)/final/final.gds
 ROUTE_CHECK := $(OUT)/detail_route/check_floorplan.rpt
-ROUTE_CHECK_DB := $(DETAIL_ROUTE_DB)
+ROUTE_CHECK_DB := $(ROUTE_ECO_DB)
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 CELL_FLAVOURS := L R SL
@@ -18,12 +19,13 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 BLOCK_GDS := $(foreach block,$(HARDENED_BLOCKS),build/$(block)/final/final.gds)
 GDS_CELLS := $(foreach flavour,$(CELL_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) $(BLOCK_GDS)
 
-.PHONY: scan_stitch cts global_route detail_route route final gds
+.PHONY: scan_stitch cts global_route detail_route route_eco route final gds
 
 scan_stitch: $(SCAN_STITCH_DB)
 cts: $(CTS_DB)
 global_route: $(GLOBAL_ROUTE_DB)
 detail_route: $(DETAIL_ROUTE_DB)
+route_eco: $(ROUTE_ECO_DB)
 route: $(FINAL_FILES) $(ROUTE_CHECK)
 final: $(FINAL_FILES)
 gds: $(FINAL_GDS)
@@ -38,7 +40,7 @@ $(SCAN_STITCH_DB): $(OUT)/scan_stitch/inputs.sha256
 # clock tree and repair at both corners
 $(OUT)/cts/inputs.sha256: $(DETAIL_PLACE_DB) FORCE
 	$(call stamp,SIGNAL_WIRE_LAYER CLOCK_GATE_CELL CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
-	  MACRO_CLOCK_LEVELS CLOCK_WIRE_LENGTH TRUNK_BUFFER TRUNK_SPACING TAP_SPACING BLOCK_TRUNK_OFFSET CLOCK_DELAY_BUFFER REPAIR_TNS SETUP_MARGIN HOLD_MARGIN HOLD_DELAY_CELL LOOP_REGISTERS LOOP_MARGIN DETAIL_DISPLACEMENT) \
+	  MACRO_CLOCK_LEVELS EARLY_REGISTERS CLOCK_WIRE_LENGTH TRUNK_BUFFER TRUNK_SPACING TAP_SPACING BLOCK_TRUNK_OFFSET CLOCK_DELAY_BUFFER REPAIR_TNS SETUP_MARGIN HOLD_MARGIN HOLD_DELAY_CELL LOOP_REGISTERS LOOP_MARGIN DETAIL_DISPLACEMENT) \
 	  $(DETAIL_PLACE_DB) $(SDC_FILES) flow/cts.tcl flow/block_clock.tcl $(BACKEND_SESSION)
 
 $(CTS_DB): $(OUT)/cts/inputs.sha256
@@ -46,7 +48,7 @@ $(CTS_DB): $(OUT)/cts/inputs.sha256
 
 # global routing with repair on its parasitics
 $(OUT)/global_route/inputs.sha256: $(CTS_DB) FORCE
-	$(call stamp,SIGNAL_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_MIN_ROUTING_LAYER ROUTING_ADJUSTMENT \
+	$(call stamp,SIGNAL_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_MIN_ROUTING_LAYER ROUTING_ADJUSTMENT EARLY_REGISTERS \
 	  REPAIR_TNS SETUP_MARGIN HOLD_MARGIN HOLD_DELAY_CELL SLEW_MARGIN LOOP_REGISTERS LOOP_MARGIN DETAIL_DISPLACEMENT) \
 	  $(CTS_DB) $(SDC_FILES) flow/global_route.tcl $(BACKEND_SESSION)
 
@@ -60,14 +62,23 @@ $(OUT)/detail_route/inputs.sha256: $(GLOBAL_ROUTE_DB) FORCE
 $(DETAIL_ROUTE_DB): $(OUT)/detail_route/inputs.sha256
 	STAGE_DIR=$(@D) INPUT=$(GLOBAL_ROUTE_DB) OUTPUT=$@ $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(@D)/detail_route.log
 
+# repair on the extracted wires, and routing of what it changed
+$(OUT)/route_eco/inputs.sha256: $(DETAIL_ROUTE_DB) FORCE
+	$(call stamp,MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_MIN_ROUTING_LAYER CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CLOCK_SLEW_TARGET PORT_SKEW_TARGET REPAIR_TNS \
+	  SETUP_MARGIN HOLD_MARGIN HOLD_DELAY_CELL ECO_MARGIN ECO_SLEW_MARGIN ECO_HOLD_DELAYS EARLY_REGISTERS LOOP_REGISTERS LOOP_MARGIN DETAIL_DISPLACEMENT) \
+	  $(DETAIL_ROUTE_DB) $(SDC_FILES) flow/route_eco.tcl flow/extract.tcl flow/clock_slew.tcl $(BACKEND_SESSION)
+
+$(ROUTE_ECO_DB): $(OUT)/route_eco/inputs.sha256
+	STAGE_DIR=$(@D) INPUT=$(DETAIL_ROUTE_DB) OUTPUT=$@ $(OPENROAD) flow/route_eco.tcl 2>&1 | tee $(@D)/route_eco.log
+
 # fill, final checks, netlist and parasitics
-$(OUT)/final/inputs.sha256: $(DETAIL_ROUTE_DB) FORCE
-	$(call stamp,FILL_CELLS) $(DETAIL_ROUTE_DB) $(SDC_FILES) flow/finish.tcl $(BACKEND_SESSION)
+$(OUT)/final/inputs.sha256: $(ROUTE_ECO_DB) FORCE
+	$(call stamp,FILL_CELLS) $(ROUTE_ECO_DB) $(SDC_FILES) flow/finish.tcl $(BACKEND_SESSION)
 
 $(FINAL_FILES) &: $(OUT)/final/inputs.sha256
-	STAGE_DIR=$(@D) INPUT=$(DETAIL_ROUTE_DB) OUTPUT=$(FINAL_DB) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(@D)/finish.log
+	STAGE_DIR=$(@D) INPUT=$(ROUTE_ECO_DB) OUTPUT=$(FINAL_DB) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(@D)/finish.log
 
-# floorplan and chain check of the routed block, ahead of the fill that it would count as cells
+# floorplan and chain check of the repaired block, ahead of the fill that it would count as cells
 $(OUT)/detail_route/check.sha256: $(ROUTE_CHECK_DB) FORCE
 	$(call stamp,) $(ROUTE_CHECK_DB) scripts/check_floorplan scripts/check_floorplan.tcl flow/$(DESIGN).mk
 

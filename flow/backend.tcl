@@ -97,22 +97,33 @@ proc report_clock_figures {name} {
   foreach clock [all_clocks] {
     set flops {late {} early {}}
     set macros {late {} early {}}
+    set offset {late {} early {}}
     foreach pin [all_registers -clock $clock -clock_pins] {
       set late [get_property $pin arrival_max_rise]
       set early [get_property $pin arrival_min_rise]
       if {$late eq "" || $early eq ""} {
         continue
       }
-      if {[get_property [get_cells -of_objects $pin] ref_name] in $blocks} {
+      set cell [get_cells -of_objects $pin]
+      set early_register 0
+      foreach pattern [env_list EARLY_REGISTERS] {
+        if {[string match $pattern [get_full_name $cell]]} {
+          set early_register 1
+        }
+      }
+      if {[get_property $cell ref_name] in $blocks} {
         dict lappend macros late $late
         dict lappend macros early $early
+      } elseif {$early_register} {
+        dict lappend offset late $late
+        dict lappend offset early $early
       } else {
         dict lappend flops late $late
         dict lappend flops early $early
       }
     }
     set lines {}
-    foreach {kind group} [list flops $flops macros $macros] {
+    foreach {kind group} [list flops $flops macros $macros "early registers" $offset] {
       if {![llength [dict get $group late]]} {
         continue
       }

@@ -63,17 +63,30 @@ if {[env_list HARDENED_BLOCKS] ne {}} {
   set tree_nets [list -clk_nets [join [build_register_taps] " "]]
 }
 
+# Early registers off the tree
+# The registers of EARLY_REGISTERS take a port straight into D with a zero earliest arrival,
+# so they get a tree of their own after this one, tapped nearer the clock root.
+set early_registers {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  foreach pattern [env_list EARLY_REGISTERS] {
+    if {[string match $pattern $name]} {
+      set clock_pin [$inst findITerm CLK]
+      lappend early_registers $clock_pin [$clock_pin getNet]
+      $clock_pin disconnect
+      break
+    }
+  }
+}
+if {[env_list EARLY_REGISTERS] ne {} && ![llength $early_registers]} {
+  error "cts: EARLY_REGISTERS matches no register"
+}
+
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets {*}$tree_nets
 
-# Register files on the register tree
-# Each register file gets a buffer of its own beside its clock pins, so that its two 25 fF
-# pins load no leaf of the flops. The ungated branches, the only ones that may feed it, end
-# up to 150 um away from the southern register files, so the buffer is fed MACRO_CLOCK_LEVELS
-# above the nearest ungated leaf, and the long feed is buffered afterwards. Fed from the
-# leaves' parent in a trial tree, the register files came 50 ps behind the flops, which
-# their input hold at the fast corner could not afford.
+# Tree helpers
 proc center {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
@@ -106,14 +119,21 @@ proc tree_leaves {net} {
   return $leaves
 }
 
+# Register files on the register tree
+# Each register file gets a buffer of its own beside its clock pins, so that its two 25 fF
+# pins load no leaf of the flops. The ungated branches, the only ones that may feed it, end
+# up to 150 um away from the southern register files, so the register files are fed through
+# a bank buffer MACRO_CLOCK_LEVELS above the nearest ungated leaf, and the long feeds are
+# buffered afterwards. Fed from the leaves' parent in a trial tree, the register files came
+# 50 ps behind the flops, which their input hold at the fast corner could not afford.
 set by_macro {}
 foreach {iterm net} $macro_clocks {
   dict lappend by_macro [[$iterm getInst] getName] [list $iterm $net]
 }
-set hung {}
+set core_middle [lindex [center [$block getCoreArea]] 0]
+set sides {}
 set index 0
 dict for {name pins} $by_macro {
-  lassign [lindex $pins 0] iterm net
   set x 0
   set y 0
   foreach pin $pins {
@@ -121,6 +141,31 @@ dict for {name pins} $by_macro {
     incr x [expr {$pin_x / [llength $pins]}]
     incr y [expr {$pin_y / [llength $pins]}]
   }
+  set buffer [odb::dbInst_create $block [$db findMaster [lindex $::env(CTS_BUFFERS) end]] clkbuf_macro_$index]
+  set buffer_net [odb::dbNet_create $block clknet_macro_$index]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm Y] connect $buffer_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  foreach pin $pins {
+    [lindex $pin 0] connect $buffer_net
+  }
+  dict lappend sides [expr {$x < $core_middle ? "west" : "east"}] [list $buffer $name [lindex $pins 0 1] $x $y]
+  incr index
+}
+
+# One bank buffer for each side of the core feeds its register files' buffers, so that the
+# tap, which may lie in the chain of delay buffers at the root, carries two loads instead of
+# sixteen long feeds.
+set hung {}
+dict for {side buffers} $sides {
+  set x 0
+  set y 0
+  foreach entry $buffers {
+    incr x [expr {[lindex $entry 3] / [llength $buffers]}]
+    incr y [expr {[lindex $entry 4] / [llength $buffers]}]
+  }
+  set net [lindex $buffers 0 2]
   set best ""
   foreach leaf [tree_leaves $net] {
     lassign [center [$leaf getBBox]] leaf_x leaf_y
@@ -130,7 +175,7 @@ dict for {name pins} $by_macro {
     }
   }
   if {$best eq ""} {
-    error "cts: [$net getName] has no leaf for $name"
+    error "cts: [$net getName] has no leaf for the $side register files"
   }
   set leaf [lindex $best 0]
   set feed [[$leaf findITerm A] getNet]
@@ -141,24 +186,84 @@ dict for {name pins} $by_macro {
       }
     }
   }
-  set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_macro_$index]
-  set buffer_net [odb::dbNet_create $block clknet_macro_$index]
-  $buffer_net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $buffer_net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  foreach pin $pins {
-    [lindex $pin 0] connect $buffer_net
+  set bank [odb::dbInst_create $block [$db findMaster $::env(CTS_ROOT_BUFFER)] clkbuf_macro_$side]
+  set bank_net [odb::dbNet_create $block clknet_macro_$side]
+  $bank_net setSigType CLOCK
+  [$bank findITerm A] connect $feed
+  [$bank findITerm Y] connect $bank_net
+  $bank setLocation $x $y
+  $bank setPlacementStatus PLACED
+  foreach entry $buffers {
+    [[lindex $entry 0] findITerm A] connect $bank_net
+    lappend hung [format "%s: clock pins on %s, fed by %s from %s above %s, %.1f um away" [lindex $entry 1] \
+      [[lindex $entry 0] getName] [$bank getName] [$feed getName] [$leaf getName] \
+      [expr {double([lindex $best 1]) / [$block getDbUnitsPerMicron]}]]
   }
-  lappend hung [format "%s: %d clock pins on %s, fed by %s above %s, %.1f um away" $name [llength $pins] \
-    [$buffer getName] [$feed getName] [$leaf getName] [expr {double([lindex $best 1]) / [$block getDbUnitsPerMicron]}]]
-  incr index
 }
 set report [open $stage_dir/macro_clocks.rpt w]
 puts $report [join $hung "\n"]
 close $report
 puts "cts: [llength $hung] register files hung on the register tree"
+
+# Early registers on a tree of their own
+# They are clustered along the pin strip in groups of CTS_CLUSTER_SIZE by their x position,
+# each group on a leaf buffer of its own, and all leaves hang on one trunk buffer. The trunk's
+# tap on the main tree is chosen once the timing of the built tree is known (below).
+set early_trunk ""
+if {[llength $early_registers]} {
+  set registers {}
+  foreach {iterm net} $early_registers {
+    lassign [center [[$iterm getInst] getBBox]] x y
+    lappend registers [list $iterm $x $y]
+  }
+  set registers [lsort -integer -index 1 $registers]
+  set leaf_master [$db findMaster [lindex $::env(CTS_BUFFERS) end]]
+  set early_trunk [odb::dbInst_create $block [$db findMaster $::env(CTS_ROOT_BUFFER)] clkbuf_early_trunk]
+  set trunk_net [odb::dbNet_create $block clknet_early_trunk]
+  $trunk_net setSigType CLOCK
+  [$early_trunk findITerm Y] connect $trunk_net
+  set trunk_x 0
+  set trunk_y 0
+  set leaves 0
+  for {set first 0} {$first < [llength $registers]} {incr first $::env(CTS_CLUSTER_SIZE)} {
+    set group [lrange $registers $first [expr {$first + $::env(CTS_CLUSTER_SIZE) - 1}]]
+    set x 0
+    set y 0
+    foreach register $group {
+      incr x [expr {[lindex $register 1] / [llength $group]}]
+      incr y [expr {[lindex $register 2] / [llength $group]}]
+    }
+    set leaf [odb::dbInst_create $block $leaf_master clkbuf_early_$leaves]
+    set leaf_net [odb::dbNet_create $block clknet_early_$leaves]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect $trunk_net
+    [$leaf findITerm Y] connect $leaf_net
+    $leaf setLocation $x $y
+    $leaf setPlacementStatus PLACED
+    foreach register $group {
+      [lindex $register 0] connect $leaf_net
+    }
+    incr trunk_x $x
+    incr trunk_y $y
+    incr leaves
+  }
+  $early_trunk setLocation [expr {$trunk_x / $leaves}] [expr {$trunk_y / $leaves}]
+  $early_trunk setPlacementStatus PLACED
+
+  # Starting tap: the feed of the main leaf nearest the trunk
+  set best ""
+  foreach leaf [tree_leaves [lindex $early_registers 1]] {
+    lassign [center [$leaf getBBox]] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $trunk_x / $leaves) + abs($leaf_y - $trunk_y / $leaves)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $leaf $distance]
+    }
+  }
+  set early_leaf [lindex $best 0]
+  [$early_trunk findITerm A] connect [[$early_leaf findITerm A] getNet]
+  puts "cts: [expr {[llength $early_registers] / 2}] early registers on $leaves leaf buffers and [$early_trunk getName]"
+}
+
 # The top's trunk has its buffers by design, and a buffer on one of its pairs would unbalance
 # the blocks. repair_clock_nets stops on a dont_touch net, so the top leaves it out.
 if {[env_list HARDENED_BLOCKS] eq {}} {
@@ -175,6 +280,163 @@ if {[env_list HARDENED_BLOCKS] ne {}} {
 }
 detailed_placement -max_displacement $::env(DETAIL_DISPLACEMENT)
 estimate_parasitics -placement
+
+# Delay buffers of the ungated branch
+# The tree builder balances the ungated register tree against the gated branches with a
+# chain of delay buffers at its root. Built without the early registers, the tree clocked the
+# latest flops 372 ps after the clock pin, against 346 ps with them. With early registers, the
+# delay buffers nearest the register tree are taken out one by one, as long as the latest flop
+# comes earlier, the skew over the flops does not grow and no tap hangs on the buffer's output.
+proc flop_arrivals {} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && [regexp {^(SDF|DFF)} [get_property $cell ref_name]] && ![is_early [get_full_name $cell]]} {
+      lappend arrivals $arrival
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  list [lindex $arrivals 0] [lindex $arrivals end]
+}
+
+proc is_early {name} {
+  foreach pattern [env_list EARLY_REGISTERS] {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+if {[llength $early_registers]} {
+  set clock_root [lindex [concat $macro_clocks $early_registers] 1]
+  set delay_chain {}
+  set feed [[[lindex [tree_leaves $clock_root] 0] findITerm A] getNet]
+  while {[set driver [net_driver $feed]] ne "" && [regexp {^(BUF|CKBUF)} [[$driver getMaster] getName]]} {
+    if {[string match delaybuf_* [$driver getName]] && [llength [[[$driver findITerm Y] getNet] getITerms]] == 2} {
+      lappend delay_chain $driver
+    } elseif {[llength $delay_chain]} {
+      break
+    }
+    set feed [[$driver findITerm A] getNet]
+  }
+  lassign [flop_arrivals] earliest latest
+  set trim_lines [list [format "%d delay buffers in front of the register tree; flops at %.1f to %.1f ps (slow)" \
+    [llength $delay_chain] $earliest $latest]]
+  foreach buffer $delay_chain {
+    set input_net [[$buffer findITerm A] getNet]
+    set output_net [[$buffer findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output_net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+    }
+    estimate_parasitics -placement
+    lassign [flop_arrivals] new_earliest new_latest
+    lappend trim_lines [format "without %s: flops at %.1f to %.1f ps (slow)" [$buffer getName] $new_earliest $new_latest]
+    if {$new_latest >= $latest || $new_latest - $new_earliest > $latest - $earliest} {
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output_net
+      }
+      estimate_parasitics -placement
+      break
+    }
+    [$buffer findITerm A] disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output_net
+    set earliest $new_earliest
+    set latest $new_latest
+  }
+  set report [open $stage_dir/delay_chain.rpt w]
+  puts $report [join $trim_lines "\n"]
+  close $report
+}
+
+# Tap of the early tree
+# Each net from the nearest main leaf up to the clock port is tried as the trunk's feed, with
+# each clock buffer as the trunk, and the one that leaves the most of the smaller of the two
+# worst slacks at the early registers' D pins is kept: hold at the fast corner against setup
+# at the slow corner. One tap earlier gains about 22 ps of hold and costs about 27 ps of setup,
+# and the trunk's cell splits that step.
+if {$early_trunk ne ""} {
+  set data_pins {}
+  foreach {iterm net} $early_registers {
+    set inst [$iterm getInst]
+    foreach data [$inst getITerms] {
+      if {[$data isInputSignal] && [[$data getMTerm] getName] eq "D"} {
+        lappend data_pins [sta::find_pin [$inst getName]/D]
+      }
+    }
+  }
+  set taps {}
+  set feed [[$early_leaf findITerm A] getNet]
+  while {$feed ne "NULL"} {
+    lappend taps $feed
+    set driver ""
+    foreach iterm [$feed getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|CKBUF)} [[$driver getMaster] getName]]} {
+      break
+    }
+    set feed [[$driver findITerm A] getNet]
+  }
+  set lines {}
+  set chosen ""
+  set masters [lsort -unique [list $::env(CTS_ROOT_BUFFER) {*}$::env(CTS_BUFFERS)]]
+  foreach tap $taps {
+    [$early_trunk findITerm A] disconnect
+    [$early_trunk findITerm A] connect $tap
+    set tap_best ""
+    foreach master $masters {
+      $early_trunk swapMaster [$db findMaster $master]
+      estimate_parasitics -placement
+      set hold 1e9
+      set setup 1e9
+      foreach pin $data_pins {
+        set hold [expr {min($hold, [get_property $pin slack_min])}]
+        set setup [expr {min($setup, [get_property $pin slack_max])}]
+      }
+      set arrival [get_property [sta::find_pin [$early_trunk getName]/Y] arrival_max_rise]
+      lappend lines [format "tap %s, %s: trunk output at %.1f ps (slow), worst hold %.1f ps, worst setup %.1f ps" \
+        [$tap getName] $master $arrival $hold $setup]
+      puts [lindex $lines end]
+      if {$tap_best eq "" || min($hold, $setup) > [lindex $tap_best 2]} {
+        set tap_best [list $tap $master [expr {min($hold, $setup)}] $hold $setup]
+      }
+    }
+    if {$chosen eq "" || [lindex $tap_best 2] > [lindex $chosen 2]} {
+      set chosen $tap_best
+    } elseif {[lindex $tap_best 3] > [lindex $tap_best 4]} {
+      break
+    }
+  }
+  [$early_trunk findITerm A] disconnect
+  [$early_trunk findITerm A] connect [lindex $chosen 0]
+  $early_trunk swapMaster [$db findMaster [lindex $chosen 1]]
+  estimate_parasitics -placement
+  lappend lines "trunk [lindex $chosen 1] fed by [[lindex $chosen 0] getName]"
+  set report [open $stage_dir/early_clock.rpt w]
+  puts $report [join $lines "\n"]
+  close $report
+}
+
 report_cts -out_file $stage_dir/cts_buffers.rpt
 report_stage cts_tree
 report_corners cts_tree
@@ -188,7 +450,7 @@ repair_timing -setup -repair_tns $::env(REPAIR_TNS) -setup_margin $::env(SETUP_M
 
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
-repair_port_hold
+insert_hold_delays ports
 repair_hold_rounds
 unset_path_exceptions -from [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]

@@ -46,7 +46,7 @@ reroute_changes
 
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
-repair_port_hold
+insert_hold_delays ports
 repair_hold_rounds
 unset_path_exceptions -from [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]

@@ -1,14 +1,18 @@
 # Hold repair beyond one resizer pass
 # Sourced by the stages after the clock tree, after flow/backend.tcl.
 
-# Registers fed straight from an input port
-# The resizer left the input register at the slice pins 35 to 38 ps short of hold at the fast
-# corner, and it ends its whole pass early when one of its trial buffers is taken back. These
-# endpoints get small delay cells in front of their D pins instead, one more in each round
-# that still misses, as long as setup keeps twice the setup margin. A hardened block's pin is
-# no such endpoint: at the top a delay cell there drove the wire across the slices (838 ps).
-proc repair_port_hold {} {
+# Delay cells in front of the endpoints that still miss hold
+# The resizer ends its whole pass early when one of its trial buffers is taken back, and it
+# gives up on endpoints whose setup leaves little room. These endpoints get small delay cells
+# in front of their D pins instead, one more in each round that still misses, as long as setup
+# keeps twice the setup margin. With "ports" only paths from an input port are taken. The
+# cells are placed over their endpoints, and the caller legalizes them. A hardened block's pin
+# is no such endpoint: at the top a delay cell there drove the wire across the slices (838 ps).
+proc insert_hold_delays {sources {margin ""}} {
   global stage_dir
+  if {$margin eq ""} {
+    set margin $::env(HOLD_MARGIN)
+  }
   set cell $::env(HOLD_DELAY_CELL)
   set setup_floor [expr {2 * $::env(SETUP_MARGIN)}]
   set inserted 0
@@ -17,9 +21,9 @@ proc repair_port_hold {} {
     # Slack queries update the timing graph, which frees the path ends, so the endpoints are
     # collected first.
     set candidates {}
-    foreach path [find_timing_paths -path_delay min -slack_max $::env(HOLD_MARGIN) -group_path_count 100000 \
+    foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 \
                     -endpoint_path_count 1] {
-      if {[get_property [get_property $path startpoint] is_port]} {
+      if {$sources eq "all" || [get_property [get_property $path startpoint] is_port]} {
         lappend candidates [get_property $path endpoint]
       }
     }
@@ -43,16 +47,17 @@ proc repair_port_hold {} {
       set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
       insert_buffer -buffer_cell $cell -load_pins [list [get_full_name $pin]] \
         -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
-        -buffer_name port_hold_$inserted -net_name port_hold_net_$inserted
+        -buffer_name hold_delay_$inserted -net_name hold_delay_net_$inserted
       incr inserted
     }
-    detailed_placement -max_displacement $::env(DETAIL_DISPLACEMENT)
-    estimate_parasitics -placement
-    puts "repair_port_hold: round $round, [llength $endpoints] endpoints"
+    if {![grt::have_routes]} {
+      estimate_parasitics -placement
+    }
+    puts "insert_hold_delays: round $round, [llength $endpoints] endpoints"
   }
-  set report [open $stage_dir/port_hold.rpt w]
-  puts $report "port hold: $inserted $cell cells in front of registers fed from input ports"
-  puts $report "port hold: [dict size $held_back] endpoints left for lack of setup slack"
+  set report [open $stage_dir/hold_delays.rpt w]
+  puts $report "hold delays: $inserted $cell cells in front of endpoints ($sources)"
+  puts $report "hold delays: [dict size $held_back] endpoints left for lack of setup slack"
   close $report
 }
 

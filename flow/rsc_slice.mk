@@ -51,7 +51,12 @@ CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
 CTS_BUFFERS = BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 CTS_CLUSTER_SIZE = 24
 CTS_CLUSTER_DIAMETER = 40
-MACRO_CLOCK_LEVELS = 4
+# At four levels the register files were clocked 50 ps after the flops that take their
+# read data.
+MACRO_CLOCK_LEVELS = 5
+# The input register takes the broadcast straight from the pins with a zero earliest arrival,
+# so it is clocked ahead of the mean arrival on a tree of its own, in place of delay cells.
+EARLY_REGISTERS = u_input.lane0_data* u_input.lane1_data*
 # Clock wires are buffered beyond 150 um only: at 60 um the repair strung three more
 # buffers on some branches, and the slice's latest flops came 392 ps after the clock pin.
 CLOCK_WIRE_LENGTH = 150
@@ -65,6 +70,16 @@ SLEW_MARGIN = 20
 # routing
 CLOCK_MIN_ROUTING_LAYER = M4
 ROUTING_ADJUSTMENT = 0.25
+
+# repair on the extracted wires
+# The extracted wires leave little to guess, so the margins are small. The clock slew and
+# port skew targets keep 3 ps of the 60 ps limit and 10 ps of the 45 ps limit for the
+# rerouted nets.
+ECO_MARGIN = 5
+ECO_SLEW_MARGIN = 5
+ECO_HOLD_DELAYS = 200
+CLOCK_SLEW_TARGET = 57
+PORT_SKEW_TARGET = 35
 
 # finish
 FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \

@@ -81,6 +81,16 @@ SLEW_MARGIN = 20
 CLOCK_MIN_ROUTING_LAYER = M4
 ROUTING_ADJUSTMENT = 0.25
 
+# repair on the extracted wires
+# The extracted wires leave little to guess, so the margins are small. The clock slew and
+# port skew targets keep 3 ps of the 60 ps limit and 10 ps of the 45 ps limit for the
+# rerouted nets.
+ECO_MARGIN = 5
+ECO_SLEW_MARGIN = 5
+ECO_HOLD_DELAYS = 200
+CLOCK_SLEW_TARGET = 57
+PORT_SKEW_TARGET = 35
+
 # finish
 FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

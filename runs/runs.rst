@@ -125,14 +125,26 @@ before the clock tree and routing.
    * - slice_route_3
      - rsc_slice
      - 35cdf58 (flow be046ba)
-     - clock tree; global route running
+     - clock tree; global route stopped (GRT-0116)
      - -70.7 (tree stage)
      - -0.59
      - -9.4 ps (FF, tree stage)
-     - not finished
+     - 811
      - not run
      - 69,547
      - 11,192
+     - slice_route.rst
+   * - slice_route_4
+     - rsc_slice
+     - 35cdf58, input register on its own clock tree
+     - detailed route, extracted; repair stage running
+     - -65.8
+     - -1.60
+     - -16.9 ps (FF)
+     - 0
+     - 1 router marker
+     - 70,698
+     - 11,417
      - slice_route.rst
    * - top_place_1
      - rsc_top

@@ -7,7 +7,8 @@ The scan chains are stitched by location after global placement, so the
 repair stage already sees the chain wires. After detailed placement the clock
 tree is built and repaired at the slow and fast corners in one session, the
 block is routed globally and repaired again on those parasitics, then routed
-in detail, filled, extracted with the platform's rules and streamed by the
+in detail, repaired on its extracted wires with only the changed nets routed
+again, filled, extracted with the platform's rules and streamed by the
 platform's KLayout script. The run used 4 threads.
 
 slice_route_1: first pass to GDS
@@ -144,8 +145,8 @@ gate, has three buffers that ``repair_clock_nets`` put on wires over 60 um
 (57 ps of them), and ``repair_design`` had put a BUFx4f on the clock input
 (60 ps at the slow corner) before the tree was built.
 
-slice_route_3: delay cells at the pins, clock wires over 150 um (in progress)
-=============================================================================
+slice_route_3: delay cells at the pins, clock wires over 150 um (stopped)
+=========================================================================
 
 The flow of commit ``be046ba`` (``flow/hold.tcl``, clock wires buffered
 beyond 150 um only, clock nets left out of ``repair_design``) from the
@@ -172,6 +173,136 @@ register files, SS          256 to 375 ps   280 to 333 ps
 
 The tree now meets the 350 ps limit and the 80 ps skew at this stage. The
 delay cells stop where setup at the input register would drop below 40 ps,
-which left 587 input registers short of hold. Global routing of this run
-needed more than 30 extra passes to remove its overflow, against 9 in
-``slice_route_2``; detailed routing, extraction and sign-off have not run.
+which left 587 input registers short of hold. Global routing stopped after
+five rounds of up to 100 extra passes (423 in all, against 9 in
+``slice_route_2``), with overflow left on every layer from M2 to M6::
+
+    Total          3242810       1302831           40.18%            17 / 10 / 811
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The congested cells lie along the north edge, and the nets named in them are
+the broadcast pins, the delay cells' nets (``port_hold_net_*``) and the
+output lanes. Detailed routing, extraction and sign-off did not run.
+
+slice_route_4: input register on a tree of its own, repair after routing
+========================================================================
+
+RTL of commit ``35cdf58`` from the detailed placement of ``slice_route_2``.
+Global routing ran on 4 threads, the other stages on 8.
+
+In ``slice_route_2`` the input register at the pins missed hold by up to
+39.8 ps at FF, because its clock came up to 35 ps after the mean arrival
+from which the broadcast's zero earliest arrival counts. The delay cells
+that ``slice_route_3`` put in front of it instead crowded the pin strip until
+global routing failed. Setup missed by 122.6 ps on the register files' read
+data, where the register files were clocked up to 68 ps after the flops
+that take that data. The fix moves the clock of the input register instead
+of delaying its data:
+
+- The 664 data registers of the input register (``EARLY_REGISTERS``) leave
+  the clock net before the tree is built and are then hung on a tree of
+  their own, 28 BUFx16f leaves along the pin strip under one trunk buffer.
+  The tree stage tries each net from the nearest main leaf up to the clock
+  port as the trunk's tap, with each clock buffer as the trunk, and keeps the
+  pair that leaves the most of the smaller worst slack on the broadcast
+  (hold at FF, setup at SS). ``[[timing.offset]]`` in
+  ``signoff/rsc_slice.toml`` lists these registers, so that sign-off does not
+  hold them to the port skew.
+- The register files hang on one bank buffer for each side of the core, fed
+  five levels above the nearest ungated leaf (``MACRO_CLOCK_LEVELS``).
+- Without the input register the ungated register tree came out shallower,
+  and the tree builder's chain of delay buffers in front of it put the latest
+  flops at 368 ps. The tree stage now takes out the delay buffers nearest
+  that tree as long as the latest flop comes earlier without more skew.
+- The delay cells of ``flow/hold.tcl`` (``insert_hold_delays``) are kept
+  for the few endpoints that the resizer gives up on.
+- A new stage, ``route_eco`` (``flow/route_eco.tcl``), repairs the routed
+  block on its extracted wires. It moves port flops more than 35 ps from the
+  mean arrival to a leaf of their own branch nearer it, gives clock leaves
+  over 57 ps at TT the root buffer's cell, repairs slew, setup and hold,
+  legalizes the new and resized cells with every other cell locked, and
+  routes again only the nets whose pins changed, and those with a router
+  marker.
+
+Two earlier tries of the tree stage were stopped during their repair. In the
+first the sixteen register-file feeds hung straight on the tap: the register
+files came at 246 to 298 ps, ahead of flops at 288 to 369 ps, and the write
+data into them missed setup by 102 ps. The second, with the bank buffers,
+still clocked the latest flops at 372 ps, which led to the trim of the delay
+chain. The kept tap (``early_clock.rpt``, ``delay_chain.rpt``)::
+
+    tap delaynet_28_clk, BUFx16f_ASAP7_75t_SL: trunk output at 227.8 ps (slow), worst hold -9.1 ps, worst setup 29.7 ps
+    tap delaynet_27_clk, BUFx12_ASAP7_75t_SL: trunk output at 204.8 ps (slow), worst hold 10.8 ps, worst setup 10.1 ps
+    tap delaynet_26_clk, BUFx12_ASAP7_75t_SL: trunk output at 171.0 ps (slow), worst hold 33.8 ps, worst setup -20.0 ps
+    trunk BUFx12_ASAP7_75t_SL fed by delaynet_27_clk
+    without delaybuf_28_clk: flops at 272.3 to 353.0 ps (slow)
+
+The tree stage then needed 104 delay cells at the ports (``hold_delays.rpt``)
+where ``slice_route_3`` put 1,444. The paths that the input register
+launches into the queue missed hold by up to 59 ps at FF before the repair,
+which covered them with the resizer's buffers. Global routing left no overflow
+after 12 extra passes (38.9% of the resources, 867,197 um of wire).
+Detailed routing took 1 h 22 min and ended with one marker after 64
+iterations (27,193, 4,324, 3,135, 103, 3, 2, 2, then 1), an end-of-line
+keep-out on M4 between two read-data nets at the pins of
+``g_bank[0].g_macro[1]``. The repair stage routes those two nets again.
+
+In the repair stage, ``repair_design`` stopped at once with ``RSZ-0074``
+when it built its trees from the stored guides, so it estimates from
+placement. The resizer's buffer removal stopped ``repair_timing`` with
+``GRT-0013`` on a net whose guides the incremental router could not restore,
+so the setup repair keeps the buffers. The incremental global route ends
+with ``-allow_congestion``, because on ``slice_route_2``'s routed block it
+ended with congestion (``GRT-0116``) after restoring guides that missed some
+pins (``GRT-0304``). The detailed router stopped twice with ``DRT-1231``
+on scan-enable pins of untouched nets (three pins in all); the stage took
+those nets' wires away each time, and the third run got past pin access.
+
+========================= ========= ========= ============== ============== ===========
+stage                      cells     setup SS  hold SS        hold FF        run time
+                                     WNS (ps)  WNS/TNS (ps)   WNS/TNS (ps)
+========================= ========= ========= ============== ============== ===========
+cts                        69,109    -48.4     +15.5 / 0      -1.7 / -1.7    16 min
+global_route               70,698    -35.7     +13.2 / 0      -18.2 / -25.6  34 min
+detail_route, extracted    70,698    -65.8     +7.3 / 0       -16.9 / -17.6  1 h 22 min
+========================= ========= ========= ============== ============== ===========
+
+The extracted row is the repair stage's report on the routed database,
+before any repair. Against the same figures of ``slice_route_2``:
+
+=================================== ================ ==================
+extracted, ahead of repair           slice_route_2    slice_route_4
+=================================== ================ ==================
+setup WNS / TNS, SS                  -122.6 / -587    -65.8 / -1,596 ps
+hold WNS / TNS, FF                   -39.7 / -7,631   -16.9 / -17.6 ps
+broadcast, hold FF                   -39.7 ps         +1.9 ps
+broadcast, setup SS                  met              -8.3 ps (4 bits)
+flops' clock, SS                     282 to 390 ps    259 to 357 ps
+register files' clock, SS            251 to 353 ps    278 to 292 ps
+input register's clock, SS           with the flops   241 to 268 ps
+pins over 320 ps, SS                 3                18
+global routing, extra passes         9                12, no overflow
+detailed routing                     1 h 15 min, 0    1 h 22 min, 1 marker
+=================================== ================ ==================
+
+Clock figures come from the flow's report and include the 5% late derate.
+Before the repair the worst setup path was the S1 field picks into the S2
+precompute. The register files' read data no longer fail, and their write
+data from ``u_update.lane1_writes`` miss by 37.1 ps on 22 endpoints. The repair stage's setup pass ended at -42.1 ps on
+``u_verdict.pre[44]``, with 10 endpoints failing and -74 ps of endpoint TNS,
+on its own estimates of the changed nets. Hold fails only on ``pd0_valid``
+into ``u_input.lane0_valid``, whose clock comes 34 ps after the reference
+register; neither the resizer nor the delay cells took it, for lack of
+setup slack.
+
+The repair stage's detailed routing routed the whole block again (track
+assignment of 342,739 vertical wires against 342,004 in detailed routing),
+so the stage costs about as much as detailed routing itself, not the few
+minutes that a routing of the changed nets alone should take.
+
+Open after this record was written: the repair stage was still in its
+detailed routing, so finish, GDS, the views, ``signoff run --record`` and
+the own checks had not run on this layout, and the sign-off lines above are
+the flow's figures, not sign-off's. ``check_clock_tree`` counts the input
+register with the flops, so it will report the intended offset as skew, and
+the flops alone span 98 ps at SS, against 108 ps in ``slice_route_2``.

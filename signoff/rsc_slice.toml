@@ -48,3 +48,10 @@ input_ns = [0.0, 0.40]
 [[timing.port]]
 name = "scan_*"
 input_ns = [0.0, 0.40]
+
+# The input register takes the broadcast straight from the pins, where the
+# earliest arrival is the mean clock arrival itself, so its hold comes from
+# the clock alone.
+[[timing.offset]]
+name = ["u_input.lane0_data*", "u_input.lane1_data*"]
+reason = "the input register is clocked ahead of the mean arrival by a tree of its own, so that the broadcast meets hold at the pins without delay cells"

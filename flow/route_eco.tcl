@@ -1,0 +1,420 @@
+# Repair on the extracted wires of the routed block, then routing of what the repair changed
+source flow/backend.tcl
+source flow/loop.tcl
+source flow/hold.tcl
+
+# Parasitics of the routed block
+# OpenRCX rewrites the wires that it extracts and drops the router's patches, so the input is
+# extracted in a session of its own and this one keeps the patches of every net that it does
+# not reroute.
+set ::env(SPEF) $stage_dir/[file rootname [file tail $::env(INPUT)]].spef
+exec openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit flow/extract.tcl >@ stdout 2>@ stderr
+
+# Clock leaves over the slew target at the typical corner, where sign-off sets the limit
+set ::env(CLOCK_LEAVES) $stage_dir/clock_leaves.txt
+exec openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit flow/clock_slew.tcl >@ stdout 2>@ stderr
+
+load_corners_stage
+foreach corner [dict keys $corner_names] {
+  read_spef -corner $corner $::env(SPEF)
+}
+read_clocked_mode func
+set block [ord::get_db_block]
+
+proc report_electrical {name} {
+  set line [format "electrical: %d max slew and %d max capacitance violations" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  puts $line
+  set report [open $::stage_dir/$name.rpt a]
+  puts $report $line
+  close $report
+}
+
+report_stage route_eco_before_repair
+report_corners route_eco_before_repair
+report_electrical route_eco_before_repair
+
+# Port registers near the mean arrival
+# Sign-off holds each register on a port path to 45 ps (5% of the period) from the mean clock
+# arrival at every corner. A port register further than PORT_SKEW_TARGET from it at either
+# corner moves to the leaf of its own gated branch, within CTS_CLUSTER_DIAMETER and with room
+# for one more sink, whose registers come closest to the mean. At global routing the valid
+# registers at the pins came about 50 ps after the mean at the fast corner.
+proc branch_root {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|CKBUF)} [[$driver getMaster] getName]]} {
+      return [expr {$driver eq "" ? "port" : [$driver getName]}]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc move_port_registers {} {
+  global block stage_dir
+  set dbu [$block getDbUnitsPerMicron]
+  set late {}
+  set early {}
+  foreach pin [all_registers -clock_pins] {
+    if {[regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend late [get_property $pin arrival_max_rise]
+      lappend early [get_property $pin arrival_min_rise]
+    }
+  }
+  set mean_late [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
+  set mean_early [expr {[tcl::mathop::+ {*}$early] / [llength $early]}]
+
+  # Registers on port paths
+  set clock_sources {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_sources [get_full_name $source]
+    }
+  }
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni $clock_sources} {
+      lappend inputs $port
+    }
+  }
+  set registers {}
+  set candidates {}
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    lappend candidates [[get_property $path endpoint] instance]
+  }
+  foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
+    if {![get_property $pin is_port]} {
+      lappend candidates [$pin instance]
+    }
+  }
+  # Flops only: a clock gate moved to another leaf would shift its whole branch.
+  foreach instance $candidates {
+    if {[regexp {^(SDF|DFF)} [get_property $instance ref_name]]} {
+      dict set registers [get_full_name $instance] 1
+    }
+  }
+
+  # Leaves of the main tree with their branch, mean arrival and sinks
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set arrivals {}
+    set driver ""
+    set early_sinks 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        lappend arrivals [get_property [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+        incr early_sinks [is_early_register [$inst getName]]
+      }
+    }
+    if {$driver eq "" || ![llength $arrivals] || $early_sinks || ![regexp {^(BUF|CKBUF)} [[$driver getMaster] getName]]} {
+      continue
+    }
+    set box [$driver getBBox]
+    dict set leaves [$net getName] [list $net [branch_root $net] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+      [llength $arrivals] [$box xMin] [$box yMin]]
+  }
+
+  set lines [list [format "mean arrival %.1f ps (slow, late) and %.1f ps (fast, early) over %d flops; %d port registers" \
+    $mean_late $mean_early [llength $late] [dict size $registers]]]
+  set moved 0
+  dict for {name unused} $registers {
+    set clock_pin [sta::find_pin $name/CLK]
+    if {[is_early_register $name] || $clock_pin eq "NULL" || $clock_pin eq ""} {
+      continue
+    }
+    set off_late [expr {[get_property $clock_pin arrival_max_rise] - $mean_late}]
+    set off_early [expr {[get_property $clock_pin arrival_min_rise] - $mean_early}]
+    if {abs($off_late) <= $::env(PORT_SKEW_TARGET) && abs($off_early) <= $::env(PORT_SKEW_TARGET)} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $clock_pin]
+    set own [$iterm getNet]
+    set root [branch_root $own]
+    set box [[$iterm getInst] getBBox]
+    set best ""
+    dict for {leaf entry} $leaves {
+      lassign $entry net leaf_root arrival sinks leaf_x leaf_y
+      set distance [expr {double(abs($leaf_x - [$box xMin]) + abs($leaf_y - [$box yMin])) / $dbu}]
+      if {$leaf_root ne $root || $distance > $::env(CTS_CLUSTER_DIAMETER) || $sinks > $::env(CTS_CLUSTER_SIZE)} {
+        continue
+      }
+      set gap [expr {abs($arrival - $mean_late)}]
+      if {$best eq "" || $gap < [lindex $best 1]} {
+        set best [list $leaf $gap]
+      }
+    }
+    if {$best eq "" || [lindex $best 0] eq [$own getName] || [lindex $best 1] >= abs($off_late)} {
+      lappend lines [format "%s: %+.1f ps (slow) and %+.1f ps (fast) from the mean, no leaf nearer it" $name $off_late $off_early]
+      continue
+    }
+    set leaf [lindex $best 0]
+    $iterm disconnect
+    $iterm connect [lindex [dict get $leaves $leaf] 0]
+    dict set leaves $leaf [lreplace [dict get $leaves $leaf] 3 3 [expr {[lindex [dict get $leaves $leaf] 3] + 1}]]
+    lappend lines [format "%s: %+.1f ps (slow) and %+.1f ps (fast) from the mean, moved from %s to %s" \
+      $name $off_late $off_early [$own getName] $leaf]
+    incr moved
+  }
+  set report [open $stage_dir/port_registers.rpt w]
+  puts $report [join $lines "\n"]
+  close $report
+  puts "route_eco: $moved port registers moved to leaves nearer the mean arrival"
+}
+
+proc is_early_register {name} {
+  foreach pattern [env_list EARLY_REGISTERS] {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Cells and pins as routed
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set routed_cells {}
+foreach inst [$block getInsts] {
+  dict set routed_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set routed_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set routed_nets [$net getName] [net_pins $net]
+  }
+}
+
+# A step that stops, such as a repair on a net whose guides miss a pin, leaves its changes
+# so far in place, and the stop goes into the stage report.
+set repair_stops {}
+proc repair_step {name args} {
+  if {[catch {uplevel 1 $args} message]} {
+    lappend ::repair_stops "$name stopped: $message"
+    puts "route_eco: $name stopped: $message"
+  }
+}
+
+# Repair
+# On a routed block the resizer keeps the extracted parasitics and estimates the nets that it
+# changes from incremental global routes, which need the guides of the database and the layer
+# values of set_parasitics.
+set_parasitics
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(CLOCK_MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+if {![grt::have_routes]} {
+  error "route_eco: nets without global route guides in $::env(INPUT)"
+}
+global_route -start_incremental
+est::set_parasitics_src detailed_routing
+
+repair_step move_port_registers move_port_registers
+
+# Clock leaves over the slew target
+# repair_design leaves clock nets alone, so these leaf buffers take the root buffer's cell.
+set root_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+set upsized 0
+set file [open $::env(CLOCK_LEAVES)]
+foreach line [split [string trim [read $file]] "\n"] {
+  set inst [$block findInst [lindex $line 0]]
+  if {$inst ne "NULL" && [regexp {^(BUF|CKBUF)} [[$inst getMaster] getName]] && [$inst getMaster] ne $root_master} {
+    $inst swapMaster $root_master
+    incr upsized
+  }
+}
+close $file
+puts "route_eco: $upsized clock leaf buffers set to $::env(CTS_ROOT_BUFFER)"
+
+# repair_design builds its trees from the global routes on a routed block, where some nets'
+# guides miss a pin (RSZ-0074), so it estimates from placement instead.
+est::set_parasitics_src placement
+unset_case_analysis [get_ports scan_en]
+repair_step repair_design repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+set_case_analysis 0 [get_ports scan_en]
+est::set_parasitics_src detailed_routing
+
+# Buffer removal merges two nets in the incremental router, which stopped on a net whose
+# guides it could not restore (GRT-0013), so the setup repair keeps the buffers.
+set_loop_margin
+repair_step repair_timing repair_timing -setup -repair_tns $::env(REPAIR_TNS) -setup_margin $::env(ECO_MARGIN) \
+  -skip_buffer_removal
+
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+repair_step repair_hold repair_hold_rounds
+# Delay cells mend the few endpoints that the resizer leaves. Hundreds of them would crowd
+# the rows again (1,444 at the pins failed global routing in slice_route_3), so more than
+# ECO_HOLD_DELAYS misses are left in the report instead.
+set hold_misses [llength [find_timing_paths -path_delay min -slack_max $::env(ECO_MARGIN) -group_path_count 100000 \
+  -endpoint_path_count 1]]
+if {$hold_misses <= $::env(ECO_HOLD_DELAYS)} {
+  repair_step insert_hold_delays insert_hold_delays all $::env(ECO_MARGIN)
+} else {
+  lappend repair_stops "insert_hold_delays not run: $hold_misses hold misses, more than $::env(ECO_HOLD_DELAYS)"
+}
+unset_path_exceptions -from [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_en]
+
+# Legalization of new and resized cells
+# Every other movable cell is locked for the pass, so that no routed cell moves.
+set changed_cells 0
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $routed_cells $name] || [lindex [dict get $routed_cells $name] 0] ne [[$inst getMaster] getName]} {
+    incr changed_cells
+  } elseif {[$inst getPlacementStatus] in {PLACED FIRM}} {
+    dict set locked $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement -max_displacement $::env(DETAIL_DISPLACEMENT)
+set moved 0
+dict for {inst status} $locked {
+  $inst setPlacementStatus $status
+  if {[$inst getLocation] ne [lindex [dict get $routed_cells [$inst getName]] 1]} {
+    incr moved
+  }
+}
+if {$moved} {
+  error "route_eco: legalization moved $moved locked cells"
+}
+check_placement -verbose
+
+# Wires of the changed nets
+# A net loses its wires when one of its pins was added, removed, resized or moved, and so
+# does a net that the detailed router left a marker on, to give the router another try.
+set marked_nets {}
+set input_markers [file dirname $::env(INPUT)]/drc.rpt
+if {[file exists $input_markers]} {
+  set file [open $input_markers]
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $file]] {
+    dict set marked_nets [string map {\\ {}} $name] 1
+  }
+  close $file
+}
+set rerouted_nets 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || ([dict exists $routed_nets $name] && [dict get $routed_nets $name] eq [net_pins $net]
+                           && ![dict exists $marked_nets [string map {\\ {}} $name]])} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted_nets
+}
+# The guides of nets that were repaired after global routing miss some of their pins now
+# (GRT-0304), and the incremental router then ended with a few congested cells on
+# slice_route_2's routed block (GRT-0116). Those are left to the detailed router, and the
+# router's figures go into the stage report.
+utl::teeStringBegin
+global_route -end_incremental -allow_congestion -congestion_report_file $stage_dir/congestion.rpt
+set route_log [utl::teeStringEnd]
+
+# Detailed routing
+# The router keeps the wires that are left and routes the nets without one. When a pin of an
+# untouched net has no access point left (DRT-1231), that net loses its wires too and the
+# router runs again, five times at most.
+set router_runs 0
+while {1} {
+  incr router_runs
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $stage_dir/drc.rpt -drc_report_iter_step 10 -verbose 1} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set cleared 0
+  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} "$route_log\n$message"] {
+    if {[string match PIN/* $pin]} {
+      set term [$block findBTerm [string range $pin 4 end]]
+    } else {
+      set term [$block findITerm $pin]
+    }
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+      continue
+    }
+    set wire [[$term getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  if {![string match *DRT-1231* "$route_log\n$message"] || !$cleared || $router_runs == 5} {
+    error "route_eco: detailed routing stopped: $message"
+  }
+  puts "route_eco: $cleared nets without pin access unrouted, routing again"
+}
+
+# Checks
+# ASAP7 has no antenna rules and no diode cell, so a violation means a changed technology LEF.
+set antenna_violations [check_antennas -report_file $stage_dir/antennas.rpt]
+if {$antenna_violations} {
+  error "route_eco: $antenna_violations antenna violations, see $stage_dir/antennas.rpt"
+}
+if {![design_is_routed -verbose]} {
+  error "route_eco: nets without a detailed route"
+}
+set markers 0
+set file [open $stage_dir/drc.rpt]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^\s*violation type:} $line]} {
+    incr markers
+  }
+}
+close $file
+check_placement -verbose
+write_stage
+
+# Parasitics of the repaired block
+# Extraction drops the router's patches, so it follows the database write.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef [file rootname $::env(OUTPUT)].spef
+write_spef $spef
+foreach corner [dict keys $corner_names] {
+  read_spef -corner $corner $spef
+}
+
+report_stage route_eco
+set report [open $stage_dir/route_eco.rpt a]
+foreach channel [list stdout $report] {
+  puts $channel "eco: $changed_cells new or resized cells, $rerouted_nets nets rerouted ([dict size $marked_nets] for router markers), $router_runs router runs"
+  puts $channel "router violations: $markers"
+  foreach stop $repair_stops {
+    puts $channel $stop
+  }
+  foreach line [split $route_log "\n"] {
+    if {[regexp {^Total\s} $line] || [regexp {GRT-0(018|116|304)} $line]} {
+      puts $channel "global router: [string trim $line]"
+    }
+  }
+}
+close $report
+report_corners route_eco
+report_loop route_eco
+report_electrical route_eco

@@ -138,7 +138,7 @@ of 20.
 | target | what it does |
 |---|---|
 | `make slice-place` | `rsc_slice` from RTL to detailed placement, with the scan chains stitched after global placement, one database per stage under `build/rsc_slice/` |
-| `make slice-route` | the slice on from detailed placement: clock tree, global and detailed routing, fill, parasitics and the routed floorplan and chain check, under `build/rsc_slice/final/` |
+| `make slice-route` | the slice on from detailed placement: clock tree, global and detailed routing, repair on the extracted wires with the rerouting of what it changed, fill, parasitics and the routed floorplan and chain check, under `build/rsc_slice/final/` |
 | `make slice-gds` | the routed slice streamed to GDS by the platform's KLayout script |
 | `make slice-views` | the routed slice's abstract LEF, timing views by corner, netlist and SPEF for the top |
 | `make top-place` | `rsc_top` with the routed slice's abstract, to detailed placement |
