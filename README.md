@@ -32,10 +32,10 @@ verdicts are in `runs/signoff.csv` and the run records.
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, slice, placed | 0.909 ns; trial target WNS about -45 ps at placement | WNS -27.0 ps, TNS -0.03 ns at detailed placement | slice_route_2 |
-| core clock, slice, signed off | setup and hold met at every corner | setup -122.6 ps (47 endpoints, register-file read into the S2 precompute), hold -39.8 ps at FF (648 endpoints, broadcast into the input register) | slice_route_2, `signoff run` |
+| core clock, slice, signed off | setup and hold met at every corner | signed off: setup -122.6 ps (47 endpoints, register-file read into the S2 precompute), hold -39.8 ps at FF (648 endpoints, broadcast into the input register). Next routed slice, on its extracted wires ahead of the repair stage: setup -65.8 ps (S1 field picks into the S2 precompute), hold -16.9 ps at FF (one bit), the broadcast's hold +1.9 ps; not signed off | slice_route_2 (`signoff run`), slice_route_4 |
 | verdict loop margin, slice | at least 91 ps (10% of the period) | 92.7 ps on the extracted wires | slice_route_2 |
 | core clock, top logic, placed | 0.909 ns; trial target WNS about -45 ps at placement | with the routed slice's views and the committed constraints: WNS +0.9 ps, TNS 0 at detailed placement (M5 wire estimate, ideal clocks, the slices' registers timed through their views' clock tree paths). The stage itself ran with 410 ps outside the scan outputs and read -65.7 ps on 20 of them | top_place_9 |
-| clock tree, slice | insertion 250 ps planned, 350 ps limit, skew 80 ps | routed: flops 282 to 390 ps, skew 108 ps, register files 251 to 353 ps (SS); `check_clock_tree` 371.6 ps and 139.0 ps over flops and register files. Next run at its tree stage: flops 291 to 346 ps, skew 56 ps | slice_route_2, slice_route_3 |
+| clock tree, slice | insertion 250 ps planned, 350 ps limit, skew 80 ps | routed: flops 282 to 390 ps, skew 108 ps, register files 251 to 353 ps (SS); `check_clock_tree` 371.6 ps and 139.0 ps over flops and register files. Next routed slice: flops 259 to 357 ps, register files 278 to 292 ps, the input register on its own tree 241 to 268 ps (SS, flow report with the 5% late derate); `check_clock_tree` not run on it | slice_route_2, slice_route_4 |
 | clock tree, top | at most 595 ps from the top port to any register, 100 ps skew across the levels | tree stage at SS: slice pins 431 to 489 ps, top flops 628 to 763 ps, slices' registers (pins plus the view's 204 to 345 ps) up to 834 ps; not routed | top_cts_3 |
 | throughput, one flow on both lanes | `desc_per_kcycle` at least 2000 | 2000 (slice and top benches) | bench `test=workload` |
 | verdict latency without contention | `verdict_latency_cycles` at most 9 | 9 | top bench `test=workload` |
@@ -67,13 +67,17 @@ yet, because the top stops in its global routing (below).
 
 Open:
 
-- Slice sign-off misses (slice_route_2): setup -122.6 ps on the register
-  files' read data into the S2 precompute, where the tree clocks the
-  register files up to 68 ps after the capturing flops; hold -39.8 ps on
-  the input register at the pins; 3 pins over the slew limit; 2 port
-  registers 49 ps from the mean clock arrival (45 ps allowed); clock slew
-  62 ps on 6 pins at TT (60 ps allowed); clock insertion up to 390 ps and
-  108 ps of skew against 350 ps and 80 ps.
+- Slice sign-off misses (slice_route_2, the last slice through `signoff`):
+  setup -122.6 ps on the register files' read data into the S2 precompute;
+  hold -39.8 ps on the input register at the pins; 3 pins over the slew
+  limit; 2 port registers 49 ps from the mean clock arrival (45 ps
+  allowed); clock slew 62 ps on 6 pins at TT (60 ps allowed); clock
+  insertion up to 390 ps and 108 ps of skew against 350 ps and 80 ps.
+  slice_route_4 clocks the input register on a tree of its own and the
+  register files on bank buffers; routed and extracted, ahead of its repair
+  stage, it misses setup by 65.8 ps and hold by 16.9 ps at FF on one bit,
+  with 18 pins over the slew limit. Its repair stage (`route_eco`), views and
+  sign-off had not finished at the end of this work (runs/slice_route.rst).
 - The top has no routed database, GDS or sign-off run. Its placement meets
   timing with the routed slice's views (top_place_9). Its clock tree is of
   its own design (`flow/block_clock.tcl`, specification section Clock
@@ -105,10 +109,6 @@ Open:
   floorplan check pass; the clock-tree check fails (371.6 ps insertion,
   139.0 ps skew at SS). The top's own checks have not run. Every miss is a
   row in `signoff/pending`.
-- slice_route_3 carries the fixes for the clock tree and the hold at the
-  pins (`runs/slice_route.rst`); at the end of this work it had reached
-  global routing, with the tree within its limits and 587 input registers
-  still short of hold.
 
 ## Tools and test command
 
