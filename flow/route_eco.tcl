@@ -5,8 +5,7 @@ source flow/hold.tcl
 
 # Parasitics of the routed block
 # OpenRCX rewrites the wires that it extracts and drops the router's patches, so the input is
-# extracted in a session of its own and this one keeps the patches of every net that it does
-# not reroute.
+# extracted in a session of its own.
 set ::env(SPEF) $stage_dir/[file rootname [file tail $::env(INPUT)]].spef
 exec openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit flow/extract.tcl >@ stdout 2>@ stderr
 
@@ -302,31 +301,27 @@ if {$moved} {
 }
 check_placement -verbose
 
-# Wires of the changed nets
-# A net loses its wires when one of its pins was added, removed, resized or moved, and so
-# does a net that the detailed router left a marker on, to give the router another try.
-set marked_nets {}
-set input_markers [file dirname $::env(INPUT)]/drc.rpt
-if {[file exists $input_markers]} {
-  set file [open $input_markers]
-  foreach {match name} [regexp -all -inline {net:(\S+)} [read $file]] {
-    dict set marked_nets [string map {\\ {}} $name] 1
-  }
-  close $file
-}
+# Wires
+# The detailed router routed the whole block again even when only the changed nets had lost
+# their wires, and the wires that it kept then stopped it with DRT-1231 on pins of untouched
+# nets, in its later iterations too. Every signal net therefore loses its wires, and the
+# router works from the guides alone. The nets whose pins were added, removed, resized or
+# moved are counted for the report.
 set rerouted_nets 0
 foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial] || ([dict exists $routed_nets $name] && [dict get $routed_nets $name] eq [net_pins $net]
-                           && ![dict exists $marked_nets [string map {\\ {}} $name]])} {
+  if {[$net isSpecial]} {
     continue
+  }
+  set name [$net getName]
+  if {![dict exists $routed_nets $name] || [dict get $routed_nets $name] ne [net_pins $net]} {
+    incr rerouted_nets
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  incr rerouted_nets
 }
+
 # The guides of nets that were repaired after global routing miss some of their pins now
 # (GRT-0304), and the incremental router then ended with a few congested cells on
 # slice_route_2's routed block (GRT-0116). Those are left to the detailed router, and the
@@ -403,7 +398,7 @@ foreach corner [dict keys $corner_names] {
 report_stage route_eco
 set report [open $stage_dir/route_eco.rpt a]
 foreach channel [list stdout $report] {
-  puts $channel "eco: $changed_cells new or resized cells, $rerouted_nets nets rerouted ([dict size $marked_nets] for router markers), $router_runs router runs"
+  puts $channel "eco: $changed_cells new or resized cells, $rerouted_nets changed nets, $router_runs router runs"
   puts $channel "router violations: $markers"
   foreach stop $repair_stops {
     puts $channel $stop

@@ -221,8 +221,7 @@ of delaying its data:
   mean arrival to a leaf of their own branch nearer it, gives clock leaves
   over 57 ps at TT the root buffer's cell, repairs slew, setup and hold,
   legalizes the new and resized cells with every other cell locked, and
-  routes again only the nets whose pins changed, and those with a router
-  marker.
+  routes the block again from its guides.
 
 Two earlier tries of the tree stage were stopped during their repair. In the
 first the sixteen register-file feeds hung straight on the tap: the register
@@ -245,7 +244,7 @@ after 12 extra passes (38.9% of the resources, 867,197 um of wire).
 Detailed routing took 1 h 22 min and ended with one marker after 64
 iterations (27,193, 4,324, 3,135, 103, 3, 2, 2, then 1), an end-of-line
 keep-out on M4 between two read-data nets at the pins of
-``g_bank[0].g_macro[1]``. The repair stage routes those two nets again.
+``g_bank[0].g_macro[1]``.
 
 In the repair stage, ``repair_design`` stopped at once with ``RSZ-0074``
 when it built its trees from the stored guides, so it estimates from
@@ -254,9 +253,7 @@ placement. The resizer's buffer removal stopped ``repair_timing`` with
 so the setup repair keeps the buffers. The incremental global route ends
 with ``-allow_congestion``, because on ``slice_route_2``'s routed block it
 ended with congestion (``GRT-0116``) after restoring guides that missed some
-pins (``GRT-0304``). The detailed router stopped twice with ``DRT-1231``
-on scan-enable pins of untouched nets (three pins in all); the stage took
-those nets' wires away each time, and the third run got past pin access.
+pins (``GRT-0304``).
 
 ========================= ========= ========= ============== ============== ===========
 stage                      cells     setup SS  hold SS        hold FF        run time
@@ -295,13 +292,18 @@ into ``u_input.lane0_valid``, whose clock comes 34 ps after the reference
 register; neither the resizer nor the delay cells took it, for lack of
 setup slack.
 
-The repair stage's detailed routing routed the whole block again (track
+In its first version the repair stage left the wires of the unchanged nets
+in place. The detailed router still routed the whole block again (track
 assignment of 342,739 vertical wires against 342,004 in detailed routing),
-so the stage costs about as much as detailed routing itself, not the few
-minutes that a routing of the changed nets alone should take.
+and the kept wires stopped it three times with ``DRT-1231`` on scan pins of
+untouched nets: twice on SE pins at pin access, then on an SI pin in its
+second optimization iteration, 40 minutes into the run. Each time the stage
+took that net's wires away and routed again from the start. The stage now
+takes the wires of every signal net away and routes from the guides alone,
+so it costs about as much as detailed routing itself.
 
-Open after this record was written: the repair stage was still in its
-detailed routing, so finish, GDS, the views, ``signoff run --record`` and
+Open after this record was written: the repair stage was running again
+with every wire taken away, so finish, GDS, the views, ``signoff run --record`` and
 the own checks had not run on this layout, and the sign-off lines above are
 the flow's figures, not sign-off's. ``check_clock_tree`` counts the input
 register with the flops, so it will report the intended offset as skew, and
