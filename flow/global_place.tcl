@@ -12,7 +12,23 @@ set primary [lindex $::env(SYNTH_FLAVOURS) 0]
 buffer_ports
 insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_$primary -buffer_name scan_en_buffer
 
+if {[env_list BROADCAST_PINS] ne {}} {
+  source flow/broadcast.tcl
+}
+
 global_placement -timing_driven -skip_io -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+# The broadcast buffers were fixed only for global placement
+set released 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^broadcast_(tap|head)_} [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+    incr released
+  }
+}
+if {$released} {
+  puts "global_place: $released broadcast buffers released to legalization"
+}
 
 # Port buffers at their pins
 # Global placement pulls a port buffer towards its logic, and repair_design leaves the wire

@@ -39,6 +39,13 @@ SUPPLY_PIN_LAYER = M7
 # placement
 PLACE_DENSITY = 0.60
 PORT_BUFFERS_AT_PINS = yes
+# Broadcast buffers fixed in the bands (flow/broadcast.tcl): one per slice pin, 3 to 48 um
+# from the port edge, and one head per bit and band 6 um west of the first slice.
+BROADCAST_PINS = pd0_data* pd1_data*
+BROADCAST_DEPTH = 3 48
+BROADCAST_TAP = BUFx2_ASAP7_75t_L
+BROADCAST_HEAD = BUFx4f_ASAP7_75t_L
+BROADCAST_HEAD_OFFSET = 6
 # The top's misses are led by the broadcast into the slices, which buffering does not
 # mend, so timing repair works on the worst fifth of the endpoints to bound its run time.
 REPAIR_TNS = 20

@@ -301,3 +301,65 @@ Other ideas, not tried: the slices' port pins on a longer edge than the
 other across a wider channel. Each of them means a new floorplan and
 placement of the top, and the first a new slice layout. The top has no
 routed database, GDS or sign-off run yet.
+
+Which nets fill the port edges
+==============================
+
+Scratch runs on ``top_route_1``'s tree-stage database took chosen slice
+pins off their nets and routed once globally, without extra passes and
+without pin access (the committed router settings otherwise):
+
+=========================================  ==========  ===========
+pins taken off (all eight slices)          overflow    Max H / V
+=========================================  ==========  ===========
+none                                       942,723     421 / 96
+``cd0_data``, ``cd1_data`` (3,136)         801,648     429 / 101
+``pd0_data``, ``pd1_data`` (5,312)         438,544     72 / 20
+both (8,448)                               277,343     73 / 21
+every slice pin but ``clk`` (9,208)        270,808     66 / 21
+=========================================  ==========  ===========
+
+The broadcast makes the edge rows: each of its 664 bits enters the four
+slices of a band at the same offset along their port edges, so the bit's
+Steiner tree is a line along the edge, and every bit takes the same gcell
+row. What stays with all slice pins off is led by the broadcast nets'
+remaining trees (``broadcast_data1[*]`` head the congestion report): the
+repair buffers that the placement had put over the slices were legalized
+into the bands and channels, and their wires zig-zag across the slices.
+With one buffer per broadcast slice pin inserted on the same database,
+each 3 to 48 um into the band at a row chosen by the pin's place along the
+edge, the single pass gave 627,349 (Max H 100), with the old buffer trees
+still in place.
+
+top_route_2: broadcast buffers fixed in the bands
+=================================================
+
+``flow/broadcast.tcl`` (new, top only, before global placement): one
+``BUFx2`` per broadcast slice pin, on the band row 3 to 48 um from the port
+edge that the pin's place along the edge selects (the k-th pin takes row k
+modulo 167, the same in every slice), and one ``BUFx4f`` head per bit and
+band 6 um west of the first slice column, on the same row as its taps. A
+bit's run along a band then keeps to its own row, and its trunk from the
+ingress to the two heads runs in the west band. The buffers are fixed for
+global placement and released to legalization after it; as ``dont_touch``
+they stopped repair_design (RSZ-3006, it cannot buffer in front of a
+``dont_touch`` load). 5,312 taps and 1,328 heads. Same flow otherwise, on
+``slice_route_4``'s views.
+
+At global placement, one routing pass as above:
+
+========================================  ============  ==============
+global placement, one routing pass        top_route_1   top_route_2
+========================================  ============  ==============
+total overflow                            1,313,139     228,337
+Max H / Max V                             190 / 28      39 / 21
+share over the slices                     50%           74%
+share within 5 um inside or 15 um         48%           16%
+outside the port edges
+========================================  ============  ==============
+
+The shares count the overflow of the 20,000 gcells that the congestion
+report lists (its limit), by a scratch script whose regions differ a little
+from the table of ``top_route_1`` above. What is left lies mostly over the slices, on nets that the pattern routes
+of a single pass draw across them (the clock net and a high-fanout net
+among the first), which the router's extra passes move.
