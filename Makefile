@@ -72,8 +72,12 @@ export
 OUT := build/$(DESIGN)
 RTL_FILES := $(shell jq -r '.files[]' $(DESIGN_JSON))
 SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) $(SDC_PARTS)
-BLOCK_VIEWS := $(foreach block,$(HARDENED_BLOCKS),build/$(block)/views/$(block).lef \
-  $(foreach corner,slow typical fast,build/$(block)/views/$(block)_$(corner).lib))
+# A level places and routes on its blocks' views in BLOCK_VIEW_DIR: the hand-off views of the
+# routed block (views), or the early views of its tree stage (early_views), which let the level
+# start while the block is routed. The GDS and sign-off always take the routed block's.
+BLOCK_VIEW_DIR ?= views
+BLOCK_VIEWS := $(foreach block,$(HARDENED_BLOCKS),build/$(block)/$(BLOCK_VIEW_DIR)/$(block).lef \
+  $(foreach corner,slow typical fast,build/$(block)/$(BLOCK_VIEW_DIR)/$(block)_$(corner).lib))
 SESSION := flow/common.tcl flow/platform.tcl scripts/checks.tcl $(BLOCK_VIEWS)
 
 SYNTH_V := $(OUT)/synth/1_synth.v
@@ -89,10 +93,11 @@ DETAIL_PLACE_DB := $(OUT)/detail_place/8_detail_place.odb
 FLOORPLAN_CHECK := $(OUT)/detail_place/check_floorplan.rpt
 VIEWS := $(OUT)/views/$(DESIGN).lef $(foreach corner,slow typical fast,$(OUT)/views/$(DESIGN)_$(corner).lib) \
   $(OUT)/views/$(DESIGN).v $(OUT)/views/$(DESIGN).spef
+EARLY_VIEWS := $(subst /views/,/early_views/,$(filter-out %.v %.spef,$(VIEWS)))
 
 include flow/backend.mk
 
-.PHONY: synth scan constraints floorplan grid taps global_place repair detail_place place views selftest
+.PHONY: synth scan constraints floorplan grid taps global_place repair detail_place place views early_views selftest
 
 synth: $(SYNTH_V)
 scan: $(SCAN_DB)
@@ -105,6 +110,7 @@ repair: $(REPAIR_DB)
 detail_place: $(DETAIL_PLACE_DB)
 place: $(FLOORPLAN_CHECK)
 views: $(VIEWS)
+early_views: $(EARLY_VIEWS)
 
 selftest: $(SCAN_DB) $(FLOORPLAN_DB) $(DETAIL_PLACE_DB) $(SCAN_STITCH_DB)
 	scripts/check_selftest.sh
@@ -129,7 +135,7 @@ ifneq ($(HARDENED_BLOCKS),)
 LEVEL_SETTINGS := $(shell sed -n 's/^\([A-Z_]*\) *?*=.*/\1/p' flow/rsc_slice.mk flow/rsc_top.mk | sort -u)
 
 $(BLOCK_VIEWS) &: FORCE
-	env $(addprefix -u ,$(LEVEL_SETTINGS)) $(MAKE) DESIGN=$(HARDENED_BLOCKS) views
+	env $(addprefix -u ,$(LEVEL_SETTINGS)) $(MAKE) DESIGN=$(HARDENED_BLOCKS) $(BLOCK_VIEW_DIR)
 endif
 
 # scan flop replacement
@@ -200,6 +206,17 @@ $(OUT)/detail_place/check.sha256: $(DETAIL_PLACE_DB) FORCE
 $(FLOORPLAN_CHECK): $(OUT)/detail_place/check.sha256
 	scripts/check_floorplan flow/$(DESIGN).mk $(DETAIL_PLACE_DB) | tee $@.new
 	@mv $@.new $@
+
+# early views of the tree stage, one corner a session, with the placement's wire estimate
+
+$(OUT)/early_views/inputs.sha256: $(CTS_DB) FORCE
+	$(call stamp,) $(CTS_DB) $(SDC_FILES) flow/views.tcl $(SESSION)
+
+$(EARLY_VIEWS) &: $(OUT)/early_views/inputs.sha256
+	for corner in slow typical fast; do \
+	  STAGE_DIR=$(@D) INPUT=$(CTS_DB) PARASITICS= CORNER=$$corner \
+	    $(OPENROAD) flow/views.tcl 2>&1 | tee $(@D)/$$corner.log || exit 1; \
+	done
 
 # hand-off views of the routed block, one corner a session
 $(OUT)/views/inputs.sha256: $(FINAL_FILES) FORCE

@@ -92,7 +92,15 @@ $(ROUTE_CHECK): $(OUT)/detail_route/check.sha256
 # GDS of the hardened blocks
 ifneq ($(HARDENED_BLOCKS),)
 $(BLOCK_GDS) &: FORCE
-	$(MAKE) DESIGN=$(HARDENED_BLOCKS) DESIGN_JSON=designs/$(HARDENED_BLOCKS).json gds
+	env $(addprefix -u ,$(LEVEL_SETTINGS)) $(MAKE) DESIGN=$(HARDENED_BLOCKS) DESIGN_JSON=designs/$(HARDENED_BLOCKS).json gds views
+ifneq ($(BLOCK_VIEW_DIR),views)
+# A level laid out on early views is streamed out with the routed block's GDS only if the two
+# abstracts agree.
+	for block in $(HARDENED_BLOCKS); do \
+	  cmp build/$$block/$(BLOCK_VIEW_DIR)/$$block.lef build/$$block/views/$$block.lef || \
+	    { echo "gds: $$block's routed abstract differs from the $(BLOCK_VIEW_DIR) one the level was laid out on"; exit 1; }; \
+	done
+endif
 endif
 
 # GDS by the platform's stream-out script

@@ -37,11 +37,12 @@ proc load_lefs {} {
 proc block_views {kind {corner SS}} {
   set names {SS slow TT typical FF fast}
   set files {}
+  set dir [expr {[env_list BLOCK_VIEW_DIR] eq {} ? "views" : $::env(BLOCK_VIEW_DIR)}]
   foreach block [env_list HARDENED_BLOCKS] {
     if {$kind eq "lef"} {
-      lappend files build/$block/views/$block.lef
+      lappend files build/$block/$dir/$block.lef
     } else {
-      lappend files build/$block/views/${block}_[dict get $names $corner].lib
+      lappend files build/$block/$dir/${block}_[dict get $names $corner].lib
     }
   }
   return $files

@@ -5,6 +5,9 @@ DESIGN_JSON ?= designs/rsc_top.json
 SYNTH_FLAVOURS = L R
 SYNTH_BLACKBOXES = rsc_slice
 HARDENED_BLOCKS = rsc_slice
+# The top is placed and routed on the slice's early views of its tree stage, so that it can
+# run while the slice is routed; its GDS and sign-off take the routed slice's views.
+BLOCK_VIEW_DIR = early_views
 CLOCK_PERIOD = 909
 
 # constraints

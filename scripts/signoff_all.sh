@@ -20,12 +20,30 @@ step() {
   grep -h '^SIGNOFF ' $log_dir/$name.log | sed 's/^/      /'
 }
 
-# The top's layout needs the slice's GDS and views, which its make builds first.
-for design in rsc_slice rsc_top; do
-  step ${design}_layout make DESIGN=$design gds route
-  step ${design}_signoff signoff run signoff/$design.toml --record --out $log_dir/$design
-  step ${design}_checks make -k DESIGN=$design checks
-done
+# The top is placed and routed on the slice's early views (of its tree stage), beside the
+# slice's own routing, with the cores split between the two; its GDS, which the slice's
+# routed abstract must match, and its sign-off wait for the routed slice.
+slice_threads=${SLICE_THREADS:-8}
+top_threads=${TOP_THREADS:-7}
+early_views="build/rsc_slice/early_views/rsc_slice.lef build/rsc_slice/early_views/rsc_slice_slow.lib
+  build/rsc_slice/early_views/rsc_slice_typical.lib build/rsc_slice/early_views/rsc_slice_fast.lib"
+
+step rsc_slice_early make DESIGN=rsc_slice FLOW_THREADS=$((slice_threads + top_threads)) early_views
+(
+  step rsc_slice_layout make DESIGN=rsc_slice FLOW_THREADS=$slice_threads gds route views
+  step rsc_slice_signoff signoff run signoff/rsc_slice.toml --record --out $log_dir/rsc_slice
+  step rsc_slice_checks make -k DESIGN=rsc_slice checks
+) > $log_dir/rsc_slice_steps.out 2>&1 &
+slice_job=$!
+step rsc_top_route make DESIGN=rsc_top FLOW_THREADS=$top_threads $(printf -- '-o %s ' $early_views) route
+wait $slice_job
+cat $log_dir/rsc_slice_steps.out
+failed=$((failed + $(grep -c '^FAIL' $log_dir/rsc_slice_steps.out)))
+
+step rsc_top_layout make DESIGN=rsc_top FLOW_THREADS=$((slice_threads + top_threads)) \
+  $(printf -- '-o %s ' $early_views) gds route
+step rsc_top_signoff signoff run signoff/rsc_top.toml --record --out $log_dir/rsc_top
+step rsc_top_checks make -k DESIGN=rsc_top checks
 
 echo "$failed steps failed"
 [ $failed -eq 0 ]
