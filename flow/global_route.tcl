@@ -13,11 +13,31 @@ set signal_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $signal_layers -clock $::env(CLOCK_MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $signal_layers $::env(ROUTING_ADJUSTMENT)
 
+# Clock wires at double spacing
+# The tree builder gives the clock nets a non-default rule. At the end of each round of
+# congestion passes that leaves overflow, the router takes the rule off three or so clock nets
+# and starts the round again (GRT-0273), which with the top's hundreds of clock nets did not
+# end. CLOCK_NDR = no takes the rules off every net beforehand.
+if {[env_list CLOCK_NDR] eq "no"} {
+  set plain 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr plain
+    }
+  }
+  puts "global_route: non-default rules taken off $plain nets"
+}
+
 pin_access
 
-# The router stops with an error on any overflow left after its congestion passes.
+# The router stops with an error on any overflow left after its ROUTE_ITERATIONS congestion
+# passes, unless ROUTE_OVERFLOW is yes: the overflow then goes to the detailed router and its
+# figures into the stage report.
 utl::teeStringBegin
-global_route -congestion_iterations 100 -congestion_report_file $stage_dir/congestion.rpt -verbose
+set overflow [expr {[env_list ROUTE_OVERFLOW] eq "yes" ? "-allow_congestion" : ""}]
+global_route -congestion_iterations $::env(ROUTE_ITERATIONS) {*}$overflow \
+  -congestion_report_file $stage_dir/congestion.rpt -verbose
 set route_log [utl::teeStringEnd]
 estimate_parasitics -global_routing
 report_stage global_route_before_repair

@@ -93,6 +93,13 @@ SLEW_MARGIN = 20
 CLOCK_MIN_ROUTING_LAYER = M6
 CLOCK_WIRE_LAYER = M6
 ROUTING_ADJUSTMENT = 0.25
+# The top's global router took about 2 minutes a congestion pass (8 threads), from an
+# overflow of 165,093 after one pass at the tree stage of top_route_2, and had not finished 18
+# passes after 45 minutes. Its first routed pass leaves what 10 passes do not settle to the
+# detailed router.
+ROUTE_ITERATIONS = 10
+ROUTE_OVERFLOW = yes
+CLOCK_NDR = no
 
 # repair on the extracted wires
 # The stage routes every signal net again, as long as detailed routing itself, and the top's

@@ -363,3 +363,64 @@ report lists (its limit), by a scratch script whose regions differ a little
 from the table of ``top_route_1`` above. What is left lies mostly over the slices, on nets that the pattern routes
 of a single pass draw across them (the clock net and a high-fanout net
 among the first), which the router's extra passes move.
+
+top_route_2 through the tree stage
+----------------------------------
+
+Placement and tree stage (8 threads; global placement 11 minutes, repair
+25, detailed placement 7, tree 24):
+
+=============================  ================  =================
+figure                         top_route_1       top_route_2
+=============================  ================  =================
+repair, setup WNS (SS)         not kept          -7.5 ps
+detailed placement WNS         -11.9 ps          -7.9 ps
+cells at detailed placement    45,743            52,362
+slice clock pins (SS)          351.5 to 352.4    363.8 to 364.7 ps
+top flops (SS, tree stage)     518.1 to 648.8    273.4 to 628.9 ps
+after repair: setup / hold FF  -168.9 / -12.2    -84.6 / +9.5 ps
+cells after the tree stage     59,346            65,498
+=============================  ================  =================
+
+Global routing, one pass without pin access (placement stages) or with the
+clock tree (tree stage):
+
+=============================  ==============  =============
+database                       top_route_1     top_route_2
+=============================  ==============  =============
+global placement               1,313,139       228,337
+repair (unlegalized)           not run         349,122
+detailed placement             not run         127,221
+tree stage                     942,723         165,093
+=============================  ==============  =============
+
+At the tree stage the overflow no longer sits at the port edges: the
+largest share is horizontal over the slices (pattern routes across them),
+then a spot in the north band around the clock root (x 300 to 320 um, y
+530 to 570 um), where the trunk, the register trunk and the tap and gate
+feeds climb to M7, the only vertical clock layer there.
+
+The taps of the tree stage meet their target (604 ps) within about 30 ps,
+but the top's flops start at 273.4 ps: the clock gate of
+``u_reset_sync.g_area_reset[1]`` hangs on a copy of the buffer
+``clkbuf_block_tap_19_x_1`` (``clone_1_...``, the resizer's gate cloning),
+which is fed from the register trunk ahead of the tap's delay chain, and
+its two ``running`` registers reach every egress node's ``held`` bits. Hold
+repair then put in 6,815 buffers (4,020 delay cells at the endpoints). The
+tree stage's report before its timing repair shows the same 273.4 ps, so
+the copy, or the early hang of the gate, predates that repair; where it
+comes from was not traced.
+
+The global-route stage with 100 congestion passes was stopped after 18
+passes in 49 minutes, slowed by a scratch router of 3 threads that ran
+beside it by mistake. FastRoute prints no overflow between passes. A
+scratch run of 10 passes on 2 threads had not finished after 20 minutes:
+at the end of each round of passes it turns off the non-default rules of
+a few clock nets (GRT-0273) and starts the round again. The top's global
+routing therefore takes 10 passes (``ROUTE_ITERATIONS``) and hands what is
+left to the detailed router (``ROUTE_OVERFLOW``). With those settings the
+stage ran 12 passes, took the rule off three clock nets and began the
+round again, so it was stopped after 32 minutes, and the top's clock nets
+now lose their non-default rule before global routing (``CLOCK_NDR = no``,
+148 nets): double spacing on the top's M6 and M7 clock wires is not worth
+a router that does not end.
