@@ -74,9 +74,15 @@ ROUTING_ADJUSTMENT = 0.25
 ROUTE_ITERATIONS = 100
 ROUTE_OVERFLOW = no
 CLOCK_NDR = yes
+# The slice's router ended with 0 or 1 marker after its 64 passes in every routed run.
+DETAIL_ITERATIONS = 64
 
 # repair on the extracted wires
-ROUTE_ECO = yes
+# On slice_route_4 the stage took 1 h 31 min and left setup worse than it found it (-65.8 ps
+# before, -79.0 ps at sign-off), since it routes every signal net again; hold went from -16.9
+# to -8.5 ps. The routed block goes to the finish without it until the stage keeps the wires of
+# the nets that it does not change; ROUTE_ECO=yes on make's command line runs it.
+ROUTE_ECO = no
 # The extracted wires leave little to guess, so the margins are small. The clock slew and
 # port skew targets keep 3 ps of the 60 ps limit and 10 ps of the 45 ps limit for the
 # rerouted nets.
