@@ -360,3 +360,35 @@ flops alone span 88.8 ps there (266.8 to 355.6 ps). The spread was not
 broken down on this layout. The tree builder balances gated and free
 branches only coarsely, which is the likely cause, and a slice tree of our
 own design, as at the top, is the next step.
+
+slice_route_5: to detailed routing, cut off in the repair stage
+===============================================================
+
+Commit ``3d39fdc`` (scan stitching with a buffer beside each chain input,
+early views of the tree stage, abstracts whose obstruction is the whole
+die), 7 threads. The figures below were read from the stage reports while
+the run went on; its build folder was lost with the machine when it was
+restarted during the repair stage, so no log of it is kept.
+
+=========================  ========  =========  ==============  ============
+stage                      cells     setup SS   hold FF WNS     run time
+                                     WNS (ps)   (ps)
+=========================  ========  =========  ==============  ============
+to detailed placement      57,556    -27.0      not timed       16 min
+cts                        not read  -48.4      -1.7            not read
+global_route               71,077    -38.1      -21.0           28 min
+detail_route               71,077    not read   not read        79 min
+=========================  ========  =========  ==============  ============
+
+At the tree stage the flops were clocked at 274.7 to 355.4 ps (SS, the
+flow's report), a spread of 80.7 ps. Global routing left no overflow, and
+detailed routing ended with no violation, at a peak of 25.6 GB. The views
+of the tree stage (``make DESIGN=rsc_slice early_views``) were built from
+its database and their LEF's obstruction covers the die, so that the early
+and routed abstracts of a slice are byte-identical; on ``slice_route_4``'s
+routed views and this run's early ones, ``cmp`` found them equal.
+
+The run gave no sign-off. The repair stage, the finish, the views and
+``signoff run`` were left to the release run of ``make signoff``, in which
+the repair stage is off (``ROUTE_ECO = no`` in ``flow/rsc_slice.mk``): on
+``slice_route_4`` it took 1 h 31 min and left setup worse than it found it.

@@ -424,3 +424,17 @@ round again, so it was stopped after 32 minutes, and the top's clock nets
 now lose their non-default rule before global routing (``CLOCK_NDR = no``,
 148 nets): double spacing on the top's M6 and M7 clock wires is not worth
 a router that does not end.
+
+With ``CLOCK_NDR = no`` the stage's 10 passes took 8 minutes (8 threads) and
+left an overflow of 82,796, 58,000 of it on M2. What is left lies over the
+slices near the east end of the centre channel (x 480 to 600 um, y 280 to
+320 um), where the trunk's root merge node, the east band's broadcast heads
+and the hold delay cells of the tree stage meet, and at the lane pins of the
+west band. Ahead of the stage's repair, setup was -676.5 ps (SS), the slice
+clock pins were clocked at 397 to 502 ps and the top's flops up to 707 ps:
+the global-route estimate of the trunk is far slower than the tree stage's.
+The stage was in its ``repair_design`` when the machine was restarted and the
+build folder lost; top_route_2 has no detailed route. The release run of
+``make signoff`` routes the top with the router's passes bounded to 8
+(``DETAIL_ITERATIONS``), since no top has yet been routed in detail and its
+run time on this overflow is not known.

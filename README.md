@@ -131,12 +131,12 @@ minutes), against an aim of 20.
 | target | what it does |
 |---|---|
 | `make slice-place` | `rsc_slice` from RTL to detailed placement, with the scan chains stitched after global placement, one database per stage under `build/rsc_slice/` |
-| `make slice-route` | the slice on from detailed placement: clock tree, global and detailed routing, repair on the extracted wires with the rerouting of what it changed, fill, parasitics and the routed floorplan and chain check, under `build/rsc_slice/final/` |
+| `make slice-route` | the slice on from detailed placement: clock tree, global and detailed routing, fill, parasitics and the routed floorplan and chain check, under `build/rsc_slice/final/`; `ROUTE_ECO=yes` adds the repair on the extracted wires with the rerouting of every signal net, which is off by default (`flow/rsc_slice.mk`: on slice_route_4 it took 1 h 31 min and left setup worse) |
 | `make slice-gds` | the routed slice streamed to GDS by the platform's KLayout script |
 | `make slice-views` | the routed slice's abstract LEF, timing views by corner, netlist and SPEF for the top's GDS, sign-off and checks |
 | `make DESIGN=rsc_slice early_views` | the same abstract and timing views written from the slice's tree stage (placement wire estimate), on which the top is placed and routed (`BLOCK_VIEW_DIR` in `flow/rsc_top.mk`) |
 | `make top-place` | `rsc_top` on the slice's early views, to detailed placement, with the broadcast buffers fixed in the bands before global placement (`flow/broadcast.tcl`) |
-| `make top-route`, `make top-gds` | the same back end for `rsc_top`, without the repair on the extracted wires (`ROUTE_ECO = no` in `flow/rsc_top.mk`); the GDS takes the routed slice's GDS and stops unless its abstract equals the early one |
+| `make top-route`, `make top-gds` | the same back end for `rsc_top`, with the detailed router's passes bounded to 8 (`DETAIL_ITERATIONS` in `flow/rsc_top.mk`); the GDS takes the routed slice's GDS and stops unless its abstract equals the early one |
 | `make check-selftest` | each of the flow's own checks on its bad input |
 | `make DESIGN=<level> checks` | the own sign-off scripts on a level's final database (`flow/checks.mk`) |
 | `make signoff` | both levels from the sources to GDS, `signoff run --record` on each and the own checks (`scripts/signoff_all.sh`), outputs under `build/signoff/`: the slice to its early views on 15 threads, then the slice's routing, sign-off and checks (8 threads) beside the top's layout (7), then the top's GDS, sign-off and checks |
