@@ -159,7 +159,10 @@ proc trunk_path {name band x y} {
 
 # Taps for the top's registers
 # Each band is cut into pieces of TAP_SPACING at most, each with a tap at its middle, and
-# every clock gate with more than CTS_CLUSTER_SIZE sinks gets a feed of its own. A tap is fed
+# every clock gate gets a feed of its own, tuned by its registers. A small gate on a band tap
+# came with the tap's flops into one tuning: on the release run of 0201482 the gate of
+# u_reset_sync.g_area_reset[1] and the one flop of tap_19 were clocked at 690.2 and 526.0 ps
+# once the tap's copy hung behind its delay buffers (target 604.7 ps). A tap is fed
 # along its band from the nearest buffer of the register trunk, the west and east bands from a
 # run along the channel between the rows. The sinks on the port's net move to the nearest tap
 # of their band.
@@ -222,7 +225,7 @@ proc build_register_taps {} {
     }
     if {[regexp {^ICG} [[$inst getMaster] getName]]} {
       set gated [[$inst findITerm GCLK] getNet]
-      if {$gated ne "NULL" && [llength [$gated getITerms]] > $::env(CTS_CLUSTER_SIZE) + 1} {
+      if {$gated ne "NULL" && [llength [$gated getITerms]] > 1} {
         lappend gates $iterm
         continue
       }
@@ -314,6 +317,41 @@ proc mean_arrival {pins} {
   expr {$sum / [llength $pins]}
 }
 
+# Inputs of a tap's buffer and of the copies that the tree builder made of it
+# The tree builder splits a tap's sinks between the tap's buffer and copies of it
+# (clone_<n>_<buffer>), and the clock net repair then buffers the register trunk, so that a
+# copy may hang on another trunk net than its tap. At the tree stage of the release run of
+# 0201482, clone_1_clkbuf_block_tap_19_x_1 hung on the register trunk beside
+# clkbuf_block_register_north_1, ahead of its tap's 23 delay buffers, and clocked its
+# registers from 273.4 ps against the taps' target of 604.7 ps. The copies are moved onto
+# their tap's input net, and from there behind the delay buffers with the tap.
+proc tap_inputs {name} {
+  global taps tap_clones
+  set block [ord::get_db_block]
+  if {![info exists tap_clones]} {
+    set tap_clones [dict create]
+    foreach inst [$block getInsts] {
+      if {[regexp {^clone_[0-9]+_(.*)$} [$inst getName] -> original]} {
+        dict lappend tap_clones $original $inst
+      }
+    }
+  }
+  set tap [[[dict get $taps $name] getFirstOutput] getInst]
+  set tap_input [$tap findITerm A]
+  set inputs [list $tap_input]
+  if {[dict exists $tap_clones [$tap getName]]} {
+    foreach clone [dict get $tap_clones [$tap getName]] {
+      set input [$clone findITerm A]
+      if {[$input getNet] ne [$tap_input getNet]} {
+        $input disconnect
+        $input connect [$tap_input getNet]
+      }
+      lappend inputs $input
+    }
+  }
+  return $inputs
+}
+
 # Tap delays
 # Each tap is delayed until the mean arrival at the flops behind it is within half a buffer
 # of the block pins' mean plus the block insertion. The first buffer in front of a tap also
@@ -324,7 +362,7 @@ proc add_tap_delay {name count} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
   set tap [[[dict get $taps $name] getFirstOutput] getInst]
-  set tap_input [$tap findITerm A]
+  set inputs [tap_inputs $name]
   lassign [box_centre [$tap getBBox]] tap_x tap_y
   for {set index 0} {$index < $count} {incr index} {
     set number 0
@@ -333,27 +371,31 @@ proc add_tap_delay {name count} {
     }
     set side [expr {$number % 2 ? -1 : 1}]
     set offset [expr {$side * (($number + 2) / 2) * [$master getWidth]}]
-    set inst [place_clock_buffer $::env(CLOCK_DELAY_BUFFER) delay_${name}_$number [$tap_input getNet] \
+    set inst [place_clock_buffer $::env(CLOCK_DELAY_BUFFER) delay_${name}_$number [[lindex $inputs 0] getNet] \
       [expr {round($tap_x + $offset - [$master getWidth] / 2)}] [expr {round($tap_y - [$master getHeight] / 2)}]]
     set net [[$inst findITerm Y] getNet]
-    $tap_input disconnect
-    $tap_input connect $net
+    foreach input $inputs {
+      $input disconnect
+      $input connect $net
+    }
   }
 }
 
 proc remove_tap_delay {name count} {
   global taps
   set block [ord::get_db_block]
-  set tap_input [[[[dict get $taps $name] getFirstOutput] getInst] findITerm A]
+  set inputs [tap_inputs $name]
   for {set index 0} {$index < $count} {incr index} {
-    set last [[[$tap_input getNet] getFirstOutput] getInst]
+    set net [[lindex $inputs 0] getNet]
+    set last [[$net getFirstOutput] getInst]
     if {![regexp "^clkbuf_delay_${name}_" [$last getName]]} {
       return
     }
     set feed [[$last findITerm A] getNet]
-    set net [$tap_input getNet]
-    $tap_input disconnect
-    $tap_input connect $feed
+    foreach input $inputs {
+      $input disconnect
+      $input connect $feed
+    }
     odb::dbInst_destroy $last
     odb::dbNet_destroy $net
   }
@@ -430,7 +472,11 @@ proc delay_register_taps {pins} {
   }
   set flops [dict create]
   dict for {name net} $taps {
-    dict set flops $name [fanout_registers $net]
+    set tap_pins {}
+    foreach input [tap_inputs $name] {
+      lappend tap_pins {*}[fanout_registers [[[$input getInst] findITerm Y] getNet]]
+    }
+    dict set flops $name $tap_pins
   }
 
   estimate_parasitics -placement

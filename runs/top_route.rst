@@ -438,3 +438,29 @@ build folder lost; top_route_2 has no detailed route. The release run of
 ``make signoff`` routes the top with the router's passes bounded to 8
 (``DETAIL_ITERATIONS``), since no top has yet been routed in detail and its
 run time on this overflow is not known.
+
+Early registers behind a copied tap buffer
+------------------------------------------
+
+The release run of ``make signoff`` at ``0201482`` repeated the early clock
+of top_route_2 (tree stage, SS: top flops at 273.4 to 628.9 ps). Its tree
+database holds two copies of tap buffers, which the tree builder makes when
+it splits a tap's sinks (``clone_1_clkbuf_block_tap_1_x_1`` and
+``clone_1_clkbuf_block_tap_19_x_1``). Both hang on the register trunk, the
+second on ``net30296`` beside ``clkbuf_block_register_north_1``, behind a
+buffer that the clock-net repair put on the trunk, while the tap itself
+sits behind its 23 delay buffers (``clknet_delay_tap_19_22``). The delay
+tuning moved only the tap's own input behind each new delay buffer.
+
+``flow/block_clock.tcl`` now moves each copy onto its tap's input net
+before the tuning, so the copies go behind the delay buffers with their tap,
+and counts the copies' registers in the tap's mean. A scratch run of the
+tree stage's first part (to the tap trim, 2 threads, on the release run's
+detailed placement) then had the copy behind the ninth and thirteenth delay
+buffer, but tap_19's registers at 526.0 and 690.2 ps: the one flop of the
+tap and the clock gate of ``u_reset_sync.g_area_reset[1]`` behind the copy
+were tuned as one. Every clock gate now gets a feed of its own (54, from
+40). In a second scratch run, the top's registers on ``clk`` came at 582.4
+to 628.0 ps (SS, placement estimate), against 273.4 to 628.9 ps in the
+release run's tree stage. The timing repair of the stage was not run in
+either scratch run.
