@@ -464,3 +464,25 @@ were tuned as one. Every clock gate now gets a feed of its own (54, from
 to 628.0 ps (SS, placement estimate), against 273.4 to 628.9 ps in the
 release run's tree stage. The timing repair of the stage was not run in
 either scratch run.
+
+A third scratch run took the whole tree stage of ``b070b2a`` (4 threads) on
+the same placement, against the release run's tree stage at ``0201482``
+(stage reports, SS for setup and FF for hold):
+
+================================  ================  ================
+tree stage, after its repair      0201482 (release) b070b2a (scratch)
+================================  ================  ================
+top flops on clk, SS              273.4 to 628.9    582.4 to 628.0 ps
+skew over those flops, SS         355.5 ps          45.6 ps
+setup WNS / TNS, SS               -137.0 / -7.7 ns  -121.8 / -14.9 ns
+hold WNS, FF                      +4.2 ps           +6.0 ps
+hold buffers (RSZ-0032)           7,109             7,286
+cells                             65,825            66,126
+================================  ================  ================
+
+The early gate was not what drives the hold repair: the count of hold
+buffers stayed about the same, and 4,020 of the release run's are delay
+cells at the input ports. Setup TNS doubled. The worst paths were not read,
+so the cause is not known; a likely one is that the registers behind the
+gate of ``u_reset_sync.g_area_reset[1]`` now launch at the taps' target
+instead of 330 ps before it.
