@@ -43,7 +43,34 @@ estimate_parasitics -global_routing
 report_stage global_route_before_repair
 report_corners global_route_before_repair
 
+# Overflow of the first route, from the router's own summary, into the stage report
+proc report_router {route_log args} {
+  set report [open $::stage_dir/global_route.rpt a]
+  foreach line [split $route_log "\n"] {
+    if {[regexp {^Total\s} $line] || [regexp {GRT-0(096|011|012|018)} $line]} {
+      puts $report "router: [string trim $line]"
+    }
+  }
+  foreach line $args {
+    puts $report $line
+  }
+  close $report
+}
+
 # Repair
+# GLOBAL_ROUTE_REPAIR = no hands the routed guides to the detailed router unrepaired. The
+# top's guides of the release run at 0201482 left an overflow of 134,288, and their estimate
+# put the slice clock pins at 403.0 to 598.0 ps against 368.9 to 369.9 ps at the tree stage,
+# an estimate that rests on the overflowed guides; its repair_design then worked on 70,472
+# nets for over 40 minutes without a line of progress.
+if {[env_list GLOBAL_ROUTE_REPAIR] eq "no"} {
+  report_stage global_route
+  report_corners global_route
+  report_router $route_log "repair: not run (GLOBAL_ROUTE_REPAIR = no)"
+  write_stage
+  return
+}
+
 proc reroute_changes {} {
   global_route -start_incremental
   detailed_placement -max_displacement $::env(DETAIL_DISPLACEMENT)
@@ -81,13 +108,6 @@ report_stage global_route
 report_corners global_route
 report_loop global_route
 
-# Overflow of the first route, from the router's own summary
-set report [open $stage_dir/global_route.rpt a]
-foreach line [split $route_log "\n"] {
-  if {[regexp {^Total\s} $line] || [regexp {GRT-0(096|011|012|018)} $line]} {
-    puts $report "router: [string trim $line]"
-  }
-}
-close $report
+report_router $route_log
 
 write_stage

@@ -74,6 +74,7 @@ ROUTING_ADJUSTMENT = 0.25
 ROUTE_ITERATIONS = 100
 ROUTE_OVERFLOW = no
 CLOCK_NDR = yes
+GLOBAL_ROUTE_REPAIR = yes
 # The slice's router ended with 0 or 1 marker after its 64 passes in every routed run.
 DETAIL_ITERATIONS = 64
 

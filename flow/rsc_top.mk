@@ -100,6 +100,9 @@ ROUTING_ADJUSTMENT = 0.25
 ROUTE_ITERATIONS = 10
 ROUTE_OVERFLOW = yes
 CLOCK_NDR = no
+# The top's guides are routed with overflow, and the repair on their estimate did not end
+# (flow/global_route.tcl): the stage hands them on unrepaired.
+GLOBAL_ROUTE_REPAIR = no
 # The top's global route hands an overflow of about 83,000 to the detailed router (top_route_2,
 # 10 passes), so its passes are bounded to keep the run within the release's time; what the
 # router leaves is read from sign-off's drc.
