@@ -302,3 +302,63 @@ before the clock tree and routing.
      - 59,346
      - 12,126
      - top_route.rst
+   * - slice_route_5
+     - rsc_slice
+     - 3d39fdc, scan-input buffers, early views
+     - detailed routing; cut off by a machine restart in the repair stage
+     - -38.1 at global route
+     - not read
+     - -21.0 FF at global route
+     - 0
+     - 0 router violations
+     - 71,077
+     - not read
+     - slice_route.rst
+   * - top_route_2
+     - rsc_top
+     - 18bac99 with broadcast taps and route settings (4b35a54 to dfcef74)
+     - global routing; cut off by a machine restart in its repair
+     - -84.6 after the tree stage
+     - not read
+     - +9.5 FF after the tree stage
+     - 82,796 after 10 passes
+     - not run
+     - 65,498
+     - not read
+     - top_route.rst
+   * - release_1
+     - rsc_slice
+     - 0201482, make signoff on a clean clone
+     - signoff run and own checks, without the repair stage on the extracted wires
+     - -79.9 at sign-off
+     - -1.17
+     - -17.0 FF at sign-off
+     - 0
+     - 0 router violations; signoff drc passes
+     - 71,077
+     - 11,448
+     - slice_route.rst
+   * - release_1
+     - rsc_top
+     - 0201482, make signoff on a clean clone
+     - tree stage; the global-route repair was stopped after 40 minutes
+     - -137.0 after the tree stage
+     - -7.7
+     - +4.2 FF after the tree stage
+     - 134,288 after 10 passes
+     - not run
+     - 65,825
+     - 12,599
+     - top_route.rst
+   * - top_route_3
+     - rsc_top
+     - 2537373 on release_1's placement, tap copies behind their delay, no global-route repair
+     - global routing, then detailed routing (8 passes)
+     - -121.8 after the tree stage
+     - -14.9
+     - +6.0 FF after the tree stage
+     - see top_route.rst
+     - see top_route.rst
+     - 66,126
+     - 12,627
+     - top_route.rst

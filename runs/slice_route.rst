@@ -392,3 +392,40 @@ The run gave no sign-off. The repair stage, the finish, the views and
 ``signoff run`` were left to the release run of ``make signoff``, in which
 the repair stage is off (``ROUTE_ECO = no`` in ``flow/rsc_slice.mk``): on
 ``slice_route_4`` it took 1 h 31 min and left setup worse than it found it.
+
+release_1: the slice in the first run of ``make signoff``
+=========================================================
+
+``make signoff`` on a fresh clone of ``0201482`` under ``/var/cache``
+(``scripts/signoff_all.sh``: the slice to its early views on 15 threads,
+then its layout on 8 beside the top). The slice went without the repair
+stage on the extracted wires (``ROUTE_ECO = no``). Its stages repeated
+``slice_route_5`` to the figure: tree stage setup -48.4 ps, hold FF -1.7 ps;
+global route setup -38.1 ps (TNS -79.3 ps), hold FF -21.0 ps, no overflow.
+Detailed routing took 2 h 19 min beside the top's stages and a scratch run
+(27,219 violations after the first pass, 0 at the end, peak 26.6 GB). The
+layout step, from the early views to the slice's views, took 12,704 s.
+
+``signoff run --record`` (1,752 s)::
+
+    SIGNOFF OPEN rsc_slice (not signed off): 24 passed; open: slack, clocks, electrical
+
+=============  =================================================================
+check          sign-off's lines
+=============  =================================================================
+slack          setup -79.9 ps (SS) from ``u_verdict.s1_field_pick[4]`` to
+               ``u_verdict.pre[44]``, 98 of 27,789 endpoints, 1.174 ns in
+               all; hold -17.0 ps at FF (127 endpoints, 0.525 ns) and -6.7
+               ps at TT (38), worst ``pd0_valid`` into ``u_input.lane0_valid``
+clocks         port skew 49.0 ps (limit 45.45) on ``u_update.emit_valid[0]``,
+               1 of 953 port registers; clock slew 73.8 ps at TT on the same
+               register's clock pin, 1 of 13,358 pins
+electrical     slew over 320 ps on 55 pins at SS (worst 380.4 ps at
+               ``u_verdict.s2_op[307]``), 59 at TT and 81 at FF
+=============  =================================================================
+
+Against ``slice_route_4``, whose repair stage ran on the extracted wires:
+setup is about the same (-79.0 ps there, on 108 endpoints), while hold
+(-8.5 ps on 2 endpoints there) and slew (one pin there) are worse. The
+repair stage paid for itself on hold and slew and not on setup; at 1 h 31
+min it did not fit the release run.

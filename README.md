@@ -32,19 +32,19 @@ verdicts are in `runs/signoff.csv` and the run records.
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, slice, placed | 0.909 ns; trial target WNS about -45 ps at placement | WNS -27.0 ps, TNS -0.03 ns at detailed placement | slice_route_2 |
-| core clock, slice, signed off | setup and hold met at every corner | `signoff run`: setup -79.0 ps (108 endpoints, worst a register file's read data into `u_verdict.pre[44]`), hold -8.5 ps at FF (2 endpoints, `pd0_valid` into `u_input.lane0_valid`); slice_route_2 had -122.6 ps and -39.8 ps on 648 endpoints | slice_route_4 |
+| core clock, slice, signed off | setup and hold met at every corner | `signoff run` in `make signoff`: setup -79.9 ps (98 endpoints, worst `u_verdict.s1_field_pick[4]` into `u_verdict.pre[44]`), hold -17.0 ps at FF (127 endpoints, worst `pd0_valid` into `u_input.lane0_valid`), without the repair stage on the extracted wires; slice_route_4, with it, had -79.0 ps and -8.5 ps (2 endpoints) | release_1 |
 | verdict loop margin, slice | at least 91 ps (10% of the period) | 97.2 ps on the extracted wires after the repair stage | slice_route_4 |
-| core clock, top logic, placed | 0.909 ns; trial target WNS about -45 ps at placement | WNS -11.9 ps, TNS -0.01 ns at detailed placement (routed slice views with the cut abstract, M5 wire estimate, ideal clocks, the slices' registers timed through their views' clock tree paths); top_place_9 had +0.9 ps | top_route_1 |
-| clock tree, slice | insertion 250 ps planned, 350 ps limit, skew 80 ps | `check_clock_tree` at SS: insertion 338.7 ps, skew 120.6 ps over flops, register files and the input register's own tree (clocked ahead on purpose); flow report: flops 266.8 to 355.6 ps, register files 277.6 to 291.6 ps, input register 241.1 to 268.2 ps (SS, 5% late derate) | slice_route_4 |
-| clock tree, top | at most 595 ps from the top port to any register, 100 ps skew across the levels | tree stage at SS: slice pins 351.5 to 352.4 ps, top flops 518.1 to 648.8 ps, slices' registers (pins plus the view's 204 to 345 ps) up to about 697 ps; not routed | top_route_1 |
+| core clock, top logic, placed | 0.909 ns; trial target WNS about -45 ps at placement | WNS -1.3 ps, TNS -0.001 ns at detailed placement (on the slice's early views, M5 wire estimate, ideal clocks, the slices' registers timed through the views' clock tree paths) | release_1 |
+| clock tree, slice | insertion 250 ps planned, 350 ps limit, skew 80 ps | `check_clock_tree` at SS: insertion 337.7 ps, skew 123.4 ps over flops, register files and the input register's own tree (clocked ahead on purpose); tree stage report: flops 274.7 to 355.4 ps, register files 287.6 to 308.8 ps, input register 251.8 to 267.5 ps (SS, 5% late derate) | release_1 |
+| clock tree, top | at most 595 ps from the top port to any register, 100 ps skew across the levels | tree stage at SS on the slice's early views: slice pins 368.9 to 369.9 ps, top flops on `clk` 582.4 to 628.0 ps (tuned to the pins plus the view's mean insertion of 235.4 ps); the slices' registers come after 595 ps by design of the trunk; not yet measured on a routed top | top_route_3 |
 | throughput, one flow on both lanes | `desc_per_kcycle` at least 2000 | 2000 (slice and top benches) | bench `test=workload` |
 | verdict latency without contention | `verdict_latency_cycles` at most 9 | 9 | top bench `test=workload` |
-| slice size | 27,000 cells planned, 54,000 ceiling | 51,731 cells at synthesis, 70,987 routed | slice_route_4 |
-| top logic size | 16,000 cells planned, 32,000 ceiling | 31,234 cells at synthesis, 45,743 at detailed placement, 59,346 after the tree stage | top_route_1 |
-| SLVT share | at most 35% of cells | slice 4.5% routed, top 1.5% placed | slice_route_4, top_route_1 |
+| slice size | 27,000 cells planned, 54,000 ceiling | 51,731 cells at synthesis, 71,077 routed | release_1 |
+| top logic size | 16,000 cells planned, 32,000 ceiling | 31,234 cells at synthesis, 52,358 at detailed placement (with 6,640 broadcast buffers), 66,126 after the tree stage | release_1, top_route_3 |
+| SLVT share | at most 35% of cells | slice 4.2% routed, top 5.5% after the tree stage | release_1, top_route_3 |
 | slice floorplan | near 1.6:1, 45% starting utilization, M1 to M6 | 130.5 x 209.5 um (1.61), 45% at the floorplan, 57.8% routed, signals M2 to M6 | slice_route_2 |
 | top floorplan | near square, routing to M7, channels at most 12 um | 635.5 x 622.1 um die, routing set to M7, 10 um channels with 6 um rows, 62.0% placed | top_route_1 |
-| IR drop, DRC, LVS, slice | requirements' limits | pass in `signoff run` | slice_route_4 |
+| IR drop, DRC, LVS, slice | requirements' limits | pass in `signoff run` | release_1 |
 | bench mutants | 26 of 30 and 14 of 20 caught | slice 27 of 30 and 20 of 20; top 30 of 30 and 20 of 20 | CI `signoff run --only mutants` |
 | coverage | 90% of lines and branches | slice 100% and 99.5%, top 100% and 99.7% | `signoff run --only coverage` |
 
@@ -61,33 +61,48 @@ flow of both levels from synthesis to GDS as make stages (scan stitching by
 location, clock tree, global and detailed routing, fill, extraction, GDS,
 the slice's hand-off views), and `make signoff`, which builds both levels
 and runs `signoff` and the own checks on each; the slice through
-`signoff` (SIGNOFF OPEN, misses below); the placement of both levels at
-0.909 ns within the trial target; CI. `make signoff` has not run through
-yet, because the top stops in its global routing (below).
+`signoff` within `make signoff` (SIGNOFF OPEN, misses below); the placement
+of both levels at 0.909 ns within the trial target; CI.
+
+`make signoff` ran once from a clean clone of `0201482` (release_1). The
+slice went through layout, `signoff run` and its own checks. The top went
+through its tree stage, but its global-route stage, routed with an overflow
+of 134,288, did not end its first repair in 40 minutes and was stopped. The
+top then went on from release_1's placement in a second checkout of
+`2537373` (top_route_3), with the fix of its clock taps and without the
+repair on the global route; at this commit it had not finished its
+detailed routing, so no top GDS, top sign-off or top own check exists yet,
+and no single `make signoff` has yet run both levels through.
 
 Open:
 
-- Slice sign-off misses (slice_route_4, SIGNOFF OPEN with 25 checks
-  passed): setup -79.0 ps on 108 endpoints, hold -8.5 ps at FF on one input
-  bit, one pin at 327 ps against the 320 ps slew limit, four scan inputs
-  without a port buffer (scan stitching now adds one), clock slew 81.6 ps at
-  TT on 7 clock pins (60 ps allowed). The own clock-tree check fails with
-  338.7 ps insertion and 120.6 ps skew at SS (runs/slice_route.rst).
+- Slice sign-off misses (release_1, SIGNOFF OPEN with 24 checks passed):
+  setup -79.9 ps on 98 endpoints, hold -17.0 ps at FF on 127 endpoints
+  (worst on the input bit `pd0_valid`), slew over 320 ps on 55 pins at SS,
+  port skew 49.0 ps on one register (45.45 ps allowed) and clock slew 73.8
+  ps at TT on its clock pin (60 ps allowed). The repair stage on the
+  extracted wires is off by default, since it took 1 h 31 min on
+  slice_route_4 and left setup no better; there it took hold to -8.5 ps and
+  the slew misses to one pin (runs/slice_route.rst).
+- Own checks on the routed slice (release_1): scan shift passes through all
+  8 chains (13,358 flops), the four-state reset leaves no control output
+  unknown; the clock-tree check fails with 337.7 ps insertion and 123.4 ps
+  skew at SS.
 - The top has no routed database, GDS or sign-off run. Its clock tree is of
   its own design (`flow/block_clock.tcl`, specification section Clock
   trees): a trunk from the `clk` port to the eight slice pins, and a second
-  trunk beside it whose band taps feed the top's registers, each tap delayed
-  to the slice pins' mean plus the slice insertion; the top's clock nets
-  run on M6 and M7. Rebuilt with the cut slice abstract (top_route_1, SS),
-  the slice pins are clocked at 351.5 to 352.4 ps and the slices' registers
-  up to about 697 ps after the port, against 595 ps. After the tree stage's
-  repair, setup is -168.9 ps (`pd*_data` into the ingress registers, whose
-  tap spreads from 518 to 648 ps) and hold -12.2 ps at FF. The pin access
-  of the slices' port pins now completes (the abstract's obstructions had
-  reached 120 nm past the slice's north edge), but global routing did not
-  converge in 25 minutes of extra passes (runs/top_route.rst). No flat
-  timing across the levels exists yet, and the top's own checks have not
-  run.
+  trunk beside it whose band taps and clock-gate feeds reach the top's
+  registers, each delayed to the slice pins' mean plus the slice's
+  insertion. At the tree stage of top_route_3 (SS, on the slice's early
+  views) the slice pins are clocked at 368.9 to 369.9 ps and the top's
+  `clk` registers at 582.4 to 628.0 ps; after the stage's repair, setup is
+  -121.8 ps and hold +6.0 ps at FF, with 7,286 hold buffers. The tree
+  builder's copies of tap buffers had clocked a clock gate at 273.4 ps in
+  release_1 (runs/top_route.rst). The top's global routing leaves an
+  overflow to the detailed router (10 passes), whose passes are bounded to
+  8. The slice's insertion in the early views comes from its tree stage,
+  not from the routed slice, so the balance across the levels is not yet
+  measured; no flat timing across the levels exists yet.
 - The slice holds lane 1 back for any two operations of one bank at
   different rows, even when neither reads, so two flows that take turns in
   one bank run at 1000 descriptors per 1000 cycles where the read port
@@ -97,11 +112,7 @@ Open:
   `build/.../bench/obj/bench +verilator+seed+1 +test=bank_rows +period_ns=0.909`.
 - Mutant survivors: in the slice two counter top-byte carries (they need
   65,536 and 16 million events) and one bit of the verdict's full-after sum.
-- Own checks on the routed slice (slice_route_4): scan shift passes through
-  all 8 chains (13,358 flops), the four-state reset leaves no control output
-  unknown, outline and starting utilization (1.58, 45.0%) and the routed
-  floorplan check pass; the clock-tree check fails (338.7 ps insertion,
-  120.6 ps skew at SS). Every miss is a row in `signoff/pending`.
+- Every miss is a row in `signoff/pending`.
 
 ## Tools and test command
 
