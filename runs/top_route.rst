@@ -486,3 +486,32 @@ cells at the input ports. Setup TNS doubled. The worst paths were not read,
 so the cause is not known; a likely one is that the registers behind the
 gate of ``u_reset_sync.g_area_reset[1]`` now launch at the taps' target
 instead of 330 ps before it.
+
+release_1 and top_route_3
+-------------------------
+
+In release_1 (``make signoff`` on a clean clone of ``0201482``) the top's
+stages ran on 7 threads beside the slice's layout: global placement 23
+minutes, the repair stage 45 (setup -2.7 ps), detailed placement (-1.3 ps,
+52,358 cells) and the tree stage (figures above). Its global route left an
+overflow of 134,288 after 10 passes, and its estimate put the slice clock
+pins at 403.0 to 598.0 ps (368.9 to 369.9 ps at the tree stage) and setup at
+-801.9 ps. The stage's ``repair_design`` then reported 70,472 nets to
+repair and printed no further line in 40 minutes; the stage was stopped,
+and the top goes to the detailed router unrepaired since
+(``GLOBAL_ROUTE_REPAIR = no``).
+
+top_route_3 took the top on from release_1's detailed placement at
+``2537373`` in a checkout of its own (7 threads), with the slice's early
+views of release_1. Its tree stage gave the figures of the third scratch run
+above, to the digit. Global routing (pin access and 10 passes, 40 minutes)
+left::
+
+    M2   69,208    M3   40,369    M4   11,731
+    M5    5,958    M6    4,529    M7    2,544    total 134,339
+
+with its estimate at setup -944.1 ps (SS), the top's clk registers at 580.1
+to 835.0 ps and the slice pins at 401.0 to 524.0 ps. M2 and M3 carry four
+fifths of it at a usage of 32 and 24%: the overflow is local, not a lack
+of tracks over the die. Where it lies was not yet read from the congestion
+report.
