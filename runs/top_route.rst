@@ -513,5 +513,9 @@ left::
 with its estimate at setup -944.1 ps (SS), the top's clk registers at 580.1
 to 835.0 ps and the slice pins at 401.0 to 524.0 ps. M2 and M3 carry four
 fifths of it at a usage of 32 and 24%: the overflow is local, not a lack
-of tracks over the die. Where it lies was not yet read from the congestion
-report.
+of tracks over the die. Of the 26,552 overflow of the 20,000 gcells that the
+congestion report lists (its limit), 21,256 lie on gcells with no capacity,
+that is on routes drawn across the slices' obstructions, and the largest
+share lies at x 450 to 600 um, y 250 to 350 um, the east end of the centre
+channel where the trunk's root node and the east band's heads meet, as in
+top_route_2 (scratch count in 50 um bins, not kept).
