@@ -63,14 +63,6 @@ proc report_router {route_log args} {
 # put the slice clock pins at 403.0 to 598.0 ps against 368.9 to 369.9 ps at the tree stage,
 # an estimate that rests on the overflowed guides; its repair_design then worked on 70,472
 # nets for over 40 minutes without a line of progress.
-if {[env_list GLOBAL_ROUTE_REPAIR] eq "no"} {
-  report_stage global_route
-  report_corners global_route
-  report_router $route_log "repair: not run (GLOBAL_ROUTE_REPAIR = no)"
-  write_stage
-  return
-}
-
 proc reroute_changes {} {
   global_route -start_incremental
   detailed_placement -max_displacement $::env(DETAIL_DISPLACEMENT)
@@ -82,17 +74,26 @@ proc reroute_changes {} {
 # the enable's tree is repaired with the case analysis lifted, as in the repair stage.
 # The extracted wires of the first routed slice broke the 320 ps slew limit on 252 pins that
 # this estimate had put under it (worst 406 ps), so the repair keeps SLEW_MARGIN percent.
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
-set_case_analysis 0 [get_ports scan_en]
-reroute_changes
+proc repair_on_guides {} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
+  set_case_analysis 0 [get_ports scan_en]
+  reroute_changes
 
-set_loop_margin
-repair_timing -setup -repair_tns $::env(REPAIR_TNS) -setup_margin $::env(SETUP_MARGIN)
-reroute_changes
+  set_loop_margin
+  repair_timing -setup -repair_tns $::env(REPAIR_TNS) -setup_margin $::env(SETUP_MARGIN)
+  reroute_changes
 
-repair_hold_with_shift
-reroute_changes
+  repair_hold_with_shift
+  reroute_changes
+}
+
+set repair_note {}
+if {[env_list GLOBAL_ROUTE_REPAIR] eq "no"} {
+  set repair_note [list "repair: not run (GLOBAL_ROUTE_REPAIR = no)"]
+} else {
+  repair_on_guides
+}
 
 check_placement -verbose
 global_connect
@@ -108,6 +109,6 @@ report_stage global_route
 report_corners global_route
 report_loop global_route
 
-report_router $route_log
+report_router $route_log {*}$repair_note
 
 write_stage
