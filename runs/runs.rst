@@ -352,7 +352,7 @@ before the clock tree and routing.
      - top_route.rst
    * - top_route_3
      - rsc_top
-     - 2537373 on release_1's placement, tap copies behind their delay, no global-route repair
+     - 2537373 (f55430c from global routing) on release_1's placement, tap copies behind their delay, no global-route repair
      - global routing, then detailed routing (8 passes)
      - -121.8 after the tree stage
      - -14.9

@@ -502,7 +502,8 @@ and the top goes to the detailed router unrepaired since
 (``GLOBAL_ROUTE_REPAIR = no``).
 
 top_route_3 took the top on from release_1's detailed placement at
-``2537373`` in a checkout of its own (7 threads), with the slice's early
+``2537373`` (``f55430c`` from the global route on) in a checkout of its own
+(7 threads), with the slice's early
 views of release_1. Its tree stage gave the figures of the third scratch run
 above, to the digit. Global routing (pin access and 10 passes, 40 minutes)
 left::
@@ -519,3 +520,10 @@ that is on routes drawn across the slices' obstructions, and the largest
 share lies at x 450 to 600 um, y 250 to 350 um, the east end of the centre
 channel where the trunk's root node and the east band's heads meet, as in
 top_route_2 (scratch count in 50 um bins, not kept).
+
+With its database written, the stage stopped on its skip of the repair::
+
+    Error: global_route.tcl, 72 invoked "return" outside of a proc.
+
+and make deleted the database. The skip now lies in an ``if`` around a
+procedure (``f55430c``), and the stage was run again from the tree stage.

@@ -69,7 +69,8 @@ slice went through layout, `signoff run` and its own checks. The top went
 through its tree stage, but its global-route stage, routed with an overflow
 of 134,288, did not end its first repair in 40 minutes and was stopped. The
 top then went on from release_1's placement in a second checkout of
-`2537373` (top_route_3), with the fix of its clock taps and without the
+`2537373` (top_route_3; `f55430c` from its global route on, after the
+stage had stopped on a script error), with the fix of its clock taps and without the
 repair on the global route; at this commit it had not finished its
 detailed routing, so no top GDS, top sign-off or top own check exists yet,
 and no single `make signoff` has yet run both levels through.
@@ -86,8 +87,10 @@ Open:
   the slew misses to one pin (runs/slice_route.rst).
 - Own checks on the routed slice (release_1): scan shift passes through all
   8 chains (13,358 flops), the four-state reset leaves no control output
-  unknown; the clock-tree check fails with 337.7 ps insertion and 123.4 ps
-  skew at SS.
+  unknown, the outline (135.2 x 213.8 um, aspect 1.58, 45.0% starting
+  utilization) and the routed floorplan check pass; the clock-tree check
+  fails on skew: 337.7 ps insertion and 123.4 ps skew at SS, 111.5 ps at
+  TT and 105.8 ps at FF (80 ps allowed).
 - The top has no routed database, GDS or sign-off run. Its clock tree is of
   its own design (`flow/block_clock.tcl`, specification section Clock
   trees): a trunk from the `clk` port to the eight slice pins, and a second
