@@ -12,7 +12,7 @@ egress merge tree, the register bridge and the configuration fan-out.
 ![placed top](doc/images/rsc_top_placed.png)
 
 The pictures are drawn by `flow/image.py` from the DEF of the routed slice
-(slice_route_4, layers M4 to M6) and of the placed top (top_place_9).
+(release_1, layers M4 to M6) and of the placed top (top_place_9).
 
 The function, pipeline, floorplan and budgets are in
 [doc/specification.rst](doc/specification.rst), the ports and registers in
