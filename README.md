@@ -59,7 +59,8 @@ and the benches of both levels, with mutants and coverage above their bars;
 the full RTL of both levels; the constraints of both levels and modes; the
 flow of both levels from synthesis to GDS as make stages (scan stitching by
 location, clock tree, global and detailed routing, fill, extraction, GDS,
-the slice's hand-off views), and `make signoff`, which builds both levels
+the slice's hand-off views; the top's stages from detailed routing on
+have not yet run through), and `make signoff`, which builds both levels
 and runs `signoff` and the own checks on each; the slice through
 `signoff` within `make signoff` (SIGNOFF OPEN, misses below); the placement
 of both levels at 0.909 ns within the trial target; CI.
@@ -72,7 +73,7 @@ top then went on from release_1's placement in a second checkout of
 `2537373` (top_route_3; `f55430c` from its global route on, after the
 stage had stopped on a script error), with the fix of its clock taps and without the
 repair on the global route; at this commit it had not finished its
-detailed routing, so no top GDS, top sign-off or top own check exists yet,
+routing, so no top GDS, top sign-off or top own check exists yet,
 and no single `make signoff` has yet run both levels through.
 
 Open:
