@@ -40,6 +40,49 @@ foreach inst $slices {
   }
 }
 
+# Channels
+# The global placer keeps the top's logic out of the channels between the slices, so that
+# the merge nodes stand in the bands, as planned: in top_route_3 it had put the two middle
+# nodes into the centre channel and the buses from both bands ran down the channel between
+# the east columns to them, and global routing left an overflow of 134,339, four fifths of
+# it on gcells over the slices. The blockages are soft, so the legalizer still places the
+# clock trunk's buffers and the repair buffers of wires across the array in the channels'
+# rows.
+set columns {}
+foreach inst $slices {
+  set box [$inst getBBox]
+  lappend columns [$box xMin] [$box xMax]
+}
+set columns [lsort -integer -unique $columns]
+set array_bottom [[[lindex $slices 0] getBBox] yMin]
+set array_top [[[lindex $slices 0] getBBox] yMax]
+foreach inst $slices {
+  set box [$inst getBBox]
+  set array_bottom [expr {min($array_bottom, [$box yMin])}]
+  set array_top [expr {max($array_top, [$box yMax])}]
+}
+set channels {}
+# between the columns: each right edge to the next left edge
+for {set i 1} {$i + 1 < [llength $columns]} {incr i 2} {
+  lappend channels [list [lindex $columns $i] $array_bottom [lindex $columns [expr {$i + 1}]] $array_top]
+}
+# between the rows
+set south_top [expr {round(($south_y + $slice_height) * $dbu)}]
+set north_bottom [expr {round($north_y * $dbu)}]
+lappend channels [list [lindex $columns 0] $south_top [lindex $columns end] $north_bottom]
+foreach channel $channels {
+  lassign $channel x1 y1 x2 y2
+  if {$x2 <= $x1 || $y2 <= $y1} {
+    error "floorplan: empty channel $channel"
+  }
+  set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+  $blockage setSoft
+  puts [format "channel blockage (soft) %.3f %.3f %.3f %.3f um" [microns $x1] [microns $y1] [microns $x2] [microns $y2]]
+}
+if {[llength $channels] != 4} {
+  error "floorplan: [llength $channels] channels, 4 expected"
+}
+
 # Pins
 # Parser lanes enter on the west edge and coalesced lanes leave on the east edge; clocks,
 # resets, the register port and scan are on the north edge with clk in the middle.
