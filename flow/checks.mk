@@ -63,11 +63,11 @@ check-reset-x:
 	  --data "$($(DESIGN)_DATA_OUTPUTS)" --idle-high "cd0_ready cd1_ready" --work $(CHECKS_DIR)/reset_x \
 	  $(RESET_NETLISTS)
 
-# Flat setup and hold of the top through the slices' netlists
+# Flat setup and hold of the top through the slices' netlists, at each corner
 check-flat-timing:
 	@[ -n "$(HARDENED_BLOCKS)" ] || { echo "check_flat_timing: FAIL $(DESIGN) holds no hardened block"; exit 1; }
 	failed=0; \
-	$(foreach corner,slow fast, \
+	$(foreach corner,slow typical fast, \
 	  scripts/check_flat_timing corner=$(corner) sdc=$(SDC_FUNC) top=$(DESIGN) block=$(HARDENED_BLOCKS) \
 	    netlists="$(call final_netlist,$(DESIGN)) $(call final_netlist,$(HARDENED_BLOCKS))" \
 	    top_spef=$(call parasitics,$(DESIGN),$(corner)) block_spef=$(call parasitics,$(HARDENED_BLOCKS),$(corner)) \
