@@ -106,10 +106,11 @@ CLOCK_NDR = no
 # The top's guides are routed with overflow, and the repair on their estimate did not end
 # (flow/global_route.tcl): the stage hands them on unrepaired.
 GLOBAL_ROUTE_REPAIR = no
-# The top's global route hands an overflow of about 83,000 to the detailed router (top_route_2,
-# 10 passes), so its passes are bounded to keep the run within the release's time; what the
-# router leaves is read from sign-off's drc.
-DETAIL_ITERATIONS = 8
+# The top's global route hands an overflow to the detailed router (54,012 in release_2), so its
+# passes are bounded to keep the run within the release's time; what the router leaves is read
+# from sign-off's drc. In release_2 the first pass had covered 30% of the die after 24 minutes
+# on 7 threads, at 16 GB beside the slice's router (26 GB), so the top gets one pass.
+DETAIL_ITERATIONS = 1
 
 # repair on the extracted wires
 # The stage routes every signal net again, as long as detailed routing itself, and the top's

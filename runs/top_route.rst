@@ -527,3 +527,67 @@ With its database written, the stage stopped on its skip of the repair::
 
 and make deleted the database. The skip now lies in an ``if`` around a
 procedure (``f55430c``), and the stage was run again from the tree stage.
+
+Where the overflow of top_route_3 came from
+-------------------------------------------
+
+The nets of the congestion report's hot spot, read in the tree-stage
+database of top_route_3 (driver and loads with their places), were the
+buses of the egress: the two middle merge nodes stood in the centre channel
+(x 480 to 540 um, y 308 to 314 um), their inputs came from the leaves in the
+north and south bands down and up the channel between the east columns (x
+458 to 468 um), where repair had stacked its long-wire buffers, and their
+outputs and the root's select cells ran east along the 10 um centre channel
+to the root in the east band. The top has no horizontal layer over the
+slices (M7 runs vertically; M6 and below are the slices'), so every such
+wire that does not fit the channel's tracks is drawn across the slices'
+obstructions.
+
+The channels had no placement blockage, so global placement treated them as
+free rows. ``3872cf8`` puts soft placement blockages over the four channels:
+global placement keeps logic out of them, and the legalizer, which ignores
+soft blockages, still places the clock trunk and repair buffers there.
+
+Probes on the placement of ``3872cf8`` (own global route of the placed
+database with the stage's layers and adjustment, no pin access, 10 passes
+with overflow allowed, overflow summed from the congestion report):
+
+========================================  ============  ====================
+database                                  movable cells overflow (report sum)
+                                          over the
+                                          array or in
+                                          its channels
+========================================  ============  ====================
+release_1, after global placement         4,257         not finished after 25
+                                                        minutes, stopped
+3872cf8, after global placement           138 (132 of   8,081, all on gcells
+                                          them OA22)    over the slices
+3872cf8, after detailed placement         109 OA22 and  10,037, 10,035 of it
+                                          1,970 repair  horizontal, on gcells
+                                          buffers       over the slices
+========================================  ============  ====================
+
+After global placement only the root's input selects (132 OA22 cells, whose
+inputs come from both middle nodes and whose outputs go to the root) were
+still over the slices, in the 10% of overflow that the placer leaves; the
+legalizer put them into the centre channel. Repair buffers the long wires
+from the middle nodes, now in the bands, to the root along straight lines
+over the slices, and the legalizer moved those buffers to the nearest rows,
+the channel between the east columns (1,183 buffers) and the east band; the
+wire between a buffer on one side of a slice and the next on the other side
+has no horizontal track, and those wires are the overflow of the last probe.
+
+A trial fenced the root with its fan-in cone into the east band and each
+middle node with its cone into the east end of its band (region groups of
+824 registers and about 1,870 further cells each, 10 to 12% of their
+fences). Global placement with the three groups stopped::
+
+    [WARNING GPL-0302] Target density 0.6000 is too low for the available free area.
+    Automatically adjusting to uniform density -0.0400.
+    [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length (Inf or NaN).
+
+Each group's placer counted 18,603 to 18,749 um2 of fixed cells against a
+fence of 4,480 to 5,290 um2. The fences are not committed; moving the fenced
+cells into their fences after global placement, for the legalizer to keep
+them there, is the next step, and it changes the stage scripts that the
+slice shares.
