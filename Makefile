@@ -180,7 +180,7 @@ $(TAPS_DB): $(OUT)/taps/inputs.sha256
 
 # global placement
 $(OUT)/global_place/inputs.sha256: $(TAPS_DB) $(CONSTRAINTS_RPT) FORCE
-	$(call stamp,PLACE_DENSITY SIGNAL_WIRE_LAYER PORT_BUFFERS_AT_PINS BROADCAST_PINS BROADCAST_DEPTH BROADCAST_TAP BROADCAST_HEAD BROADCAST_HEAD_OFFSET POST_GLOBAL_PLACE_SCRIPT) $(TAPS_DB) $(SDC_FILES) flow/global_place.tcl flow/port_registers.tcl $(if $(BROADCAST_PINS),flow/broadcast.tcl) $(POST_GLOBAL_PLACE_SCRIPT) $(SESSION)
+	$(call stamp,PLACE_DENSITY SIGNAL_WIRE_LAYER PORT_BUFFERS_AT_PINS BROADCAST_PINS BROADCAST_DEPTH BROADCAST_TAP BROADCAST_HEAD BROADCAST_HEAD_OFFSET) $(TAPS_DB) $(SDC_FILES) flow/global_place.tcl flow/port_registers.tcl $(if $(BROADCAST_PINS),flow/broadcast.tcl) $(SESSION)
 
 $(GLOBAL_PLACE_DB): $(OUT)/global_place/inputs.sha256
 	STAGE_DIR=$(@D) INPUT=$(TAPS_DB) OUTPUT=$@ $(OPENROAD) flow/global_place.tcl 2>&1 | tee $(@D)/global_place.log

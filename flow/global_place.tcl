@@ -18,11 +18,6 @@ if {[env_list BROADCAST_PINS] ne {}} {
 
 global_placement -timing_driven -skip_io -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
-# A level's own moves after global placement (the top's merge nodes into its bands)
-if {[env_list POST_GLOBAL_PLACE_SCRIPT] ne {}} {
-  source $::env(POST_GLOBAL_PLACE_SCRIPT)
-}
-
 # The broadcast buffers were fixed only for global placement
 set released 0
 foreach inst [[ord::get_db_block] getInsts] {
