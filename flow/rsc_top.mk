@@ -106,7 +106,8 @@ GLOBAL_ROUTE_REPAIR = no
 # The top's global route hands an overflow to the detailed router (54,012 in release_2), so its
 # passes are bounded to keep the run within the release's time; what the router leaves is read
 # from sign-off's drc. In release_2 the first pass had covered 30% of the die after 24 minutes
-# on 7 threads, at 16 GB beside the slice's router (26 GB), so the top gets one pass.
+# on 7 threads, at 16 GB beside the slice's router (26 GB), so the top is bounded further:
+# with DETAIL_ITERATIONS = 1 the router runs its passes 0 and 1 (release_2).
 DETAIL_ITERATIONS = 1
 
 # repair on the extracted wires

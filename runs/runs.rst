@@ -353,12 +353,36 @@ before the clock tree and routing.
    * - top_route_3
      - rsc_top
      - 2537373 (f55430c from global routing) on release_1's placement, tap copies behind their delay, no global-route repair
-     - global routing, then detailed routing (8 passes)
+     - global routing; its detailed routing did not run before the session ended
      - -121.8 after the tree stage
      - -14.9
      - +6.0 FF after the tree stage
-     - see top_route.rst
-     - see top_route.rst
+     - 134,339 after 10 passes
+     - not run
      - 66,126
      - 12,627
+     - top_route.rst
+   * - release_2
+     - rsc_slice
+     - 8088855, make signoff on a clean clone whose build folder was filled from release_1; the slice from its global route on
+     - signoff run and own checks, without the repair stage on the extracted wires
+     - -79.9 at sign-off
+     - -1.17
+     - -17.0 FF at sign-off
+     - 0
+     - 0 router violations; signoff drc passes
+     - 71,077
+     - 11,448
+     - top_route.rst
+   * - release_2
+     - rsc_top
+     - 8088855 (4146c40 from detailed routing), channels under soft placement blockages, from the floorplan on
+     - detailed routing, first pass; the second was running at the landing
+     - -116.2 after the tree stage
+     - -5.59
+     - +9.5 FF after the tree stage
+     - 54,012 after 10 passes
+     - 157,777 router violations after the first pass
+     - 66,648
+     - 12,774
      - top_route.rst

@@ -591,3 +591,77 @@ fence of 4,480 to 5,290 um2. The fences are not committed; moving the fenced
 cells into their fences after global placement, for the legalizer to keep
 them there, is the next step, and it changes the stage scripts that the
 slice shares.
+
+release_2: the top with the channels blocked
+---------------------------------------------
+
+release_2 is ``make signoff`` on a clean clone of ``8088855`` (3872cf8 with
+the typical corner added to the flat-timing check), whose ``build`` folder
+was filled beforehand with a copy of release_1's. Stages whose inputs had
+not changed were taken from there: the top's synthesis and scan stage, and
+the slice up to its tree stage (the tree stage ran again, since
+``flow/block_clock.tcl`` is one of its inputs, and wrote a database equal
+to release_1's byte for byte, so the early views stayed). The slice went on
+from its global route (``flow/global_route.tcl`` changed in ``f55430c``),
+the top from its floorplan. Figures at SS unless named.
+
+=========================  ===================================================
+stage                      top, release_2
+=========================  ===================================================
+global placement           20 minutes on 7 threads; 138 movable cells left
+                           over the array (release_1: 4,257)
+repair                     setup +0.2 ps, 52,749 cells
+detailed placement         setup -14.0 ps, TNS -0.09 ns, 52,836 cells
+tree stage, tree           slice pins 368.8 to 369.9 ps, top ``clk``
+                           registers 594.2 to 615.3 ps (skew 21.0 ps), FF
+                           349.8 to 381.0 ps; setup -147.2 ps before repair
+tree stage, after repair   setup -116.2 ps (TNS -5.59 ns), hold +14.7 ps SS
+                           and +9.5 ps FF; 4,072 port-hold delay cells and
+                           1,230 hold buffers; 66,648 cells, 6.1% SLVT
+global route               overflow 54,012 after 10 passes (M2 28,186, M4
+                           16,181, M3 4,207, M5 1,989, M7 1,985, M6 1,464);
+                           estimate: setup -679.4 ps, ``clk`` registers 597.2
+                           to 712.0 ps, slice pins 392.5 to 516.9 ps
+=========================  ===================================================
+
+The overflow fell from 134,339 (top_route_3) to 54,012. The congestion
+report's largest shares, summed in 50 um bins:
+
+- about 10,200 on horizontal edges over slices 3 and 7 (x 450 to 600 um,
+  y 150 to 400 um), between the long-wire buffers in the channel between
+  the east columns and those in the east band, as in the probe on the
+  detailed placement above;
+- about 8,000 at the west band beside the ingress (x 0 to 60 um, y 230 to
+  380 um), 7,446 of it on vertical edges with capacity: the ingress queue's
+  four entries, their gated clocks and the long-wire buffers of the lanes
+  that run from there to the north and south bands share the 30 um band.
+
+The worst setup of the estimate runs from the root's grants to the middle
+nodes' entries (-679.4 ps, 494 endpoints), whose guides go round the
+overflowed edges.
+
+The top's detailed router (8 passes then) was stopped in its first pass, 24
+minutes in, when it held 16 GB beside the slice's router (25 GB) with 5 GB
+of the machine's 47 left; it had covered 30% of the die. ``4146c40`` bounds
+the top to one pass, and the rest of ``scripts/signoff_all.sh`` for the top
+was run by hand in the same clone at ``4ac0b26``, whose stage inputs equal
+``8088855``'s except that bound: the slice's steps went on inside the
+script's own background job.
+
+The first pass of the detailed router (release_2 at ``4146c40``, 7 threads,
+beside the slice's sign-off and checks) took 1 h 38 min and ended with
+157,777 violations, peak 20.2 GB::
+
+    Viol/Layer       M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl         0      0      0   4181      0   4697      0   3686      0   7728      0
+    EOL            2840      0   1686      0    875      0    341      0     84      0     64
+    Metal Spacing  1701      0   3281      0    904      0    417      0   2729      0    977
+    Recheck        3262      0   2752      0   2180      0   1766      0    815      0    146
+    Short         10145    494  12021    108   9173    288  11999    241  18222    540   7304
+    eolKeepOut    14146      0   5480      0   6658      0   2298      0  10080      0   1140
+
+(M1 and V1 left out: 323 and 1.) The count rose from 81,227 at 70% of the
+pass to 146,843 at its end; where on the die the last workers lay was not
+read. ``DETAIL_ITERATIONS = 1`` did not stop the router
+after this pass: it ran its pass 1 as well, which with ``-droute_end_iter``
+counts from 0.

@@ -34,17 +34,17 @@ verdicts are in `runs/signoff.csv` and the run records.
 | core clock, slice, placed | 0.909 ns; trial target WNS about -45 ps at placement | WNS -27.0 ps, TNS -0.03 ns at detailed placement | slice_route_2 |
 | core clock, slice, signed off | setup and hold met at every corner | `signoff run` in `make signoff`: setup -79.9 ps (98 endpoints, worst `u_verdict.s1_field_pick[4]` into `u_verdict.pre[44]`), hold -17.0 ps at FF (127 endpoints, worst `pd0_valid` into `u_input.lane0_valid`), without the repair stage on the extracted wires; slice_route_4, with it, had -79.0 ps and -8.5 ps (2 endpoints) | release_1 |
 | verdict loop margin, slice | at least 91 ps (10% of the period) | 97.2 ps on the extracted wires after the repair stage | slice_route_4 |
-| core clock, top logic, placed | 0.909 ns; trial target WNS about -45 ps at placement | WNS -1.3 ps, TNS -0.001 ns at detailed placement (on the slice's early views, M5 wire estimate, ideal clocks, the slices' registers timed through the views' clock tree paths) | release_1 |
+| core clock, top logic, placed | 0.909 ns; trial target WNS about -45 ps at placement | WNS -14.0 ps, TNS -0.09 ns at detailed placement with the channels blocked (on the slice's early views, M5 wire estimate, ideal clocks, the slices' registers timed through the views' clock tree paths); release_1, without the blockages, had -1.3 ps | release_2 |
 | clock tree, slice | insertion 250 ps planned, 350 ps limit, skew 80 ps | `check_clock_tree` at SS: insertion 337.7 ps, skew 123.4 ps over flops, register files and the input register's own tree (clocked ahead on purpose); tree stage report: flops 274.7 to 355.4 ps, register files 287.6 to 308.8 ps, input register 251.8 to 267.5 ps (SS, 5% late derate) | release_1 |
-| clock tree, top | at most 595 ps from the top port to any register, 100 ps skew across the levels | tree stage at SS on the slice's early views: slice pins 368.9 to 369.9 ps, top flops on `clk` 582.4 to 628.0 ps (tuned to the pins plus the view's mean insertion of 235.4 ps); the slices' registers come after 595 ps by design of the trunk; not yet measured on a routed top | top_route_3 |
+| clock tree, top | at most 595 ps from the top port to any register, 100 ps skew across the levels | tree stage at SS on the slice's early views: slice pins 368.8 to 369.9 ps, top flops on `clk` 594.2 to 615.3 ps (skew 21.0 ps; FF 349.8 to 381.0 ps), tuned to the pins plus the view's mean insertion of 235.4 ps; the slices' registers come after 595 ps by design of the trunk; not yet measured on a routed top | release_2 |
 | throughput, one flow on both lanes | `desc_per_kcycle` at least 2000 | 2000 (slice and top benches) | bench `test=workload` |
 | verdict latency without contention | `verdict_latency_cycles` at most 9 | 9 | top bench `test=workload` |
 | slice size | 27,000 cells planned, 54,000 ceiling | 51,731 cells at synthesis, 71,077 routed | release_1 |
-| top logic size | 16,000 cells planned, 32,000 ceiling | 31,234 cells at synthesis, 52,358 at detailed placement (with 6,640 broadcast buffers), 66,126 after the tree stage | release_1, top_route_3 |
-| SLVT share | at most 35% of cells | slice 4.2% routed, top 5.5% after the tree stage | release_1, top_route_3 |
+| top logic size | 16,000 cells planned, 32,000 ceiling | 31,234 cells at synthesis, 52,836 at detailed placement (with 6,640 broadcast buffers), 66,648 after the tree stage | release_2 |
+| SLVT share | at most 35% of cells | slice 4.2% routed, top 6.1% after the tree stage | release_2 |
 | slice floorplan | near 1.6:1, 45% starting utilization, M1 to M6 | 130.5 x 209.5 um (1.61), 45% at the floorplan, 57.8% routed, signals M2 to M6 | slice_route_2 |
-| top floorplan | near square, routing to M7, channels at most 12 um | 635.5 x 622.1 um die, routing set to M7, 10 um channels with 6 um rows, 62.0% placed | top_route_1 |
-| IR drop, DRC, LVS, slice | requirements' limits | pass in `signoff run` | release_1 |
+| top floorplan | near square, routing to M7, channels at most 12 um | 635.5 x 622.1 um die, routing set to M7, 10 um channels with 6 um rows under soft placement blockages, 62.2% at detailed placement | release_2 |
+| IR drop, DRC, LVS, slice | requirements' limits | pass in `signoff run` | release_1, release_2 |
 | bench mutants | 26 of 30 and 14 of 20 caught | slice 27 of 30 and 20 of 20; top 30 of 30 and 20 of 20 | CI `signoff run --only mutants` |
 | coverage | 90% of lines and branches | slice 100% and 99.5%, top 100% and 99.7% | `signoff run --only coverage` |
 
@@ -59,26 +59,32 @@ and the benches of both levels, with mutants and coverage above their bars;
 the full RTL of both levels; the constraints of both levels and modes; the
 flow of both levels from synthesis to GDS as make stages (scan stitching by
 location, clock tree, global and detailed routing, fill, extraction, GDS,
-the slice's hand-off views; the top's stages from detailed routing on
+the slice's hand-off views; the top's stages after detailed routing
 have not yet run through), and `make signoff`, which builds both levels
 and runs `signoff` and the own checks on each; the slice through
 `signoff` within `make signoff` (SIGNOFF OPEN, misses below); the placement
 of both levels at 0.909 ns within the trial target; CI.
 
-`make signoff` ran once from a clean clone of `0201482` (release_1). The
-slice went through layout, `signoff run` and its own checks. The top went
-through its tree stage, but its global-route stage, routed with an overflow
-of 134,288, did not end its first repair in 40 minutes and was stopped. The
-top then went on from release_1's placement in a second checkout of
-`2537373` (top_route_3; `f55430c` from its global route on, after the
-stage had stopped on a script error), with the fix of its clock taps and without the
-repair on the global route; at this commit it had not finished its
-routing, so no top GDS, top sign-off or top own check exists yet,
-and no single `make signoff` has yet run both levels through.
+`make signoff` ran from a clean clone of `0201482` (release_1) and of
+`8088855` (release_2). release_1 built everything from the sources: the
+slice went through layout, `signoff run` and its own checks; the top's
+global route left an overflow of 134,288 and its repair did not end. For
+release_2 the clone's `build` folder was first filled with a copy of
+release_1's, so the stages whose inputs were unchanged were taken from
+there (the slice to its tree stage, the top's synthesis). The slice went on
+from its global route and gave release_1's sign-off and own-check figures
+to the digit. The top, with soft placement blockages over its channels
+(`3872cf8`), went on from its floorplan to global routing with an overflow
+of 54,012; its detailed router's first pass then stood beside the slice's
+router at 16 GB with 5 GB of the machine left and was stopped, and the top's
+rest of `scripts/signoff_all.sh` ran by hand in the same clone with the
+router bounded (`4146c40`). So no single `make signoff` has yet run both
+levels through, and at this commit no top GDS, top sign-off or top own check
+exists (runs/top_route.rst, release_2).
 
 Open:
 
-- Slice sign-off misses (release_1, SIGNOFF OPEN with 24 checks passed):
+- Slice sign-off misses (release_1 and release_2, SIGNOFF OPEN with 24 checks passed):
   setup -79.9 ps on 98 endpoints, hold -17.0 ps at FF on 127 endpoints
   (worst on the input bit `pd0_valid`), slew over 320 ps on 55 pins at SS,
   port skew 49.0 ps on one register (45.45 ps allowed) and clock slew 73.8
@@ -86,26 +92,35 @@ Open:
   extracted wires is off by default, since it took 1 h 31 min on
   slice_route_4 and left setup no better; there it took hold to -8.5 ps and
   the slew misses to one pin (runs/slice_route.rst).
-- Own checks on the routed slice (release_1): scan shift passes through all
+- Own checks on the routed slice (release_1 and release_2): scan shift passes through all
   8 chains (13,358 flops), the four-state reset leaves no control output
   unknown, the outline (135.2 x 213.8 um, aspect 1.58, 45.0% starting
   utilization) and the routed floorplan check pass; the clock-tree check
   fails on skew: 337.7 ps insertion and 123.4 ps skew at SS, 111.5 ps at
   TT and 105.8 ps at FF (80 ps allowed).
-- The top has no routed database, GDS or sign-off run. Its clock tree is of
-  its own design (`flow/block_clock.tcl`, specification section Clock
-  trees): a trunk from the `clk` port to the eight slice pins, and a second
-  trunk beside it whose band taps and clock-gate feeds reach the top's
-  registers, each delayed to the slice pins' mean plus the slice's
-  insertion. At the tree stage of top_route_3 (SS, on the slice's early
-  views) the slice pins are clocked at 368.9 to 369.9 ps and the top's
-  `clk` registers at 582.4 to 628.0 ps; after the stage's repair, setup is
-  -121.8 ps and hold +6.0 ps at FF, with 7,286 hold buffers. The tree
-  builder's copies of tap buffers had clocked a clock gate at 273.4 ps in
-  release_1 (runs/top_route.rst). The top's global routing leaves an
-  overflow to the detailed router (10 passes), whose passes are bounded to
-  8. The slice's insertion in the early views comes from its tree stage,
-  not from the routed slice, so the balance across the levels is not yet
+- The top has no GDS or sign-off run. Its clock tree is of its own design
+  (`flow/block_clock.tcl`, specification section Clock trees): a trunk
+  from the `clk` port to the eight slice pins, and a second trunk beside it
+  whose band taps and clock-gate feeds reach the top's registers, each
+  delayed to the slice pins' mean plus the slice's insertion. At the tree
+  stage of release_2 (SS, on the slice's early views) the slice pins are
+  clocked at 368.8 to 369.9 ps and the top's `clk` registers at 594.2 to
+  615.3 ps; after the stage's repair, setup is -116.2 ps (input lanes into
+  the ingress, behind the delay cells that hold needs at FF) and hold +9.5
+  ps at FF, with 4,072 port-hold delay cells and 1,230 hold buffers.
+- The top's global route leaves an overflow of 54,012 (release_2): about
+  10,000 on horizontal edges over the two east slices, between the long-wire
+  buffers that the legalizer put into the channel between the east columns
+  and those in the east band (the top has no horizontal layer over the
+  slices), and about 8,000 on vertical edges in the west band beside the
+  ingress. Moving the root and the middle merge nodes into the east band
+  after global placement is written (`3251644`) but taken out again until a
+  run has tried it; a wider west band is the other step. The detailed
+  router's first pass on that route ended with 157,777 violations after
+  1 h 38 min on 7 threads. `DETAIL_ITERATIONS = 1` lets the router run its
+  passes 0 and 1.
+- The slice's insertion in the early views comes from its tree stage, not
+  from the routed slice, so the balance across the levels is not yet
   measured; no flat timing across the levels exists yet.
 - The slice holds lane 1 back for any two operations of one bank at
   different rows, even when neither reads, so two flows that take turns in
@@ -151,7 +166,7 @@ minutes), against an aim of 20.
 | `make slice-views` | the routed slice's abstract LEF, timing views by corner, netlist and SPEF for the top's GDS, sign-off and checks |
 | `make DESIGN=rsc_slice early_views` | the same abstract and timing views written from the slice's tree stage (placement wire estimate), on which the top is placed and routed (`BLOCK_VIEW_DIR` in `flow/rsc_top.mk`) |
 | `make top-place` | `rsc_top` on the slice's early views, to detailed placement, with the broadcast buffers fixed in the bands before global placement (`flow/broadcast.tcl`) |
-| `make top-route`, `make top-gds` | the same back end for `rsc_top`, with the detailed router's passes bounded to 8 (`DETAIL_ITERATIONS` in `flow/rsc_top.mk`); the GDS takes the routed slice's GDS and stops unless its abstract equals the early one |
+| `make top-route`, `make top-gds` | the same back end for `rsc_top`, with the detailed router bounded to its passes 0 and 1 (`DETAIL_ITERATIONS = 1` in `flow/rsc_top.mk`); the GDS takes the routed slice's GDS and stops unless its abstract equals the early one |
 | `make check-selftest` | each of the flow's own checks on its bad input |
 | `make DESIGN=<level> checks` | the own sign-off scripts on a level's final database (`flow/checks.mk`) |
 | `make signoff` | both levels from the sources to GDS, `signoff run --record` on each and the own checks (`scripts/signoff_all.sh`), outputs under `build/signoff/`: the slice to its early views on 15 threads, then the slice's routing, sign-off and checks (8 threads) beside the top's layout (7), then the top's GDS, sign-off and checks |
