@@ -12,7 +12,8 @@ egress merge tree, the register bridge and the configuration fan-out.
 ![placed top](doc/images/rsc_top_placed.png)
 
 The pictures are drawn by `flow/image.py` from the DEF of the routed slice
-(release_1, layers M4 to M6) and of the placed top (top_place_9).
+(release_1, layers M4 to M6) and of the placed top (release_2, detailed placement;
+the channels hold long-wire buffers of repair and 109 of the root's select cells).
 
 The function, pipeline, floorplan and budgets are in
 [doc/specification.rst](doc/specification.rst), the ports and registers in
