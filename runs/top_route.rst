@@ -665,3 +665,13 @@ pass to 146,843 at its end; where on the die the last workers lay was not
 read. ``DETAIL_ITERATIONS = 1`` did not stop the router
 after this pass: it ran its pass 1 as well, which with ``-droute_end_iter``
 counts from 0.
+
+A probe of ``3251644`` (the merge nodes moved into the bands after global
+placement, in a checkout of its own on 4 threads, from release_2's
+floorplan) ran global placement and scan stitching; the script moved the
+root's 424 movable registers and 1,291 cone cells (141 of them moved) into
+605.1 to 633.3 um by 231.0 to 391.0 um, and each middle node's 824
+registers and 2,685 cone cells (all moved) into the last 60 um of its band.
+Its repair stage had printed no line past the first after 52 minutes, beside
+the top's router and the CI dry run, and was stopped at the landing; its
+overflow was not measured.

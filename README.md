@@ -60,8 +60,8 @@ and the benches of both levels, with mutants and coverage above their bars;
 the full RTL of both levels; the constraints of both levels and modes; the
 flow of both levels from synthesis to GDS as make stages (scan stitching by
 location, clock tree, global and detailed routing, fill, extraction, GDS,
-the slice's hand-off views; the top's stages after detailed routing
-have not yet run through), and `make signoff`, which builds both levels
+the slice's hand-off views; the top's detailed routing has run its first
+pass only, and its stages after it have not run), and `make signoff`, which builds both levels
 and runs `signoff` and the own checks on each; the slice through
 `signoff` within `make signoff` (SIGNOFF OPEN, misses below); the placement
 of both levels at 0.909 ns within the trial target; CI.
@@ -107,7 +107,8 @@ Open:
   stage of release_2 (SS, on the slice's early views) the slice pins are
   clocked at 368.8 to 369.9 ps and the top's `clk` registers at 594.2 to
   615.3 ps; after the stage's repair, setup is -116.2 ps (input lanes into
-  the ingress, behind the delay cells that hold needs at FF) and hold +9.5
+  the ingress, behind six delay cells that the port-hold repair put on the
+  worst one; why hold needs so many there was not read) and hold +9.5
   ps at FF, with 4,072 port-hold delay cells and 1,230 hold buffers.
 - The top's global route leaves an overflow of 54,012 (release_2): about
   10,000 on horizontal edges over the two east slices, between the long-wire
@@ -116,7 +117,8 @@ Open:
   slices), and about 8,000 on vertical edges in the west band beside the
   ingress. Moving the root and the middle merge nodes into the east band
   after global placement is written (`3251644`) but taken out again until a
-  run has tried it; a wider west band is the other step. The detailed
+  run has tried it (a probe of it did not get past its repair stage in the
+  time left); a wider west band is the other step. The detailed
   router's first pass on that route ended with 157,777 violations after
   1 h 38 min on 7 threads. `DETAIL_ITERATIONS = 1` lets the router run its
   passes 0 and 1.
