@@ -668,10 +668,26 @@ counts from 0.
 
 A probe of ``3251644`` (the merge nodes moved into the bands after global
 placement, in a checkout of its own on 4 threads, from release_2's
-floorplan) ran global placement and scan stitching; the script moved the
-root's 424 movable registers and 1,291 cone cells (141 of them moved) into
-605.1 to 633.3 um by 231.0 to 391.0 um, and each middle node's 824
-registers and 2,685 cone cells (all moved) into the last 60 um of its band.
-Its repair stage had printed no line past the first after 52 minutes, beside
-the top's router and the CI dry run, and was stopped at the landing; its
-overflow was not measured.
+floorplan) ran to detailed placement. The script moved the root's 424
+movable registers and 1,291 cone cells (141 of them moved) into 605.1 to
+633.3 um by 231.0 to 391.0 um, and each middle node's 824 registers and
+2,685 cone cells (all moved) into the last 60 um of its band. Its repair
+stage took 69 minutes beside the top's router and the CI dry run (setup
++0.1 ps), and detailed placement ended at -12.6 ps (TNS -0.11 ns) with
+52,265 cells (release_2: -14.0 ps, 52,836 cells). Movable cells in the
+channels, counted as in the table above:
+
+==========================  =========  =================
+channel                     release_2  probe of 3251644
+==========================  =========  =================
+between the rows            109 OA22,  100 buffers
+                            207
+                            buffers
+between columns 1 and 2     198        198
+between columns 2 and 3     382        382
+between columns 3 and 4     1,183      192
+==========================  =========  =================
+
+(Channels with fewer than 41 cells of one master are left out of both
+counts.) Its own global route (6 threads) had not finished after 20
+minutes and was stopped at the landing, so its overflow is not known.

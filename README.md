@@ -117,8 +117,10 @@ Open:
   slices), and about 8,000 on vertical edges in the west band beside the
   ingress. Moving the root and the middle merge nodes into the east band
   after global placement is written (`3251644`) but taken out again until a
-  run has tried it (a probe of it did not get past its repair stage in the
-  time left); a wider west band is the other step. The detailed
+  run has tried it through routing: a probe of it reached detailed
+  placement at -12.6 ps with 192 buffers in the channel between the east
+  columns where release_2 had 1,183, but its global route did not finish
+  before the landing; a wider west band is the other step. The detailed
   router's first pass on that route ended with 157,777 violations after
   1 h 38 min on 7 threads. `DETAIL_ITERATIONS = 1` lets the router run its
   passes 0 and 1.
