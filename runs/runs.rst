@@ -377,7 +377,7 @@ before the clock tree and routing.
    * - release_2
      - rsc_top
      - 8088855 (4146c40 from detailed routing), channels under soft placement blockages, from the floorplan on
-     - detailed routing, first pass; the second was running at the landing
+     - detailed routing, first pass; the second was stopped at 70% at the landing
      - -116.2 after the tree stage
      - -5.59
      - +9.5 FF after the tree stage

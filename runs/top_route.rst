@@ -664,7 +664,8 @@ beside the slice's sign-off and checks) took 1 h 38 min and ended with
 pass to 146,843 at its end; where on the die the last workers lay was not
 read. ``DETAIL_ITERATIONS = 1`` did not stop the router
 after this pass: it ran its pass 1 as well, which with ``-droute_end_iter``
-counts from 0.
+counts from 0. Pass 1 stood at 70% with 105,009 violations after 1 h 29 min
+and was stopped at the landing, so the top has no routed database.
 
 A probe of ``3251644`` (the merge nodes moved into the bands after global
 placement, in a checkout of its own on 4 threads, from release_2's

@@ -123,7 +123,8 @@ Open:
   before the landing; a wider west band is the other step. The detailed
   router's first pass on that route ended with 157,777 violations after
   1 h 38 min on 7 threads. `DETAIL_ITERATIONS = 1` lets the router run its
-  passes 0 and 1.
+  passes 0 and 1; the second stood at 70% (105,009 violations) after 1 h
+  29 min and was stopped at the landing, so the top has no routed database.
 - The slice's insertion in the early views comes from its tree stage, not
   from the routed slice, so the balance across the levels is not yet
   measured; no flat timing across the levels exists yet.
