@@ -47,7 +47,10 @@ module reset_sync (
   // fan-out take the core reset from copies of their own, as one register
   // cannot reach the whole top logic in a cycle. Each copy loads through its
   // own clock gate whenever it differs from core_early_rst_n, which keeps
-  // synthesis from merging the copies.
+  // synthesis from merging the copies. The gate is open all through the
+  // reset, not only while the copy differs: a copy whose enable came from
+  // its own unknown value kept that value in a four-state simulation, and
+  // with it the logic that it resets (check_reset_x).
   localparam int AREAS = 6;
 
   logic [AREAS-1:0] area_rst_n;
@@ -58,7 +61,7 @@ module reset_sync (
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (running != core_early_rst_n),
+      .enable      (!(running && core_early_rst_n)),
       .test_enable (scan_en),
       .gated_clk   (reset_clk)
     );
@@ -76,15 +79,16 @@ module reset_sync (
   // Each slice takes its reset from a register of its own beside its pins,
   // because one register cannot reach all eight within their input budget.
   // A copy loads through a clock gate of its own whenever it differs from
-  // core_sync_rst_n, which keeps synthesis from merging the copies. It holds
-  // the reset inverted, so the flip-flop's inverted output drives the slice.
+  // core_sync_rst_n, which keeps synthesis from merging the copies, and all
+  // through the reset, as the copies above. It holds the reset inverted, so
+  // the flip-flop's inverted output drives the slice.
   for (genvar s = 0; s < rsc_pkg::SLICES; s++) begin : g_slice_reset
     logic reset_clk;
     logic stopped;
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (stopped == core_sync_rst_n),
+      .enable      (stopped || !core_sync_rst_n),
       .test_enable (scan_en),
       .gated_clk   (reset_clk)
     );
