@@ -282,6 +282,41 @@ def netlist_from_database(database, output):
     return output
 
 
+DECLARATION = re.compile(r"^\s*(?:wire|input|output|inout)\s+(?:\[[^\]]*\]\s*)?(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)")
+INSTANCE = re.compile(r"^(\s*)(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)(\s+)(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)(\s*\()")
+KEYWORDS = {"module", "endmodule", "wire", "input", "output", "inout", "assign"}
+
+
+def distinct_instance_names(path, output):
+    """A copy of the netlist in which no instance bears the name of a net or port.
+
+    OpenROAD names an inserted buffer and its net alike (broadcast_head_15853 at the top), which
+    Verilog allows and Verilator does not. Such an instance gets the suffix _inst; the tracing
+    reads the original netlist, so reports keep the original names. Returns the number renamed."""
+    with open(path) as file:
+        lines = file.read().split("\n")
+    declared = set()
+    for line in lines:
+        match = DECLARATION.match(line)
+        if match:
+            declared.add(match.group(1))
+    renamed = 0
+    for number, line in enumerate(lines):
+        match = INSTANCE.match(line)
+        if not match or match.group(2) in KEYWORDS or match.group(4) not in declared:
+            continue
+        # An escaped name ends at the white space that group 5 begins with, so the suffix
+        # lands inside it either way.
+        new_name = match.group(4) + "_inst"
+        while new_name in declared:
+            new_name += "_"
+        lines[number] = match.group(1) + match.group(2) + match.group(3) + new_name + match.group(5) + line[match.end():]
+        renamed += 1
+    with open(output, "w") as file:
+        file.write("\n".join(lines))
+    return renamed
+
+
 # Connectivity of one module
 class Nets:
     def __init__(self, module):
