@@ -16,7 +16,10 @@ SDC_SHIFT = constraints/rsc_top_shift.sdc
 SDC_PARTS = constraints/rsc_top_ports.sdc constraints/rsc_top_crossings.sdc constraints/derates.sdc
 
 # floorplan
-BAND_WEST = 30
+# The west band holds the ingress, its port-hold delay cells (4,072 in release_2) and the lanes'
+# wires to the north and south bands: at 30 um its vertical edges beside the ingress carried
+# about 8,000 of release_2's global-route overflow.
+BAND_WEST = 45
 BAND_EAST = 30
 BAND_NORTH = 90
 BAND_SOUTH = 90
@@ -41,6 +44,9 @@ SUPPLY_PIN_LAYER = M7
 
 # placement
 PLACE_DENSITY = 0.60
+# The root and the middle merge nodes with their input cones move into the east band and the
+# east ends of the north and south bands after global placement (the script gives the reason).
+PLACE_MOVE_SCRIPT = flow/rsc_top_merge_nodes.tcl
 PORT_BUFFERS_AT_PINS = yes
 # Broadcast buffers fixed in the bands (flow/broadcast.tcl): one per slice pin, 3 to 48 um
 # from the port edge, and one head per bit and band 6 um west of the first slice.

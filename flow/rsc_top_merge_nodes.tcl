@@ -1,0 +1,159 @@
+# rsc_top, after global placement: the merge nodes of the egress into the bands
+#
+# The top has no horizontal layer over the slices (M7 runs vertically, M6 and below are the
+# slices'), so a wire between cells on two sides of a slice must run round it through a band.
+# Global placement leaves the cells that pull hardest towards the middle of the die over the
+# slices, in the 10% of overflow at which it stops: with the channels blocked, those were the
+# root's input selects (132 OA22 cells, which take both middle nodes' lanes), and the
+# legalizer put them into the channel between the rows. Repair then buffered the long wires
+# from the middle nodes along straight lines over the slices, the legalizer put the buffers
+# into the channel between the east columns (1,183) and the east band, and global routing left
+# about 10,000 of overflow on horizontal edges over the slices between the two (runs record
+# "Where the overflow of top_route_3 came from").
+#
+# The root with its fan-in cone therefore moves into the east band beside the output pins, and
+# each middle node with its cone into the east end of its band, before repair and
+# legalization: a cell outside its box moves to the nearest point of the box, and the
+# legalizer spreads them there. No fence is kept, so repair and clock buffers still find rows
+# beside them. A trial with region groups instead stopped global placement (GPL-0305).
+#
+# The Makefile runs this script on the global-placement stage's database, after the port
+# buffers have been moved to their pins, when PLACE_MOVE_SCRIPT names it (the top only). A
+# cone therefore stops at port buffers and broadcast buffers, which keep their places.
+source flow/common.tcl
+
+proc is_register {master} {
+  expr {[$master isBlock] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} [$master getName]]}
+}
+
+# A port buffer (an input of it on a port's net, or its output on one) or a broadcast buffer
+proc is_port_cell {inst} {
+  if {[regexp {^broadcast_} [$inst getName]]} {
+    return 1
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Cells of the fan-in cone of REGISTERS, up to other registers, blocks, fixed cells and ports,
+# leaving out cells that an earlier node claimed; the tie cells of the cone come with it
+proc fanin_cone {registers claimed_var} {
+  upvar $claimed_var claimed
+  set cone {}
+  set frontier $registers
+  while {[llength $frontier]} {
+    set next {}
+    foreach inst $frontier {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        foreach driver_term [$net getITerms] {
+          set driver [$driver_term getInst]
+          if {[$driver_term getIoType] ne "OUTPUT" || [is_register [$driver getMaster]]
+              || [$driver isFixed] || [info exists claimed([$driver getName])]
+              || [is_port_cell $driver]} {
+            continue
+          }
+          set claimed([$driver getName]) 1
+          lappend cone $driver
+          lappend next $driver
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $cone
+}
+
+proc merge_nodes_into_bands {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+
+  # The slice array
+  set array {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      if {$array eq {}} {
+        set array [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      } else {
+        lassign $array x1 y1 x2 y2
+        set array [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+          [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+      }
+    }
+  }
+  if {$array eq {}} {
+    error "merge_nodes: no slice placed"
+  }
+  lassign $array array_x1 array_y1 array_x2 array_y2
+  set east_x [expr {$array_x2 + $halo}]
+  set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+
+  # Boxes: the root in 160 um of the east band centred on the output pins, each middle node in
+  # the last 120 um of its band. In the last 60 um, a probe's global route of the legalized
+  # placement left 6,600 of its 13,023 overflow on the middle nodes' own boxes, at 11% of
+  # their area: a node's four 2-lane inputs and its entries' selects need the wider box.
+  set root_half [expr {round(80 * $dbu)}]
+  set corner_x [expr {[$core xMax] - round(120 * $dbu)}]
+  set nodes [list \
+    root {^u_egress\.u_root\.} \
+      [list $east_x [expr {$centre_y - $root_half}] [$core xMax] [expr {$centre_y + $root_half}]] \
+    middle_north {^u_egress\.g_middle\\?\[0\\?\]\.} \
+      [list $corner_x [expr {$array_y2 + $halo}] [$core xMax] [$core yMax]] \
+    middle_south {^u_egress\.g_middle\\?\[1\\?\]\.} \
+      [list $corner_x [$core yMin] [$core xMax] [expr {$array_y1 - $halo}]]]
+
+  array set claimed {}
+  foreach {name pattern box} $nodes {
+    set registers {}
+    foreach inst [$block getInsts] {
+      if {[regexp $pattern [$inst getName]] && [is_register [$inst getMaster]] && ![$inst isFixed]} {
+        lappend registers $inst
+        set claimed([$inst getName]) 1
+      }
+    }
+    if {![llength $registers]} {
+      error "merge_nodes: no register matches $name ($pattern)"
+    }
+    set members [concat $registers [fanin_cone $registers claimed]]
+    lassign $box x1 y1 x2 y2
+    set moved 0
+    set area 0.0
+    foreach inst $members {
+      set master [$inst getMaster]
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+      lassign [$inst getLocation] x y
+      set new_x [expr {max($x1, min($x, $x2 - [$master getWidth]))}]
+      set new_y [expr {max($y1, min($y, $y2 - [$master getHeight]))}]
+      if {$new_x != $x || $new_y != $y} {
+        $inst setLocation $new_x $new_y
+        incr moved
+      }
+    }
+    set fill [expr {100.0 * $area / (double($x2 - $x1) * ($y2 - $y1))}]
+    puts [format "merge_nodes: %s, %d registers and %d further cells, %d moved into %.3f %.3f %.3f %.3f um (%.1f%% of it)" \
+      $name [llength $registers] [expr {[llength $members] - [llength $registers]}] $moved \
+      [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}] $fill]
+    if {$fill > 100 * $::env(PLACE_DENSITY)} {
+      error "merge_nodes: $name fills [format %.1f $fill]% of its box, over the placement density"
+    }
+  }
+}
+
+load_stage
+merge_nodes_into_bands
+read_mode func
+set_parasitics
+estimate_parasitics -placement
+report_stage merge_nodes
+write_stage
