@@ -48,7 +48,9 @@ proc band_row {edge_y facing depth height} {
   return $best
 }
 
-# insert_buffer appends a number to the names that it is given, and returns the buffer
+# insert_buffer appends a number to the names that it is given, and returns the buffer. The
+# buffer and its net get names of their own: with one name for both (release_3), the SPEF's
+# nodes broadcast_tap_N:K read as pins of the buffer (STA-1652) and Verilator refused the netlist.
 proc place_fixed {buffer master row target} {
   global block taken
   set name [get_full_name $buffer]
@@ -117,7 +119,7 @@ foreach slice $slices {
     set level [expr {($k - 1) % $levels}]
     set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
     set buffer [insert_buffer -load_pins [get_pins $pin_name] -buffer_cell [$tap_master getName] \
-      -buffer_name broadcast_tap_ -net_name broadcast_tap_]
+      -buffer_name broadcast_tap_ -net_name broadcast_tap_net_]
     set depth [expr {$first_depth + $level * ($last_depth - $first_depth) / max(1, $levels - 1)}]
     set tap [place_fixed $buffer $tap_master [band_row $edge $facing $depth [$tap_master getHeight]] $pin_x]
     set key [list [$net getName] $facing]
@@ -138,7 +140,7 @@ foreach key [lsort [array names band_taps]] {
   lassign $band_level($key) edge depth
   set loads [lmap tap $band_taps($key) {get_pins $tap/A}]
   set buffer [insert_buffer -load_pins $loads -buffer_cell [$head_master getName] \
-    -buffer_name broadcast_head_ -net_name broadcast_head_]
+    -buffer_name broadcast_head_ -net_name broadcast_head_net_]
   place_fixed $buffer $head_master [band_row $edge $facing $depth [$head_master getHeight]] $head_x
   incr head_count
 }
