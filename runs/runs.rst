@@ -386,3 +386,27 @@ before the clock tree and routing.
      - 66,648
      - 12,774
      - top_route.rst
+   * - release_3
+     - rsc_slice
+     - 86ac9c1, make signoff on a clean clone whose build folder was filled from release_2; stages up to date, signoff and own checks again
+     - signoff run (SIGNOFF OPEN, 24 checks passed) and own checks
+     - -79.9 at sign-off
+     - -1.17
+     - -17.0 FF at sign-off
+     - 0
+     - 0 router violations; signoff drc passes
+     - 71,077
+     - 11,448
+     - top_route.rst
+   * - release_3
+     - rsc_top
+     - 86ac9c1, as above; from detailed routing on
+     - detailed routing (passes 0 and 1), fill, GDS; signoff run cut off by the session's end before its verdict
+     - -988.2 at the finish stage, on a wiring with shorts
+     - -599.3
+     - -116.3 FF at the finish stage
+     - 54,012 (release_2's global route)
+     - 70,363 router violations after pass 1
+     - 66,648 without fillers
+     - not read
+     - top_route.rst

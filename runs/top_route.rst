@@ -692,3 +692,118 @@ between columns 3 and 4     1,183      192
 (Channels with fewer than 41 cells of one master are left out of both
 counts.) Its own global route (6 threads) had not finished after 20
 minutes and was stopped at the landing, so its overflow is not known.
+
+A probe of the moved merge nodes
+--------------------------------
+
+The global route of the probe of ``3251644`` above (own probe, 3 threads,
+on its detailed placement) finished in 34 minutes with a congestion report
+sum of 13,023, against 10,037 for the detailed placement of ``3872cf8``.
+5,116 of it lay on gcells with no capacity (over the slices), against about
+10,000; but 6,625 lay on the middle nodes' own boxes (x 550 to 600 um,
+y 500 to 600 um, and 1,407 at y 50 to 100 um), whose cells filled 11% of
+the 60 by 88 um box: a node's four two-lane inputs and its entries' selects
+crowd the wires there. ``09fa638`` therefore widens each middle node's box
+to the last 120 um of its band, runs the move in a session of its own after
+the global-placement stage (``PLACE_MOVE_SCRIPT``, so that the slice's
+stage stamp stays as it was), stops the cones at port and broadcast
+buffers, and widens the west band to 45 um. A first try of the reworked
+script moved no cone cell at all: it took every cell for a port cell,
+through its supply pins on the ``VDD`` net, which has ports; only signal
+nets count now.
+
+release_3: the top through detailed routing, GDS and sign-off
+-------------------------------------------------------------
+
+release_3 is ``make signoff`` on a clean clone of ``86ac9c1`` with
+``SLICE_THREADS=4 TOP_THREADS=11``, whose ``build`` folder was filled
+beforehand with a copy of release_2's (without ``build/signoff``). The
+stage inputs of ``86ac9c1`` equal those of ``4ac0b26``, at which release_2's
+top had reached its global route, so the slice's layout step found
+everything up to date (7 s) and the top went on from its detailed routing.
+The slice's ``signoff run`` (2,233 s) and own checks (655 s) ran again
+beside the top's router and gave release_2's figures.
+
+The top's detailed router (11 threads, passes 0 and 1) took 2 h 48 min in
+all: pin access 7 min 31 s, pass 0 1 h 20 min with 157,777 violations (the
+count of release_2's pass 0 on 7 threads), pass 1 1 h 28 min with 70,363,
+peak 22.9 GB::
+
+    Viol/Layer       M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl         0      0      0      0   1558      0   1143      0    381      0   4928      0
+    EOL               0   1216      0   1152      0    793      0    328      0     91      0     74
+    Metal Spacing   248    656      0   2160      0    569      0    322      0    847      0    527
+    Recheck          12    262      0    238      0    135      0     83      0     18      0      3
+    Short             0   3961    275   4482     98   3300    112   2382     58  13461    414   2371
+    eolKeepOut        0   5133      0   3726      0   5200      0   2054      0   4233      0   1359
+
+(``detail_route.rpt`` counts 38,701 markers in the router's report file.)
+The finish stage placed 4,604,735 filler cells in the top's bands and
+channels.
+
+The finish stage's report (``final.rpt``, SS, functional mode, on the
+top's extracted wires and the slice's early views) read:
+
+- 4,671,383 cells with the fillers (66,648 after the tree stage);
+- setup WNS -988.2 ps, TNS -599.3 ns at SS; hold -35.0 ps at SS and
+  -116.3 ps at FF. The detailed router left 70,363 violations, most of them
+  shorts, so these figures rest on a wiring that is not yet legal and say
+  little about the top's timing once it routes; the paths were not read;
+- the top's ``clk`` registers at 543.4 to 679.2 ps (135.8 ps apart), the
+  slice clock pins at 346.7 to 463.3 ps (SS).
+
+The routed floorplan check (``check_floorplan``) passed on the routed
+database, and the top's GDS step passed in 161 s: this is the first GDS of
+the top. ``signoff run`` on the top (``build/signoff/rsc_top``) had by the
+end of the session:
+
+- gate-level simulation of the synthesized netlists: FAIL. The slice's
+  assertion at ``rtl/slice_egress.sv`` line 250 fired in ``u_g_slice[4]``
+  in the tests ``expiry_race`` and ``mix`` (seeds 1 and 2). The netlist was
+  that of ``86ac9c1``, before the reset fix ``36cdbec`` below; whether the
+  fix removes it has not been run;
+- mutants: pass; placement: pass (2,845 s);
+- the remaining checks and the verdict line had not been written when the
+  session ended, and the own checks of the top (``rsc_top_checks``) had not
+  started.
+
+The session ended before the verdict, and the machine's build cache, which
+held release_3's databases, reports and logs, did not survive it: nothing
+of release_3 can be read again. The figures above were read from its logs
+while it ran. So no ``signoff`` verdict of the top exists yet.
+
+Two own checks run beside release_3
+-----------------------------------
+
+Both ran on copies of the scripts of ``main`` in a folder of their own.
+
+- ``check_reset_x`` (four-state reset, Icarus) on the top's synthesized
+  netlist of ``86ac9c1``: FAIL. ``pd0_ready``, ``pd1_ready``, ``cd0_valid``
+  and ``cd1_valid`` stayed unknown after every reset: the reset
+  synchronizer's copies in ``rtl/reset_sync.sv`` were clocked through gates
+  that their own unknown state held shut. ``36cdbec`` opens those gates all
+  through the reset. With it: pass, 5 of 5 resets (4 min 54 s).
+- ``check_scan_shift`` on the top: Verilator refused the top's netlist
+  ("Instance has the same name as variable", ``broadcast_head_15853``: the
+  broadcast step named its buffers and their nets alike). ``6f4105b`` hands
+  Verilator a copy in which such instances get the suffix ``_inst`` (6,638
+  renamed); on release_2's globally routed top it passed 68 of 68 chains,
+  115,998 flops, chains of 90 to 3,015 (10 min 54 s). ``7a2443f`` names the
+  broadcast nets apart at the source (``broadcast_tap_net_``,
+  ``broadcast_head_net_``), since the SPEF's nodes ``broadcast_tap_N:K`` were
+  also read as pins (STA-1652) in the finish stage; tried on the broadcast
+  step's database (6,640 buffers, 6,640 nets, none sharing a name), not yet
+  through placement.
+
+A probe of ``09fa638``
+----------------------
+
+The moved merge nodes of ``09fa638`` were tried to the tree stage (own
+probe, 4 threads, on the slice's early views of release_2). The move took
+the root's 424 registers and 1,288 cone cells (132 moved) and the middle
+nodes' 824 registers with 2,685 cone cells each (2,885 and 2,911 moved),
+5.6 to 6.4% of their boxes. Placement repair ended at -105.3 ps on one
+endpoint, from ``u_reset_sync.u_core_sync.q`` to ``u_ingress.ready``
+through nine long-wire buffers across the die (release_2: +0.2 ps); the
+cause was not read. The probe's global route did not finish before the
+session ended, and its folder was lost with the cache.

@@ -79,9 +79,16 @@ to the digit. The top, with soft placement blockages over its channels
 of 54,012; its detailed router's first pass then stood beside the slice's
 router at 16 GB with 5 GB of the machine left and was stopped, and the top's
 rest of `scripts/signoff_all.sh` ran by hand in the same clone with the
-router bounded (`4146c40`). So no single `make signoff` has yet run both
-levels through, and at this commit no top GDS, top sign-off or top own check
-exists (runs/top_route.rst, release_2).
+router bounded (`4146c40`). release_3 (`86ac9c1`, a clean clone whose build folder was filled from
+release_2's) found the slice up to date, ran its sign-off and own checks
+again with release_2's figures, and took the top from its detailed routing
+(70,363 router violations after passes 0 and 1) through fill to the top's
+first GDS. Its top `signoff run` had failed gate-level simulation and
+passed mutants and placement when the session ended; the machine's build
+cache, with release_3's databases and reports, was lost with it. So no
+single `make signoff` has yet given a verdict of both levels, and no top
+sign-off or top own check in a release exists (runs/top_route.rst,
+release_3).
 
 Open:
 
@@ -99,7 +106,9 @@ Open:
   utilization) and the routed floorplan check pass; the clock-tree check
   fails on skew: 337.7 ps insertion and 123.4 ps skew at SS, 111.5 ps at
   TT and 105.8 ps at FF (80 ps allowed).
-- The top has no GDS or sign-off run. Its clock tree is of its own design
+- The top has no sign-off verdict (release_3 above: GDS with 70,363 router
+  violations; finish report setup -988.2 ps SS, hold -116.3 ps FF on that
+  wiring; gate-level simulation failed on the netlist of `86ac9c1`). Its clock tree is of its own design
   (`flow/block_clock.tcl`, specification section Clock trees): a trunk
   from the `clk` port to the eight slice pins, and a second trunk beside it
   whose band taps and clock-gate feeds reach the top's registers, each
