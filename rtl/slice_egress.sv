@@ -244,9 +244,16 @@ module slice_egress
   end
 
 `ifndef SYNTHESIS
-  // egress overflow: an advance that is let through always finds a free row
+  // egress overflow: an advance that is let through always finds a free row. The rows hold
+  // only once a reset has acted: in the top, this block's reset comes from a register of the
+  // top's reset synchronizer, which may start high, before any reset, in a simulation from a
+  // random start.
+  logic reset_seen = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (step.rows <= 2'(EGRESS_ROWS));
     end
   end
