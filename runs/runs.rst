@@ -410,3 +410,27 @@ before the clock tree and routing.
      - 66,648 without fillers
      - not read
      - top_route.rst
+   * - release_4
+     - rsc_slice
+     - 7a2443f, make signoff on a clean clone with an empty build folder
+     - detailed routing, second pass, at the landing
+     - not read
+     - not read
+     - not read
+     - not read
+     - 20,728 router violations at 30% of the second pass
+     - not read
+     - not read
+     - top_route.rst
+   * - release_4
+     - rsc_top
+     - 7a2443f, as above; merge nodes moved into the bands, west band 45 um
+     - global routing; running at the landing
+     - -151.5 after the tree stage
+     - -8.06
+     - +3.8 FF after the tree stage
+     - 21,329 after 10 passes
+     - not run
+     - 63,790
+     - 12,571
+     - top_route.rst

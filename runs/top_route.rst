@@ -807,3 +807,44 @@ endpoint, from ``u_reset_sync.u_core_sync.q`` to ``u_ingress.ready``
 through nine long-wire buffers across the die (release_2: +0.2 ps); the
 cause was not read. The probe's global route did not finish before the
 session ended, and its folder was lost with the cache.
+
+release_4: a clean run of ``7a2443f``, to the top's global route
+-----------------------------------------------------------------
+
+The machine's build cache was gone at the start of the next session, so
+release_4 is ``make signoff`` on a clean clone of ``7a2443f`` with an empty
+build folder (``SLICE_THREADS=6 TOP_THREADS=8``), started at 16:24. It
+was still running at the landing, 3 h 12 min in; the figures below were
+read from its stage reports then.
+
+- The slice to its early views: 2,590 s on 14 threads. Its global route
+  gave a verdict-loop slack of 20.0 ps against the period less 91 ps; its
+  detailed router (6 threads, 22 to 25 GB) was in its second pass with
+  20,728 violations at 30% when the landing came, so no slice sign-off of
+  this commit exists.
+- The top with ``09fa638`` and ``7a2443f``: the merge-node move took the same
+  cells as the probe above (root 424 registers and 1,288 cone cells, 132
+  moved; middle nodes 2,885 and 2,911 moved), so the broadcast net names
+  change nothing in placement. Placement repair ended at -105.3 ps on one
+  endpoint, detailed placement at -104.1 ps, 51,744 cells.
+- The cause of that endpoint, read from the stage's paths and the
+  placement: ``u_reset_sync.u_core_sync.q`` (321.6, 617.4 um) and
+  ``u_reset_sync.core_held_n`` (367.6, 534.8 um) feed a NOR2 (``_35095_``)
+  that global placement put at (622.1, 450.5 um), among the reset gates of
+  the moved root (x about 622 um), whose inputs it shares; its path then
+  runs 620 um back to ``u_ingress.ready`` at the west edge (2.3, 317.5 um)
+  through long-wire buffers. The move does not take this cell (it lies
+  outside every box); the root's gates on the same nets do, and pull it. A
+  cone that leaves out cells whose nets also reach other units is the next
+  step; not tried.
+- Tree stage (SS, on the early views of this run's slice): the top's
+  ``clk`` flops at 597.1 to 619.7 ps (skew 22.6 ps), the slice pins at 372.4
+  to 373.5 ps, ``reg_clk`` 211.6 to 255.5 ps. After the stage's repair:
+  setup -151.5 ps (TNS -8.06 ns), worst the input ``pd0_data[34]`` into
+  ``u_ingress.arrival[0][34]`` and three more input lanes under -100 ps;
+  hold +13.4 ps at SS and +3.8 ps at FF; 63,790 cells, 5.3% SLVT
+  (release_2: -116.2 ps, +9.5 ps at FF, 66,648 cells).
+- Global route: overflow **21,329** after its ten extra iterations (max
+  28 horizontal and 19 vertical on one edge), against 54,012 in release_2;
+  wire length 3,279,441 um. Where the rest lies was not read before the
+  landing, nor whether the stage's repair after it ended.

@@ -88,7 +88,12 @@ passed mutants and placement when the session ended; the machine's build
 cache, with release_3's databases and reports, was lost with it. So no
 single `make signoff` has yet given a verdict of both levels, and no top
 sign-off or top own check in a release exists (runs/top_route.rst,
-release_3).
+release_3). release_4, a clean run of `7a2443f` with an empty build folder
+(the build cache did not survive to the next session), was still running
+at the landing: the slice in its detailed routing, the top in its global
+route, whose overflow with the merge nodes moved into the bands is 21,329
+(release_2: 54,012); after the tree stage the top's setup is -151.5 ps at
+SS and hold +3.8 ps at FF (runs/top_route.rst, release_4).
 
 Open:
 
