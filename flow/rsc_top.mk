@@ -113,8 +113,11 @@ GLOBAL_ROUTE_REPAIR = no
 # passes are bounded to keep the run within the release's time; what the router leaves is read
 # from sign-off's drc. In release_2 the first pass had covered 30% of the die after 24 minutes
 # on 7 threads, at 16 GB beside the slice's router (26 GB), so the top is bounded further:
-# with DETAIL_ITERATIONS = 1 the router runs its passes 0 and 1 (release_2).
-DETAIL_ITERATIONS = 1
+# with DETAIL_ITERATIONS = 1 the router runs its passes 0 and 1 (release_2). In release_3 (11
+# threads) pass 0 took 1 h 20 min and pass 1 1 h 28 min, and with the slice's route and both
+# sign-off runs that made make signoff longer than a working session; the top is bounded to
+# pass 0 (-droute_end_iter counts from 0), and its violations are read from sign-off's drc.
+DETAIL_ITERATIONS = 0
 
 # repair on the extracted wires
 # The stage routes every signal net again, as long as detailed routing itself, and the top's
