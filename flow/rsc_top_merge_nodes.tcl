@@ -13,8 +13,9 @@
 #
 # The root with its fan-in cone therefore moves into the east band beside the output pins, and
 # each middle node with its cone into the east end of its band, before repair and
-# legalization: a cell outside its box moves to the nearest point of the box, and the
-# legalizer spreads them there. No fence is kept, so repair and clock buffers still find rows
+# legalization: with MERGE_NODE_SPREAD = nearest a cell outside its box moves to the nearest
+# point of the box; with scale the spread of a node's cells is scaled onto its box, keeping
+# their order. The legalizer spreads them there. No fence is kept, so repair and clock buffers still find rows
 # beside them. A trial with region groups instead stopped global placement (GPL-0305).
 #
 # The Makefile runs this script on the global-placement stage's database, after the port
@@ -72,7 +73,28 @@ proc fanin_cone {registers claimed_var} {
   return $cone
 }
 
+# The 2nd and 98th percentiles of VALUES
+proc spread_range {values} {
+  set sorted [lsort -integer $values]
+  set last [expr {[llength $sorted] - 1}]
+  list [lindex $sorted [expr {$last * 2 / 100}]] [lindex $sorted [expr {$last * 98 / 100}]]
+}
+
+# VALUE mapped linearly from FROM_LOW..FROM_HIGH onto LOW..HIGH, clamped to LOW..HIGH
+proc scale_into {value from_low from_high low high} {
+  if {$from_high <= $from_low} {
+    set scaled [expr {($low + $high) / 2}]
+  } else {
+    set scaled [expr {$low + round(double($value - $from_low) * ($high - $low) / ($from_high - $from_low))}]
+  }
+  expr {max($low, min($scaled, $high))}
+}
+
 proc merge_nodes_into_bands {} {
+  set spread $::env(MERGE_NODE_SPREAD)
+  if {$spread ni {nearest scale}} {
+    error "merge_nodes: MERGE_NODE_SPREAD is '$spread', not nearest or scale"
+  }
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
@@ -127,14 +149,32 @@ proc merge_nodes_into_bands {} {
     }
     set members [concat $registers [fanin_cone $registers claimed]]
     lassign $box x1 y1 x2 y2
+    # scale: the members' spread from global placement (2nd to 98th percentile on each axis)
+    # is scaled onto the box, so that they keep their order. With nearest, the middle nodes'
+    # cells stood on the box's west edge, and release_5's global route left 15,000 of its
+    # 20,182 overflow on horizontal edges at x 500 to 550 um.
+    set xs {}
+    set ys {}
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    lassign [spread_range $xs] from_x1 from_x2
+    lassign [spread_range $ys] from_y1 from_y2
     set moved 0
     set area 0.0
     foreach inst $members {
       set master [$inst getMaster]
       set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
       lassign [$inst getLocation] x y
-      set new_x [expr {max($x1, min($x, $x2 - [$master getWidth]))}]
-      set new_y [expr {max($y1, min($y, $y2 - [$master getHeight]))}]
+      if {$spread eq "scale"} {
+        set new_x [scale_into $x $from_x1 $from_x2 $x1 [expr {$x2 - [$master getWidth]}]]
+        set new_y [scale_into $y $from_y1 $from_y2 $y1 [expr {$y2 - [$master getHeight]}]]
+      } else {
+        set new_x [expr {max($x1, min($x, $x2 - [$master getWidth]))}]
+        set new_y [expr {max($y1, min($y, $y2 - [$master getHeight]))}]
+      }
       if {$new_x != $x || $new_y != $y} {
         $inst setLocation $new_x $new_y
         incr moved
