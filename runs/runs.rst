@@ -434,3 +434,39 @@ before the clock tree and routing.
      - 63,790
      - 12,571
      - top_route.rst
+   * - release_5
+     - rsc_slice
+     - 6ce9c03, make signoff on a clean clone with an empty build folder
+     - signoff run (SIGNOFF OPEN, 24 checks passed) and own checks
+     - -79.9 at sign-off
+     - -1.17
+     - -17.0 FF at sign-off
+     - 0
+     - 0 router violations; signoff drc passes
+     - 71,077
+     - 11,361
+     - top_route.rst
+   * - release_5
+     - rsc_top
+     - 6ce9c03, as above; detailed router bounded to pass 0
+     - signoff run (see top_route.rst, release_5) and own checks
+     - -1010.8 at sign-off, on a wiring with shorts
+     - -866.1
+     - -222.0 FF at sign-off
+     - 21,329 after 10 passes
+     - 136,492 router violations after pass 0; 1,733 shorts in signoff lvs
+     - 63,790 after the tree stage
+     - 12,571 after the tree stage
+     - top_route.rst
+   * - probe of bd12bb6
+     - rsc_top
+     - 6ce9c03 with MERGE_NODE_SPREAD = scale, from release_5's floorplan
+     - detailed routing, stopped at 50% of pass 0
+     - -175.5 after the tree stage
+     - -1.59
+     - +3.7 FF after the tree stage
+     - 5,945 after 10 passes
+     - 26,561 router violations at 50% of pass 0
+     - 66,545
+     - 13,351
+     - top_route.rst

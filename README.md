@@ -9,11 +9,13 @@ ASAP7 for 1.1 GHz as eight hardened `rsc_slice` blocks (256 flow contexts in
 egress merge tree, the register bridge and the configuration fan-out.
 
 ![routed slice, M4 to M6](doc/images/rsc_slice_routed.png)
-![placed top](doc/images/rsc_top_placed.png)
+![routed top, M4 to M7](doc/images/rsc_top_routed.png)
 
 The pictures are drawn by `flow/image.py` from the DEF of the routed slice
-(release_1, layers M4 to M6) and of the placed top (release_2, detailed placement;
-the channels hold long-wire buffers of repair and 109 of the root's select cells).
+(release_1, layers M4 to M6; release_5's slice gave the same stage figures) and of the
+routed top (release_5, layers M4 to M7, after the detailed router's pass 0:
+the wiring piles up at the west edges of the middle merge nodes' boxes in
+the north-east and south-east, runs/top_route.rst).
 
 The function, pipeline, floorplan and budgets are in
 [doc/specification.rst](doc/specification.rst), the ports and registers in
@@ -60,88 +62,68 @@ and the benches of both levels, with mutants and coverage above their bars;
 the full RTL of both levels; the constraints of both levels and modes; the
 flow of both levels from synthesis to GDS as make stages (scan stitching by
 location, clock tree, global and detailed routing, fill, extraction, GDS,
-the slice's hand-off views; the top's detailed routing has run its first
-pass only, and its stages after it have not run), and `make signoff`, which builds both levels
-and runs `signoff` and the own checks on each; the slice through
-`signoff` within `make signoff` (SIGNOFF OPEN, misses below); the placement
+the slice's hand-off views); `make signoff`, which builds both levels from
+the sources and runs `signoff` and the own checks on each; the placement
 of both levels at 0.909 ns within the trial target; CI.
 
-`make signoff` ran from a clean clone of `0201482` (release_1) and of
-`8088855` (release_2). release_1 built everything from the sources: the
-slice went through layout, `signoff run` and its own checks; the top's
-global route left an overflow of 134,288 and its repair did not end. For
-release_2 the clone's `build` folder was first filled with a copy of
-release_1's, so the stages whose inputs were unchanged were taken from
-there (the slice to its tree stage, the top's synthesis). The slice went on
-from its global route and gave release_1's sign-off and own-check figures
-to the digit. The top, with soft placement blockages over its channels
-(`3872cf8`), went on from its floorplan to global routing with an overflow
-of 54,012; its detailed router's first pass then stood beside the slice's
-router at 16 GB with 5 GB of the machine left and was stopped, and the top's
-rest of `scripts/signoff_all.sh` ran by hand in the same clone with the
-router bounded (`4146c40`). release_3 (`86ac9c1`, a clean clone whose build folder was filled from
-release_2's) found the slice up to date, ran its sign-off and own checks
-again with release_2's figures, and took the top from its detailed routing
-(70,363 router violations after passes 0 and 1) through fill to the top's
-first GDS. Its top `signoff run` had failed gate-level simulation and
-passed mutants and placement when the session ended; the machine's build
-cache, with release_3's databases and reports, was lost with it. So no
-single `make signoff` has yet given a verdict of both levels, and no top
-sign-off or top own check in a release exists (runs/top_route.rst,
-release_3). release_4, a clean run of `7a2443f` with an empty build folder
-(the build cache did not survive to the next session), was still running
-at the landing: the slice in its detailed routing, the top in its global
-route, whose overflow with the merge nodes moved into the bands is 21,329
-(release_2: 54,012); after the tree stage the top's setup is -151.5 ps at
-SS and hold +3.8 ps at FF (runs/top_route.rst, release_4).
+`make signoff` on a clean clone of `6ce9c03` with an empty build folder
+(release_5, 6 and 8 threads) built both levels to GDS and ran both `signoff`
+runs and the own checks in 5 h 24 min; its last line was `3 steps failed` (the slice's and the top's
+own checks, and the top's `signoff run`) (runs/top_route.rst, release_5). The slice gave release_1's figures to the
+digit: SIGNOFF OPEN with 24 checks passed and slack, clocks and electrical
+open. The top was routed with the detailed router's pass 0 only (136,492
+violations); its `signoff run` in the make gave SIGNOFF FAIL (17 passed; failed: gatesim, structure, crossings, ir, drc, lvs,
+clocks, electrical; open: routing, slack, levels). Its
+configuration then lacked the top's crossings and its unread and constant
+ports, which `signoff/rsc_top.toml` now lists with their reasons (the two
+checks pass with them on release_5's netlist), the stale gatesim row is gone, and every other miss has a row in
+`signoff/pending`. No top run with that configuration has ended yet, so the top's verdict stays FAIL
+until the next release run.
+Earlier releases: release_1 and release_2 (`0201482`, `8088855`) signed off
+the slice with the same figures and did not route the top; release_3 routed
+the top once with passes 0 and 1 and was cut off in its sign-off; release_4
+was cut off in the slice's routing (runs/top_route.rst).
 
 Open:
 
-- Slice sign-off misses (release_1 and release_2, SIGNOFF OPEN with 24 checks passed):
-  setup -79.9 ps on 98 endpoints, hold -17.0 ps at FF on 127 endpoints
-  (worst on the input bit `pd0_valid`), slew over 320 ps on 55 pins at SS,
-  port skew 49.0 ps on one register (45.45 ps allowed) and clock slew 73.8
-  ps at TT on its clock pin (60 ps allowed). The repair stage on the
-  extracted wires is off by default, since it took 1 h 31 min on
-  slice_route_4 and left setup no better; there it took hold to -8.5 ps and
-  the slew misses to one pin (runs/slice_route.rst).
-- Own checks on the routed slice (release_1 and release_2): scan shift passes through all
+- Slice sign-off misses (release_5, as release_1 and release_2, SIGNOFF
+  OPEN with 24 checks passed): setup -79.9 ps on 98 endpoints, hold -17.0
+  ps at FF on 127 endpoints (worst on the input bit `pd0_valid`), slew over
+  320 ps on 55 pins at SS, port skew 49.0 ps on one register (45.45 ps
+  allowed) and clock slew 73.8 ps at TT on its clock pin (60 ps allowed).
+  The repair stage on the extracted wires is off by default, since it took
+  1 h 31 min on slice_route_4 and left setup no better; there it took hold
+  to -8.5 ps and the slew misses to one pin (runs/slice_route.rst).
+- Own checks on the routed slice (release_5): scan shift passes through all
   8 chains (13,358 flops), the four-state reset leaves no control output
   unknown, the outline (135.2 x 213.8 um, aspect 1.58, 45.0% starting
   utilization) and the routed floorplan check pass; the clock-tree check
   fails on skew: 337.7 ps insertion and 123.4 ps skew at SS, 111.5 ps at
   TT and 105.8 ps at FF (80 ps allowed).
-- The top has no sign-off verdict (release_3 above: GDS with 70,363 router
-  violations; finish report setup -988.2 ps SS, hold -116.3 ps FF on that
-  wiring; gate-level simulation failed on the netlist of `86ac9c1`). Its clock tree is of its own design
-  (`flow/block_clock.tcl`, specification section Clock trees): a trunk
-  from the `clk` port to the eight slice pins, and a second trunk beside it
-  whose band taps and clock-gate feeds reach the top's registers, each
-  delayed to the slice pins' mean plus the slice's insertion. At the tree
-  stage of release_2 (SS, on the slice's early views) the slice pins are
-  clocked at 368.8 to 369.9 ps and the top's `clk` registers at 594.2 to
-  615.3 ps; after the stage's repair, setup is -116.2 ps (input lanes into
-  the ingress, behind six delay cells that the port-hold repair put on the
-  worst one; why hold needs so many there was not read) and hold +9.5
-  ps at FF, with 4,072 port-hold delay cells and 1,230 hold buffers.
-- The top's global route leaves an overflow of 54,012 (release_2): about
-  10,000 on horizontal edges over the two east slices, between the long-wire
-  buffers that the legalizer put into the channel between the east columns
-  and those in the east band (the top has no horizontal layer over the
-  slices), and about 8,000 on vertical edges in the west band beside the
-  ingress. Moving the root and the middle merge nodes into the east band
-  after global placement is written (`3251644`) but taken out again until a
-  run has tried it through routing: a probe of it reached detailed
-  placement at -12.6 ps with 192 buffers in the channel between the east
-  columns where release_2 had 1,183, but its global route did not finish
-  before the landing; a wider west band is the other step. The detailed
-  router's first pass on that route ended with 157,777 violations after
-  1 h 38 min on 7 threads. `DETAIL_ITERATIONS = 1` lets the router run its
-  passes 0 and 1; the second stood at 70% (105,009 violations) after 1 h
-  29 min and was stopped at the landing, so the top has no routed database.
+- The top's sign-off misses (release_5, on the detailed router's pass 0):
+  1,733 shorts in lvs; 23 of 26 judged drc rules; setup -1010.8 ps at SS
+  on 5,101 endpoints and hold -222.0 ps at FF on 1,203 (worst the port
+  `scan_in[25]` into slice 3); slew over 320 ps on 11,699 pins at SS and
+  capacitance on 210; the clock tree on that wiring (`clk` registers 542.1
+  to 765.7 ps); and the level check, since the slice is OPEN. After the
+  tree stage the same top had setup -151.5 ps (input lanes into the
+  ingress) and hold +3.8 ps at FF. Own checks on the routed top (release_5):
+  scan shift 68 of 68 chains (115,998 flops), four-state reset 5 of 5 outputs known,
+  outline (650.6 x 622.1 um, aspect 0.96, channels up to 10.26 um) and floorplan pass
+  (SLVT 5.3%, utilization 61.1%); clock tree fails (clk insertion 866.7 ps, skew 370.6 ps
+  at SS, limits 595 and 100); flat timing fails (setup -1010.8 ps at SS, hold -196.6 ps at FF).
+- The top's global route leaves an overflow of 21,329 (release_5), 15,824
+  of it on horizontal edges at the west edges of the two middle merge
+  nodes' boxes, where the move after global placement put all their cells
+  on one line. `MERGE_NODE_SPREAD = scale` (`bd12bb6`, off by default until
+  a release has run it) spreads them over the boxes in their placed order:
+  a probe from release_5's floorplan gave an overflow of 5,945 at global
+  route, with setup -175.5 ps after the tree stage; its detailed routing
+  was stopped for memory at 50% of pass 0. With the overflow down, the
+  top's router may take more than pass 0 within a release run (pass 0
+  took 32 minutes in release_5).
 - The slice's insertion in the early views comes from its tree stage, not
-  from the routed slice, so the balance across the levels is not yet
-  measured; no flat timing across the levels exists yet.
+  from the routed slice; the top is balanced to it.
 - The slice holds lane 1 back for any two operations of one bank at
   different rows, even when neither reads, so two flows that take turns in
   one bank run at 1000 descriptors per 1000 cycles where the read port
@@ -186,10 +168,10 @@ minutes), against an aim of 20.
 | `make slice-views` | the routed slice's abstract LEF, timing views by corner, netlist and SPEF for the top's GDS, sign-off and checks |
 | `make DESIGN=rsc_slice early_views` | the same abstract and timing views written from the slice's tree stage (placement wire estimate), on which the top is placed and routed (`BLOCK_VIEW_DIR` in `flow/rsc_top.mk`) |
 | `make top-place` | `rsc_top` on the slice's early views, to detailed placement, with the broadcast buffers fixed in the bands before global placement (`flow/broadcast.tcl`) |
-| `make top-route`, `make top-gds` | the same back end for `rsc_top`, with the detailed router bounded to its passes 0 and 1 (`DETAIL_ITERATIONS = 1` in `flow/rsc_top.mk`); the GDS takes the routed slice's GDS and stops unless its abstract equals the early one |
+| `make top-route`, `make top-gds` | the same back end for `rsc_top`, with the detailed router bounded to its pass 0 (`DETAIL_ITERATIONS = 0` in `flow/rsc_top.mk`); the GDS takes the routed slice's GDS and stops unless its abstract equals the early one |
 | `make check-selftest` | each of the flow's own checks on its bad input |
 | `make DESIGN=<level> checks` | the own sign-off scripts on a level's final database (`flow/checks.mk`) |
-| `make signoff` | both levels from the sources to GDS, `signoff run --record` on each and the own checks (`scripts/signoff_all.sh`), outputs under `build/signoff/`: the slice to its early views on 15 threads, then the slice's routing, sign-off and checks (8 threads) beside the top's layout (7), then the top's GDS, sign-off and checks |
+| `make signoff` | both levels from the sources to GDS, `signoff run --record` on each and the own checks (`scripts/signoff_all.sh`), outputs under `build/signoff/`: the slice to its early views on `SLICE_THREADS + TOP_THREADS` threads (8 and 7 by default) with the top's synthesis beside it, then the slice's routing and views beside the top's layout to its routed database, then the slice's sign-off and checks beside the top's GDS, sign-off and checks |
 | `make ci` | the continuous-integration sequence |
 
 `build/` may be a link to a cache folder; every stage reruns when the
