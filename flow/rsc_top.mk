@@ -47,8 +47,9 @@ PLACE_DENSITY = 0.60
 # The root and the middle merge nodes with their input cones move into the east band and the
 # east ends of the north and south bands after global placement (the script gives the reason).
 PLACE_MOVE_SCRIPT = flow/rsc_top_merge_nodes.tcl
-# nearest (release_5) or scale (the nodes' spread scaled onto their boxes; see the script)
-MERGE_NODE_SPREAD = nearest
+# nearest (release_5) or scale (release_6 on; the nodes' spread scaled onto their boxes, global-route
+# overflow 5,945 against 21,329 in a probe from release_5's floorplan; see the script)
+MERGE_NODE_SPREAD = scale
 PORT_BUFFERS_AT_PINS = yes
 # Broadcast buffers fixed in the bands (flow/broadcast.tcl): one per slice pin, 3 to 48 um
 # from the port edge, and one head per bit and band 6 um west of the first slice.
