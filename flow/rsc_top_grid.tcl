@@ -12,7 +12,11 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.288 -pitch 10.8 -offset 2.0
+# The M7 pitch is a fourteenth of the slice pitch (145.152 um), and the offset puts a VSS and
+# a VDD strap 0.416 um either side of each slice's centre line. Sign-off's drop analysis feeds
+# each slice supply strap at its midpoint, and with the 10.8 um pitch that point sat up to
+# 5 um of M6 away from the nearest V6 (3.08% drop in release_5; 0.66% in a probe of this grid).
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.288 -pitch 10.368 -offset 8.872
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -115,8 +115,8 @@ Open:
 - The top's global route leaves an overflow of 21,329 (release_5), 15,824
   of it on horizontal edges at the west edges of the two middle merge
   nodes' boxes, where the move after global placement put all their cells
-  on one line. `MERGE_NODE_SPREAD = scale` (`bd12bb6`, off by default until
-  a release has run it) spreads them over the boxes in their placed order:
+  on one line. `MERGE_NODE_SPREAD = scale` (`bd12bb6`, the default from
+  `0daae8d`, release_6) spreads them over the boxes in their placed order:
   a probe from release_5's floorplan gave an overflow of 5,945 at global
   route, with setup -175.5 ps after the tree stage; its detailed routing
   was stopped for memory at 50% of pass 0. With the overflow down, the
