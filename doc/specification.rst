@@ -776,3 +776,11 @@ straps as its supply pins; the register files' M4 supply straps are met by
 the M5 straps above them. The top grid ends at M7, as the top is limited to
 M7: M7 straps over the slices join the slices' M6 pins, and the top's
 supply pins are its M7 straps.
+
+The M7 pitch is 10.368 um, a fourteenth of the slice pitch, so that every
+slice sees the same straps, with a VSS and a VDD strap 0.416 um either side
+of its centre line. Sign-off's drop analysis feeds each slice supply strap
+at its midpoint. With the earlier 10.8 um pitch that point lay up to 5 um
+of M6 (1.3 ohm/um) from the nearest V6, and the east slices read a 3.08%
+drop in release_5. A drop probe of the new grid with the slices' signed-off
+power (159 mW each) gives 0.66% at the slices.
