@@ -153,10 +153,10 @@ synthesis of `rsc_top`, `signoff run --early` on both levels, the floorplan
 and scan check on the placed slice, the reset stage check of the top's
 handshake outputs, and the self-test of the flow's and the sign-off scripts'
 checks on their bad inputs in `tests/cases/`. On a clean clone on this
-machine (commit 4707c19) it passed all 10 steps in 34 minutes, most of it
-in the top's bench, mutants and coverage (8 minutes) and the slice's
-stitching, repair and detailed placement for the floorplan check (15
-minutes), against an aim of 20.
+machine (commit ecc4453, empty HOME, beside a release run) it passed all
+10 steps in 22 minutes, most of it in the slice's stitching, repair and
+detailed placement for the floorplan check (9 minutes) and the top's
+bench, mutants and coverage (6 minutes), against an aim of 20.
 
 ## Building
 
