@@ -39,13 +39,13 @@ Hash bits
 
 The RSS hash picks slice, bank and row:
 
-========= ================ =====================================
-field      hash bits        use
-========= ================ =====================================
-slice      ``rss_hash[2:0]``  which of the eight slices
-bank       ``rss_hash[3]``    which bank of eight macros
-row        ``rss_hash[10:4]`` which of the 128 rows of the bank
-========= ================ =====================================
+=====  ==================  =================================
+field  hash bits           use
+=====  ==================  =================================
+slice  ``rss_hash[2:0]``   which of the eight slices
+bank   ``rss_hash[3]``     which bank of eight macros
+row    ``rss_hash[10:4]``  which of the 128 rows of the bank
+=====  ==================  =================================
 
 Bank and row together form the 8-bit context index. Two flows whose hashes
 agree in bits 10:0 share a context row. The key compare tells them apart,
@@ -670,16 +670,16 @@ Sizes and margins
 The figures below come from the trial runs recorded in ``runs/``; each row
 names its run.
 
-=========================== ============ ================== ===============
-item                         plan         measured           run
-=========================== ============ ================== ===============
-slice cells at synthesis     27,000       51,866             slice_place_3
-slice flip-flops             about 12,000 13,260             slice_place_3
-slice cell area, synthesis   5,400 um2    7,690 um2          slice_place_3
-slice macro area             4,494 um2    4,494 um2          slice_place_3
-slice core                   118 x 188 um 130.5 x 209.5 um   slice_place_3
-top logic cells, synthesis   16,000       31,136             top_place_2
-=========================== ============ ================== ===============
+==========================  ============  ================  =============
+item                        plan          measured          run
+==========================  ============  ================  =============
+slice cells at synthesis    27,000        51,866            slice_place_3
+slice flip-flops            about 12,000  13,260            slice_place_3
+slice cell area, synthesis  5,400 um2     7,690 um2         slice_place_3
+slice macro area            4,494 um2     4,494 um2         slice_place_3
+slice core                  118 x 188 um  130.5 x 209.5 um  slice_place_3
+top logic cells, synthesis  16,000        31,136            top_place_2
+==========================  ============  ================  =============
 
 The slice has about twice the planned cells. The flip-flops are close to
 the plan (the input register and two more queue entries add 1,300); the

@@ -470,3 +470,39 @@ before the clock tree and routing.
      - 66,545
      - 13,351
      - top_route.rst
+   * - drop probe of 3856920
+     - rsc_top
+     - grid stage of release_5's floorplan, 10.8 and 10.368 um M7 pitch
+     - analyze_power_grid with the slices' power alone
+     - not read
+     - not read
+     - not read
+     - not run
+     - slice nodes 3.08% and 0.66% drop on VDD
+     - 40,523
+     - 6,301
+     - top_route.rst
+   * - release_6
+     - rsc_slice
+     - 0daae8d, make signoff on a clean clone with an empty build folder
+     - signoff run (SIGNOFF OPEN, 24 checks passed) and own checks
+     - -79.9 at sign-off
+     - -1.17
+     - -17.0 FF at sign-off
+     - 0
+     - 0 router violations; signoff drc passes
+     - 71,077
+     - 11,361
+     - top_route.rst
+   * - release_6
+     - rsc_top
+     - 3856920, as above (clone moved on before the top's grid stage); MERGE_NODE_SPREAD = scale, new M7 pitch, router pass 0
+     - signoff run (SIGNOFF OPEN, 21 checks passed) and own checks
+     - -584.9 at sign-off, on a wiring with shorts
+     - -455.9
+     - -58.1 FF at sign-off
+     - 6,294
+     - 54,415 router violations after pass 0; 2,182 shorts in signoff lvs
+     - 66,545
+     - 12,546
+     - top_route.rst

@@ -15,16 +15,16 @@ rsc_slice,wire_length_um,737930
 rsc_top,bench_desc_per_kcycle,2000
 rsc_top,bench_port_latency_cycles,12
 rsc_top,bench_verdict_latency_cycles,9
-rsc_top,cell_area_um2,11766.1
+rsc_top,cell_area_um2,12546
 rsc_top,core_area_um2,399241
 rsc_top,die_area_um2,404720
 rsc_top,excepted_endpoints,336
 rsc_top,exceptions,8
-rsc_top,hold_slack_ns,-0.22198
+rsc_top,hold_slack_ns,-0.058078
 rsc_top,max_delays_ns,0.909
 rsc_top,period_ns,0.909
-rsc_top,power_mw,1301.77
-rsc_top,setup_slack_ns,-1.01079
+rsc_top,power_mw,1301.17
+rsc_top,setup_slack_ns,-0.584884
 rsc_top,synth_cells,31272
 rsc_top,timed_endpoints,49068
-rsc_top,wire_length_um,3.1036e+06
+rsc_top,wire_length_um,2.91369e+06

@@ -12,10 +12,9 @@ egress merge tree, the register bridge and the configuration fan-out.
 ![routed top, M4 to M7](doc/images/rsc_top_routed.png)
 
 The pictures are drawn by `flow/image.py` from the DEF of the routed slice
-(release_1, layers M4 to M6; release_5's slice gave the same stage figures) and of the
-routed top (release_5, layers M4 to M7, after the detailed router's pass 0:
-the wiring piles up at the west edges of the middle merge nodes' boxes in
-the north-east and south-east, runs/top_route.rst).
+(release_1, layers M4 to M6; release_5 and release_6 gave the same slice
+figures) and of the routed top (release_6, layers M4 to M7, after the
+detailed router's pass 0, runs/top_route.rst).
 
 The function, pipeline, floorplan and budgets are in
 [doc/specification.rst](doc/specification.rst), the ports and registers in
@@ -35,19 +34,20 @@ verdicts are in `runs/signoff.csv` and the run records.
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, slice, placed | 0.909 ns; trial target WNS about -45 ps at placement | WNS -27.0 ps, TNS -0.03 ns at detailed placement | slice_route_2 |
-| core clock, slice, signed off | setup and hold met at every corner | `signoff run` in `make signoff`: setup -79.9 ps (98 endpoints, worst `u_verdict.s1_field_pick[4]` into `u_verdict.pre[44]`), hold -17.0 ps at FF (127 endpoints, worst `pd0_valid` into `u_input.lane0_valid`), without the repair stage on the extracted wires; slice_route_4, with it, had -79.0 ps and -8.5 ps (2 endpoints) | release_1 |
+| core clock, slice, signed off | setup and hold met at every corner | `signoff run` in `make signoff`: setup -79.9 ps (98 endpoints, worst `u_verdict.s1_field_pick[4]` into `u_verdict.pre[44]`), hold -17.0 ps at FF (127 endpoints, worst `pd0_valid` into `u_input.lane0_valid`), without the repair stage on the extracted wires; slice_route_4, with it, had -79.0 ps and -8.5 ps (2 endpoints) | release_1, equal in release_6 |
 | verdict loop margin, slice | at least 91 ps (10% of the period) | 97.2 ps on the extracted wires after the repair stage | slice_route_4 |
 | core clock, top logic, placed | 0.909 ns; trial target WNS about -45 ps at placement | WNS -14.0 ps, TNS -0.09 ns at detailed placement with the channels blocked (on the slice's early views, M5 wire estimate, ideal clocks, the slices' registers timed through the views' clock tree paths); release_1, without the blockages, had -1.3 ps | release_2 |
 | clock tree, slice | insertion 250 ps planned, 350 ps limit, skew 80 ps | `check_clock_tree` at SS: insertion 337.7 ps, skew 123.4 ps over flops, register files and the input register's own tree (clocked ahead on purpose); tree stage report: flops 274.7 to 355.4 ps, register files 287.6 to 308.8 ps, input register 251.8 to 267.5 ps (SS, 5% late derate) | release_1 |
-| clock tree, top | at most 595 ps from the top port to any register, 100 ps skew across the levels | tree stage at SS on the slice's early views: slice pins 368.8 to 369.9 ps, top flops on `clk` 594.2 to 615.3 ps (skew 21.0 ps; FF 349.8 to 381.0 ps), tuned to the pins plus the view's mean insertion of 235.4 ps; the slices' registers come after 595 ps by design of the trunk; not yet measured on a routed top | release_2 |
+| clock tree, top | at most 595 ps from the top port to any register, 100 ps skew across the levels | tree stage at SS on the slice's early views: slice pins 368.8 to 369.9 ps, top flops on `clk` 594.2 to 615.3 ps (skew 21.0 ps; FF 349.8 to 381.0 ps), tuned to the pins plus the view's mean insertion of 235.4 ps; the slices' registers come after 595 ps by design of the trunk; on the routed top (detailed router's pass 0) `check_clock_tree` across the levels reads clk insertion 693.6 ps and skew 196.6 ps at SS | release_2, release_6 |
 | throughput, one flow on both lanes | `desc_per_kcycle` at least 2000 | 2000 (slice and top benches) | bench `test=workload` |
 | verdict latency without contention | `verdict_latency_cycles` at most 9 | 9 | top bench `test=workload` |
 | slice size | 27,000 cells planned, 54,000 ceiling | 51,731 cells at synthesis, 71,077 routed | release_1 |
-| top logic size | 16,000 cells planned, 32,000 ceiling | 31,234 cells at synthesis, 52,836 at detailed placement (with 6,640 broadcast buffers), 66,648 after the tree stage | release_2 |
-| SLVT share | at most 35% of cells | slice 4.2% routed, top 6.1% after the tree stage | release_2 |
+| top logic size | 16,000 cells planned, 32,000 ceiling | 31,272 cells at synthesis, 54,626 at detailed placement (with the broadcast buffers), 66,545 after the tree stage | release_6 |
+| SLVT share | at most 35% of cells | slice 4.2% routed, top 5.2% routed | release_6 |
 | slice floorplan | near 1.6:1, 45% starting utilization, M1 to M6 | 130.5 x 209.5 um (1.61), 45% at the floorplan, 57.8% routed, signals M2 to M6 | slice_route_2 |
-| top floorplan | near square, routing to M7, channels at most 12 um | 635.5 x 622.1 um die, routing set to M7, 10 um channels with 6 um rows under soft placement blockages, 62.2% at detailed placement | release_2 |
-| IR drop, DRC, LVS, slice | requirements' limits | pass in `signoff run` | release_1, release_2 |
+| top floorplan | near square, routing to M7, channels at most 12 um | 650.6 x 622.1 um die (aspect 0.96), routing set to M7, channels up to 10.26 um with 6 um rows under soft placement blockages, 61.3% routed | release_6 |
+| IR drop, DRC, LVS, slice | requirements' limits | pass in `signoff run` | release_1, release_2, release_6 |
+| IR drop, top | 1.5% of the 3% per rail | 1.33% on VDD, 1.01% on VSS in `signoff run` (slices at 0.66%) | release_6 |
 | bench mutants | 26 of 30 and 14 of 20 caught | slice 27 of 30 and 20 of 20; top 30 of 30 and 20 of 20 | CI `signoff run --only mutants` |
 | coverage | 90% of lines and branches | slice 100% and 99.5%, top 100% and 99.7% | `signoff run --only coverage` |
 
@@ -66,62 +66,70 @@ the slice's hand-off views); `make signoff`, which builds both levels from
 the sources and runs `signoff` and the own checks on each; the placement
 of both levels at 0.909 ns within the trial target; CI.
 
-`make signoff` on a clean clone of `6ce9c03` with an empty build folder
-(release_5, 6 and 8 threads) built both levels to GDS and ran both `signoff`
-runs and the own checks in 5 h 24 min; its last line was `3 steps failed` (the slice's and the top's
-own checks, and the top's `signoff run`) (runs/top_route.rst, release_5). The slice gave release_1's figures to the
-digit: SIGNOFF OPEN with 24 checks passed and slack, clocks and electrical
-open. The top was routed with the detailed router's pass 0 only (136,492
-violations); its `signoff run` in the make gave SIGNOFF FAIL (17 passed; failed: gatesim, structure, crossings, ir, drc, lvs,
-clocks, electrical; open: routing, slack, levels). Its
-configuration then lacked the top's crossings and its unread and constant
-ports, which `signoff/rsc_top.toml` now lists with their reasons (the two
-checks pass with them on release_5's netlist), the stale gatesim row is gone, and every other miss has a row in
-`signoff/pending`. No top run with that configuration has ended yet, so the top's verdict stays FAIL
-until the next release run.
+`make signoff` on a clean clone with an empty build folder (release_6, 6
+and 8 threads) built both levels to GDS and ran both `signoff` runs and the
+own checks in 5 h 19 min. It started from `0daae8d`, and the clone was moved
+on to `3856920` (the top's new M7 pitch) 10 minutes in, before any stage
+that the change touches had started (runs/top_route.rst, release_6). Its
+last line was `2 steps failed`, the own checks of both levels. Both
+`signoff` verdicts are OPEN, with every miss under its row in
+`signoff/pending`:
+
+- `rsc_slice`: SIGNOFF OPEN, 24 checks passed, open slack, clocks and
+  electrical, with release_1's figures to the digit.
+- `rsc_top`: SIGNOFF OPEN, 21 checks passed, open routing, drc, lvs, slack,
+  clocks, electrical and levels. The top was routed with the detailed
+  router's pass 0 only (54,415 violations), so its wiring still has shorts.
+
 Earlier releases: release_1 and release_2 (`0201482`, `8088855`) signed off
 the slice with the same figures and did not route the top; release_3 routed
 the top once with passes 0 and 1 and was cut off in its sign-off; release_4
-was cut off in the slice's routing (runs/top_route.rst).
+was cut off in the slice's routing; release_5 (`6ce9c03`) gave the top
+SIGNOFF FAIL on a configuration without its crossings, unread inputs and
+constant outputs, and on an IR drop of 3.08% (runs/top_route.rst).
 
 Open:
 
-- Slice sign-off misses (release_5, as release_1 and release_2, SIGNOFF
-  OPEN with 24 checks passed): setup -79.9 ps on 98 endpoints, hold -17.0
-  ps at FF on 127 endpoints (worst on the input bit `pd0_valid`), slew over
-  320 ps on 55 pins at SS, port skew 49.0 ps on one register (45.45 ps
+- Slice sign-off misses (release_6, as release_1, release_2 and release_5,
+  SIGNOFF OPEN with 24 checks passed): setup -79.9 ps on 98 endpoints, hold
+  -17.0 ps at FF on 127 endpoints (worst on the input bit `pd0_valid`), slew
+  over 320 ps on 55 pins at SS, port skew 49.0 ps on one register (45.45 ps
   allowed) and clock slew 73.8 ps at TT on its clock pin (60 ps allowed).
   The repair stage on the extracted wires is off by default, since it took
   1 h 31 min on slice_route_4 and left setup no better; there it took hold
-  to -8.5 ps and the slew misses to one pin (runs/slice_route.rst).
-- Own checks on the routed slice (release_5): scan shift passes through all
+  to -8.5 ps and the slew misses to one pin (runs/slice_route.rst). It
+  routes every signal net again; an incremental form that keeps the wires
+  of untouched nets is the next step, not tried.
+- Own checks on the routed slice (release_6): scan shift passes through all
   8 chains (13,358 flops), the four-state reset leaves no control output
   unknown, the outline (135.2 x 213.8 um, aspect 1.58, 45.0% starting
   utilization) and the routed floorplan check pass; the clock-tree check
   fails on skew: 337.7 ps insertion and 123.4 ps skew at SS, 111.5 ps at
   TT and 105.8 ps at FF (80 ps allowed).
-- The top's sign-off misses (release_5, on the detailed router's pass 0):
-  1,733 shorts in lvs; 23 of 26 judged drc rules; setup -1010.8 ps at SS
-  on 5,101 endpoints and hold -222.0 ps at FF on 1,203 (worst the port
-  `scan_in[25]` into slice 3); slew over 320 ps on 11,699 pins at SS and
-  capacitance on 210; the clock tree on that wiring (`clk` registers 542.1
-  to 765.7 ps); and the level check, since the slice is OPEN. After the
-  tree stage the same top had setup -151.5 ps (input lanes into the
-  ingress) and hold +3.8 ps at FF. Own checks on the routed top (release_5):
-  scan shift 68 of 68 chains (115,998 flops), four-state reset 5 of 5 outputs known,
-  outline (650.6 x 622.1 um, aspect 0.96, channels up to 10.26 um) and floorplan pass
-  (SLVT 5.3%, utilization 61.1%); clock tree fails (clk insertion 866.7 ps, skew 370.6 ps
-  at SS, limits 595 and 100); flat timing fails (setup -1010.8 ps at SS, hold -196.6 ps at FF).
-- The top's global route leaves an overflow of 21,329 (release_5), 15,824
-  of it on horizontal edges at the west edges of the two middle merge
-  nodes' boxes, where the move after global placement put all their cells
-  on one line. `MERGE_NODE_SPREAD = scale` (`bd12bb6`, the default from
-  `0daae8d`, release_6) spreads them over the boxes in their placed order:
-  a probe from release_5's floorplan gave an overflow of 5,945 at global
-  route, with setup -175.5 ps after the tree stage; its detailed routing
-  was stopped for memory at 50% of pass 0. With the overflow down, the
-  top's router may take more than pass 0 within a release run (pass 0
-  took 32 minutes in release_5).
+- The top's sign-off misses (release_6, on the detailed router's pass 0):
+  46,548 routing markers with 7,698 shorts; 2,182 shorts in lvs; 4,199
+  judged drc markers in 21 of 24 rules, 1,950 of them in the west band
+  beside the ingress; setup -584.9 ps at SS on 4,637 endpoints (worst a
+  slice's `pd_credit[0]` into the ingress) and hold -58.1 ps at FF on 1,295
+  (worst the port `scan_in[17]` into slice 2); slew over 320 ps on 4,088
+  pins at SS; clock slew 424.6 ps at TT on 124 clock pins; and the level
+  check, since the slice is OPEN. After the tree stage the same top had
+  setup -175.5 ps (input lanes into the ingress) and hold +3.7 ps at FF.
+  IR drop now passes (1.33% on VDD at a north-band clock buffer, 1.01% on
+  VSS; the slices 0.66%).
+- Own checks on the routed top (release_6): scan shift 68 of 68 chains
+  (115,998 flops), four-state reset 5 of 5 outputs known, outline (650.6 x
+  622.1 um, aspect 0.96, channels up to 10.26 um) and floorplan (SLVT 5.2%,
+  utilization 61.3%) pass; the clock tree fails (clk insertion 693.6 ps,
+  skew 196.6 ps at SS, limits 595 and 100; `reg_clk` skew 140.0 ps); flat
+  timing fails (setup -599.9 ps at SS, hold -76.1 ps at FF).
+- The top's global route leaves an overflow of 6,294 (release_6; 21,329 in
+  release_5 before `MERGE_NODE_SPREAD = scale`), most of it at the west
+  band beside the ingress and in rows along the bands. The detailed router
+  is bounded to pass 0 so that `make signoff` ends within a working
+  session; pass 0 took 28 minutes on 8 threads. More passes were not run
+  on this placement: a probe of three passes was stopped twice in pass 0,
+  when the sign-off runs beside it left under 5 GB of memory.
 - The slice's insertion in the early views comes from its tree stage, not
   from the routed slice; the top is balanced to it.
 - The slice holds lane 1 back for any two operations of one bank at
