@@ -126,8 +126,7 @@ Open:
 - The top's global route leaves an overflow of 6,294 (release_6; 21,329 in
   release_5 before `MERGE_NODE_SPREAD = scale`), most of it at the west
   band beside the ingress and in rows along the bands. The detailed router
-  is bounded to pass 0 so that `make signoff` ends within a working
-  session; pass 0 took 28 minutes on 8 threads. More passes were not run
+  is bounded to pass 0 so that `make signoff` ends within about 5.5 hours; pass 0 took 28 minutes on 8 threads. More passes were not run
   on this placement: a probe of three passes was stopped twice in pass 0,
   when the sign-off runs beside it left under 5 GB of memory.
 - The slice's insertion in the early views comes from its tree stage, not
